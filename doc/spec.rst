@@ -1,0 +1,553 @@
+JBIG2 symbol classifier specification
+=====================================
+
+The classifier is the text-region symbol classifier of the document-archiving
+scanner SoC. It takes a bitonal 300 dpi raster from the binarizer, cuts it into
+8-connected components, and matches each component of up to 32 x 32 pixels
+against a dictionary of 512 symbols. It sends instance records, refinement
+records, new-symbol bitmaps and generic-region records to the text-region coder.
+
+The block is built in IHP SG13G2 at 128 MHz. It has two levels:
+
+============= =========== ================================================= ==============
+Level         Instance    Contents                                          Logic supply
+============= =========== ================================================= ==============
+``jbig2_cls`` (top)       AXI4-Lite slave and registers, power sequencer,   VDD
+                          isolation clamps, core clock gate, reset
+                          synchronizers
+``cls_core``  ``u_core``  labeler, loader, pruner, lanes, decision unit,    VDD_CLS
+                          output packer, all 23 SRAMs
+============= =========== ================================================= ==============
+
+VDD_CLS is switched off by a board load switch between archive jobs. Every
+top-level cell is always-on. Every output of ``cls_core`` reaches a port or an
+always-on flop only through an AND clamp at the top, and every input of
+``cls_core`` is ANDed at the top with the inverse of the clamp enable, so that
+no always-on signal drives a high level into the switched domain while it is
+off.
+
+The ports and registers are specified in ``doc/interface.rst``. This document
+gives the function, the pipeline of each unit and the rules that verification
+needs. The reference model (``model/``) implements the function at record
+level and is the judge of every record.
+
+Sizing parameter
+----------------
+
+``NUM_LANES`` of ``cls_core`` is 16 (the plan) or 8. At 8, lane ``l`` serves
+banks ``l`` and ``l + 8``. The records do not depend on ``NUM_LANES``. The
+throughput target needs 16 lanes.
+
+Raster input
+------------
+
+A beat of ``s_axis_`` carries 32 pixels of one line, pixel ``x = 32 b + i`` in
+bit ``i`` of beat ``b`` of the line, with 1 for black. ``tlast`` marks the last
+beat of a line and ``tuser`` the first beat of a page. The register ``WIDTH``
+gives the beats of a line (1 to 128, up to 4,096 pixels) and ``HEIGHT`` the
+lines of a page (1 to 8,191). Both are sampled when a page starts.
+
+=========================================== ==================================================
+Condition                                   Behaviour
+=========================================== ==================================================
+no page open, beat with ``tuser`` = 1       a page opens at line 0 and the beat is its first
+no page open, beat with ``tuser`` = 0       the beat is dropped and flag ``DROP`` is set
+page open, beat with ``tuser`` = 1          ``tuser`` is ignored and flag ``FRAME`` is set
+beat index ``WIDTH`` or more in a line      the beat is dropped and flag ``FRAME`` is set
+``tlast`` before beat ``WIDTH - 1``         the rest of the line is white and ``FRAME`` is set
+line ``HEIGHT - 1`` ends                    the page closes: every open component closes
+=========================================== ==================================================
+
+A line ends only at ``tlast``. A line longer than ``WIDTH`` beats therefore
+continues to drop beats until its ``tlast``.
+
+While the raster stop request from the sequencer is set and no page is open,
+the labeler accepts no beat (``s_axis_tready`` low). A page that has started is
+always finished first, so power-down waits for the end of the page.
+
+Components
+----------
+
+A component is a maximal set of black pixels of one page that are connected
+through their 8 neighbours. Its bounding box has left and right edges ``L`` and
+``R`` and top and bottom lines ``T`` and ``B``, so its width is ``w = R - L + 1``
+and its height ``h = B - T + 1``.
+
+A component *closes* once the line after its bottom line has been processed, or
+when the page closes. Components that close after the same line are queued in
+increasing order of the leftmost pixel of their bottom line. Every record
+follows this queue order.
+
+A component is classified as a *symbol* when it fits 32 x 32 and held a slot
+throughout. Otherwise it is sent as a *generic region*, with cause 0 (larger
+than 32 x 32) or 1 (no slot was free when it started, or it merged with such a
+component).
+
+Runs and labels
+~~~~~~~~~~~~~~~
+
+The labeler works on runs, which are maximal horizontal sequences of black
+pixels in one line. A line holds at most 512 runs. Runs beyond the 512th of a
+line are dropped as white and flag ``OVERFLOW`` is set.
+
+A run of line ``y`` joins a run ``[a, b]`` of line ``y - 1`` when the two
+overlap or touch diagonally: run ``[c, d]`` joins ``[a, b]`` if
+``a <= d + 1`` and ``b + 1 >= c``.
+
+The runs of a line are processed in increasing order of their start. For each
+run:
+
+1. If it joins no run of the previous line, it starts a new component. The new
+   component takes the lowest free slot. If no slot is free and a slot is held
+   by a closed component, the labeler waits until that slot is freed. If all 64
+   slots are held by open components, the new component gets no slot and will
+   be a generic region with cause 1.
+2. If it joins runs of the previous line that belong to several components,
+   these merge, one at a time, into the component of the leftmost joined run.
+   A merged component keeps its slot only if both parts hold one and the merged
+   box fits 32 x 32. The slot of the absorbed part is ORed into the kept one and
+   freed. Otherwise both slots are freed.
+3. The run is added to its component. When the box grows beyond 32 x 32, the
+   slot is freed. While the component holds a slot, the run's pixels are set in
+   it.
+
+A freed slot is cleared before it is reused. Slot rules use the state at the
+moment of each step, so the order above decides every spill. The reference
+model follows the same order.
+
+Each component in progress takes one of 256 labels. A label is in use from the
+component's first run until it closes. A label absorbed by a merge stays in use
+until the end of the line after the merge, because runs of the previous line
+still name it. A new component that finds no free label is dropped as white and
+flag ``OVERFLOW`` is set.
+
+Capacity
+~~~~~~~~
+
+From the memories, the densest raster that is classified in full has lines of
+up to 4,096 pixels and 512 runs, at most 64 components in progress at once that
+fit 32 x 32, and at most 256 labels in use. A 1,024-pixel line of CJK text
+holds about 62 components in progress, which is within the 64 slots. The 65th
+component in progress at one time is sent as a generic region. While a closed
+component holds a slot and none is free, the labeler holds ``s_axis_tready``
+low instead of spilling, because closed components free their slots without
+more input. The records therefore depend on the raster alone, never on the
+pacing of either stream.
+
+Slot scheme
+~~~~~~~~~~~
+
+There are 64 slots of 32 rows of 32 bits, in two SRAMs of 512 x 64 (slots 0 to
+31 in the first, 32 to 63 in the second). Slot ``s`` occupies words
+``16 (s mod 32)`` to ``16 (s mod 32) + 15``, and word ``k`` holds row ``2k`` in
+bits 31:0 and row ``2k + 1`` in bits 63:32. Pixel ``(x, y)`` of a component is
+set in bit ``x mod 32`` of row ``y mod 32``. Any component that fits 32 x 32
+therefore fits its slot without knowing its final edges.
+
+Every slot is cleared during memory initialisation, and a slot is cleared with
+16 writes when it is freed, so no stale or unknown bit reaches a lane or a
+record.
+
+Normalised bitmap
+~~~~~~~~~~~~~~~~~
+
+When a symbol component is read from its slot, its rows and columns are rotated
+so that the box starts at row 0 and column 0. Row ``i`` of the normalised bitmap
+``N`` is slot row ``(T + i) mod 32`` rotated right by ``L mod 32``, so that bit
+``j`` is pixel ``(L + j, T + i)``. Outside ``w x h`` the bitmap is zero. A
+normalised bitmap is sent as 16 words, word ``k`` holding row ``2k`` in bits
+31:0 and row ``2k + 1`` in bits 63:32. Dictionary symbols are stored the same
+way.
+
+Features
+~~~~~~~~
+
+From ``N``, with ``n`` black pixels, ``sx`` the sum of their column indices and
+``sy`` the sum of their row indices, a symbol component has the feature entry
+
+====== ======= ========================================
+Bits   Field   Value
+====== ======= ========================================
+4:0    W       ``w - 1``
+9:5    H       ``h - 1``
+19:10  N       ``n - 1``
+25:20  CX      ``floor(2 sx / n)``, 0 to 62
+31:26  CY      ``floor(2 sy / n)``, 0 to 62
+====== ======= ========================================
+
+Dictionary
+----------
+
+The dictionary holds up to 512 symbols. Symbol ``s`` lies in bank ``s mod 16``
+at entry ``s div 16``, in words ``16 (s div 16)`` to ``16 (s div 16) + 15`` of
+that bank's SRAM. Its feature entry is at feature SRAM ``s[1]``, word
+``s[8:2]``, bits ``32 s[0] + 31`` to ``32 s[0]``, so each feature SRAM read
+returns the entries of four consecutive symbols across the two SRAMs. A valid
+bit for each symbol is kept in flip-flops and cleared by the core reset.
+
+New symbols take the numbers 0, 1, 2 and so on, so consecutive new symbols go to
+banks round-robin. After symbol 511 the numbering wraps, and each new symbol
+replaces the oldest one (the same number). The feature SRAMs use words 0 to 127.
+
+Classification
+--------------
+
+Candidates
+~~~~~~~~~~
+
+Symbol ``s`` is a candidate of component ``c`` when it is valid and
+
+- ``|W_s - W_c| <= TOL_SIZE`` and ``|H_s - H_c| <= TOL_SIZE``,
+- ``|N_s - N_c| <= TOL_COUNT``,
+- ``|CX_s - CX_c| <= TOL_CENTROID`` and ``|CY_s - CY_c| <= TOL_CENTROID``,
+
+with the tolerances of register ``TOLERANCE`` as sampled when ``c`` entered the
+pruner. Each component is compared with the dictionary as it stands after the
+decision of the component before it. In particular, a new symbol made from
+component ``n`` is a candidate of ``n + 1`` exactly when it passes this test,
+and an entry that it replaced counts only as the new symbol.
+
+Scores
+~~~~~~
+
+For candidate ``s``, the mismatch map is ``M = N_c XOR N_s`` over the 32 x 32
+frame. The Hamming distance is the number of ones in ``M``. The weighted XOR
+``X`` gives each mismatch a weight equal to the number of mismatches in the 3 x 3
+window centred on it (itself included), with nothing outside the frame:
+
+``X = sum over p with M(p) = 1 of sum over q in the 3 x 3 window of p of M(q)``
+
+``X`` lies between the Hamming distance and 9 times it, so at most 9,216.
+
+Best match
+~~~~~~~~~~
+
+Candidates are ordered by ``X``, then by Hamming distance, then by symbol
+number, each ascending. The best candidate is the first in this order. The
+order is total, so the result does not depend on how candidates are grouped
+into rounds, which lane compares them, or when a new symbol joined a mask.
+
+Decision
+~~~~~~~~
+
+With the thresholds of register ``THRESHOLD`` as sampled when the component
+entered the pruner:
+
+============================================ =================================
+Condition                                    Outcome
+============================================ =================================
+a best candidate with ``X <= MATCH``         instance record (kind 0)
+otherwise a best candidate, ``X <= REFINE``  refinement record (kind 1)
+otherwise, or no candidate                   new symbol (kind 2)
+============================================ =================================
+
+A new symbol takes the next number, its bitmap and feature entry are written,
+its valid bit is set, and a new-symbol record is sent. The record says whether
+the symbol replaced an older one.
+
+Records
+-------
+
+Records leave on ``m_axis_`` in the queue order of their components, as 64-bit
+words. ``tuser`` carries the record kind on every word of a record and ``tlast``
+marks its last word.
+
+Instance, kind 0, one word:
+
+====== ==========================================
+Bits   Field
+====== ==========================================
+11:0   ``L``
+24:12  ``T``
+29:25  ``w - 1``
+34:30  ``h - 1``
+43:35  symbol number
+57:44  weighted XOR ``X`` of the match
+63:58  0
+====== ==========================================
+
+Refinement, kind 1, 17 words: a header in the instance format naming the
+reference symbol and its ``X``, then the 16 words of the component's normalised
+bitmap.
+
+New symbol, kind 2, 17 words: a header, then the 16 words of the bitmap.
+
+====== ==========================================
+Bits   Field
+====== ==========================================
+11:0   ``L``
+24:12  ``T``
+29:25  ``w - 1``
+34:30  ``h - 1``
+43:35  new symbol number
+53:44  ``n - 1``
+54     1 if an older symbol was replaced
+63:55  0
+====== ==========================================
+
+Generic region, kind 3, one word:
+
+====== ==========================================
+Bits   Field
+====== ==========================================
+11:0   ``L``
+24:12  ``T``
+36:25  ``R``
+49:37  ``B``
+50     cause: 0 too large, 1 no slot
+61:51  black pixels, saturating at 2,047
+63:62  0
+====== ==========================================
+
+Units of cls_core
+-----------------
+
+Data flows west to east and back. The labeler and the loader on the west side
+cut the raster into components, the pruner screens the dictionary, the lanes in
+the east compare, and the decision unit and the output packer on the west side
+finish.
+
+========== ============================================================ ==================================
+Unit       Job                                                          Memories
+========== ============================================================ ==================================
+labeler    runs, 8-connectivity, labels, boxes, slot writes, closing,   line runs 2 x 512x32, label table
+           reads each closed symbol out of its slot, normalised         256x64, component slots 2 x 512x64
+loader     fills the broadcast buffer, computes the feature entry
+pruner     screens the 512 feature entries, four a cycle                feature table 2 x 256x64
+lanes      ``NUM_LANES`` lanes compare, two rows a cycle, and the       dictionary 16 x 512x64
+           cross-lane minimum
+decision   thresholds, new symbols, bypass to the next mask, counters
+packer     record words onto ``m_axis_``
+========== ============================================================ ==================================
+
+Every SRAM output is registered in a flip-flop beside the macro's pin edge with
+no logic in front of it, because the 512 x 64 macro's clock-to-output at the
+slow corner is 6.4 to 6.7 ns of the 7.8 ns period. A read issued in cycle ``t``
+is therefore usable in cycle ``t + 2``.
+
+Labeler
+~~~~~~~
+
+The run extractor takes one beat a cycle when it has room and emits at most one
+run a cycle. A run can span beats. The runs of the current line are written with
+their labels into one line-run SRAM while the runs of the previous line are read
+from the other. The two swap at the end of every line.
+
+Label roots are kept in flip-flops, so that every label names its root
+directly after each merge and a lookup takes no SRAM access. The label table
+holds each root's box, black count (11 bits, saturating), slot and flags, and
+is read and written once for each run.
+
+After the last run of a line, the labeler walks the previous line's runs in
+order and closes every root that no run of the current line continued. Each
+closed component enters the component queue, eight entries deep, as a header:
+the box, the black count, the cause, whether it is a generic region, and for a
+symbol its slot. A closed symbol keeps its slot until the loader has read it.
+The labeler waits while the queue is full.
+
+At the end of a page, the walk closes every open component. The page then
+closes and flag ``PAGE`` is set.
+
+Loader and broadcast buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The broadcast buffer has two halves of 16 words. One half holds the component
+being compared, the other the next one, loaded from the component queue and
+then pruned. The loader reads the 16 words of a symbol's slot, one a cycle,
+rotates them into the normalised bitmap, and then clears the slot with 16 writes
+and frees it while the pruner runs. Its slot accesses take priority, and the
+labeler waits for them. While loading, the loader counts the black pixels and
+their column and row sums, then divides for ``CX`` and ``CY`` (six quotient bits
+each). A generic region takes a half as well, needs no pruning and no rounds,
+and is passed to the packer in its turn.
+
+Pruner
+~~~~~~
+
+The pruner reads the two feature SRAMs at the same word, four entries a cycle,
+over 128 cycles, and builds a 32-bit candidate mask for each bank: bit ``e`` of
+bank ``b``'s mask is symbol ``16 e + b``.
+
+Lanes
+~~~~~
+
+In each round, every lane takes the lowest candidate of its bank's mask (at 8
+lanes, of its first bank and then of its second), reads that symbol two rows a
+cycle from its own bank, and compares it with the two rows that the broadcast
+sends in the same cycle. A round takes 16 cycles and compares one candidate in
+every lane that has one. Rounds follow each other without a gap until every
+mask is empty.
+
+For each pair of rows, a lane forms the mismatch rows, and once the next row is
+known it weights each mismatch by the 3 x 3 window and adds the row's weighted
+sum and popcount to its accumulators. After the last row it closes the
+candidate with ``X``, the Hamming distance and the symbol number. The cross-lane
+minimum runs west along each lane channel, by the order of the best match,
+then merges the two channels.
+
+Decision
+~~~~~~~~
+
+The decision unit keeps the best result over the rounds of a component. After
+the last round it applies the thresholds and sends the record's header and
+bitmap to the packer. For a new symbol it writes the 16 bitmap words into the
+bank of the new number through that lane's port, writes the feature entry with
+a bit-masked write, sets the valid bit, and recomputes the new symbol's bit in
+the next component's mask if that mask has been built or is being built. The
+pruner pauses and drains its reads for this write, so the bit is the same
+whether the pruner read the entry before or after it.
+
+The lanes start the next component's first round only after the decision has
+been made and any new symbol has been written. Every component is therefore
+compared with the dictionary as it stands after the previous decision, a
+replaced entry is never compared half old and half new, and a component with an
+empty mask cannot be decided before the previous new symbol reaches its mask.
+
+Decision loop
+~~~~~~~~~~~~~
+
+From the cycle in which the farthest lane issues its last row read to the cycle
+in which the packer holds the decision record's first word takes at most 12
+cycles. An assertion in the decision unit checks this bound.
+
+============================================== ==========
+Step                                           Cycles
+============================================== ==========
+SRAM read and output register                  2
+mismatch rows, window weights and popcounts    2
+accumulate and close the candidate             1
+reduction along the lane channel to the west   3
+merge of the two channels                      1
+threshold and record header                    1
+packer input register                          1
+spare                                          1
+total                                          12
+============================================== ==========
+
+Throughput
+~~~~~~~~~~
+
+============================================================= ===============
+Item                                                          Cycles
+============================================================= ===============
+one candidate in one lane (32 rows, 2 a cycle)                16
+one round of 16 lanes, one candidate each                     16
+pruning one component, overlapped with comparing the previous 128
+dense page: 100 of 512 symbols, busiest bank 10.4 on average  167
+decision after the last round, before the next round starts   11
+new symbol: 16-word bank write, lanes stalled                 17
+budget per component on the dense page                        200
+============================================================= ===============
+
+The register ``PERF_CYCLES`` counts core clock cycles from the first round after
+the counters were cleared to the most recent decision, and ``COUNT_CLASSIFIED``
+counts the decisions. The testbench prints their quotient over the dense strip
+as ``FIGURE component_cycles N``. The limit is 200.
+
+Output packer
+~~~~~~~~~~~~~
+
+The packer holds a short FIFO of record words in front of ``m_axis_``. The
+decision unit stalls while the FIFO is full, so back-pressure on ``m_axis_``
+slows the block but never changes a record.
+
+Memory map
+----------
+
+============================ ======= ============================================ ======================
+SRAM                         Count   Word                                         Instance
+============================ ======= ============================================ ======================
+dictionary bank 512 x 64     16      entry ``e`` of bank ``b``, rows 2k and 2k+1  ``u_lanes.gen_bank[b]``
+feature table 256 x 64       2       entries ``4a + 2f`` and ``4a + 2f + 1``      ``u_pruner.gen_feature[f]``
+component slots 512 x 64     2       slot words, see the slot scheme              ``u_labeler.gen_slot[i]``
+line runs 512 x 32           2       run: start 11:0, end 23:12, label 31:24      ``u_labeler.gen_runs[i]``
+label table 256 x 64         1       box, count, slot and flags of a root         ``u_labeler.u_labels``
+============================ ======= ============================================ ======================
+
+All SRAM contents are unknown after VDD_CLS returns. The core rebuilds valid
+state during initialisation: it clears every slot word (512 cycles, both slot
+SRAMs at once) and the symbol valid bits, and starts new symbols at number 0.
+The line runs are read only up to the count written in the same page, and each
+label entry is written when its label is taken. Initialisation-done rises when
+the slots are clear.
+
+Clocks
+------
+
+============ ============ ================== ============== ===========================
+Clock        Port         Period (func)      Period (shift) Used by
+============ ============ ================== ============== ===========================
+``clk``      ``clk``      7.8125 ns          40 ns          ``cls_core``, clock gate
+``axil_clk`` ``axil_clk`` 15.625 ns          40 ns          AXI4-Lite, registers,
+                                                            sequencer
+============ ============ ================== ============== ===========================
+
+``axil_clk`` is divided by two from ``clk`` outside the block, and its rising
+edges coincide with every second rising edge of ``clk``. The two are timed as
+one synchronous system: a path between them has one ``clk`` period, and no
+synchronizer sits between them. ``cls_core`` runs on ``clk`` through the
+always-on clock gate, which the sequencer opens and closes.
+
+Resets
+------
+
+Both reset ports are synchronized to their clocks for assertion as well as
+release, by two flip-flops that take the port as data. A reset therefore acts
+at a clock edge, and no flop of a running domain changes between edges. Both
+clocks must run while a reset is held.
+
+============== ========================================== ==========================================
+Reset          Alone, it does                             Minimum length
+============== ========================================== ==========================================
+``rst_n``      clears ``cls_core``: every stream          4 ``clk`` cycles (2 ``axil_clk`` cycles)
+               transfer stops at a clock edge, a record
+               in progress is cut off, the dictionary is
+               emptied and the slots are cleared again;
+               the registers and the power state stay
+``axil_rst_n`` clears the registers and the sequencer,     4 ``axil_clk`` cycles (8 ``clk`` cycles)
+               which resets into the last power-down
+               step: clamps set, core clock stopped, core
+               reset held, ``pwr_req`` low; it reaches
+               OFF once ``pwr_ack`` is low
+============== ========================================== ==========================================
+
+The core's reset is ``rst_n`` after its synchronizer, ANDed with the
+sequencer's core reset, and passes one more synchronizer on the gated core
+clock inside ``cls_core`` for its release. While a domain is in reset, no port
+of that domain accepts or offers a transfer. The first access after a reset
+ends is accepted normally: an AXI4-Lite request in the first ``axil_clk`` cycle
+after ``axil_rst_n`` is synchronized high is served.
+
+Power sequence
+--------------
+
+The sequencer runs on ``axil_clk``. The register ``CONTROL.POWER`` states the
+wanted power, and the sequencer moves towards it one step at a time.
+
+======= ============================================== ====================================================
+Step    Power-up (from OFF)                            Power-down (from ON)
+======= ============================================== ====================================================
+1       raise ``pwr_req`` and wait for ``pwr_ack``     ask the core to stop at the end of the page, and
+                                                       wait until it has stopped
+2       open the core clock with core reset held for   close the raster input at the top
+        4 ``axil_clk`` cycles
+3       clear the clamp enable while core reset is     wait until ``cls_core`` is idle and every record
+        still held                                     has left
+4       release core reset and wait for                set the clamp enable, stop the core clock and
+        initialisation-done                            assert core reset
+5       open the raster input and report ON            lower ``pwr_req``, wait for ``pwr_ack`` low, and
+                                                       report OFF
+======= ============================================== ====================================================
+
+An interrupt cause is set when ON or OFF is reached. A power-down waits for the
+current page to end. A page that never ends leaves the sequencer in step 1 of
+power-down, where ``STATUS`` shows it.
+
+Test mode
+---------
+
+With ``test_mode`` at 1, the clamp enable is forced to 0, ``pwr_req`` to 1, both
+resets come straight from their ports past the synchronizers, and the core
+clock gate is opened by its test enable. VDD_CLS stays on during test. Scan uses
+muxed flip-flops: 16 chains in ``cls_core`` and chain 16 in the always-on logic
+on ``axil_clk``. No chain ends on a synchronizer's first stage.
