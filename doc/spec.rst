@@ -79,9 +79,9 @@ increasing order of the leftmost pixel of their bottom line. Every record
 follows this queue order.
 
 A component is classified as a *symbol* when it fits 32 x 32 and held a slot
-throughout. Otherwise it is sent as a *generic region*, with cause 0 (larger
-than 32 x 32) or 1 (no slot was free when it started, or it merged with such a
-component).
+throughout. Otherwise it is sent as a *generic region*. Its cause is 0 when the
+box is wider or taller than 32, and 1 otherwise (no slot was free when it
+started, or it merged with such a component).
 
 Runs and labels
 ~~~~~~~~~~~~~~~
@@ -98,10 +98,11 @@ The runs of a line are processed in increasing order of their start. For each
 run:
 
 1. If it joins no run of the previous line, it starts a new component. The new
-   component takes the lowest free slot. If no slot is free and a slot is held
-   by a closed component, the labeler waits until that slot is freed. If all 64
-   slots are held by open components, the new component gets no slot and will
-   be a generic region with cause 1.
+   component takes the lowest free slot. If no slot is free, the labeler waits
+   until one is, unless all 64 slots are held by open components. In that case
+   the new component gets no slot and will be a generic region with cause 1. A
+   slot held by a closed component, or being cleared, is freed without more
+   input, so waiting for it cannot deadlock.
 2. If it joins runs of the previous line that belong to several components,
    these merge, one at a time, into the component of the leftmost joined run.
    A merged component keeps its slot only if both parts hold one and the merged
@@ -201,8 +202,8 @@ Symbol ``s`` is a candidate of component ``c`` when it is valid and
 - ``|N_s - N_c| <= TOL_COUNT``,
 - ``|CX_s - CX_c| <= TOL_CENTROID`` and ``|CY_s - CY_c| <= TOL_CENTROID``,
 
-with the tolerances of register ``TOLERANCE`` as sampled when ``c`` entered the
-pruner. Each component is compared with the dictionary as it stands after the
+with the tolerances of register ``TOLERANCE`` as sampled when the header of
+``c`` entered the loader. Each component is compared with the dictionary as it stands after the
 decision of the component before it. In particular, a new symbol made from
 component ``n`` is a candidate of ``n + 1`` exactly when it passes this test,
 and an entry that it replaced counts only as the new symbol.
@@ -230,8 +231,8 @@ into rounds, which lane compares them, or when a new symbol joined a mask.
 Decision
 ~~~~~~~~
 
-With the thresholds of register ``THRESHOLD`` as sampled when the component
-entered the pruner:
+With the thresholds of register ``THRESHOLD`` as sampled when the header of the
+component entered the loader:
 
 ============================================ =================================
 Condition                                    Outcome
@@ -345,8 +346,10 @@ the box, the black count, the cause, whether it is a generic region, and for a
 symbol its slot. A closed symbol keeps its slot until the loader has read it.
 The labeler waits while the queue is full.
 
-At the end of a page, the walk closes every open component. The page then
-closes and flag ``PAGE`` is set.
+At the end of a page, the walk after line ``HEIGHT - 1`` first closes the
+components that this line did not continue, as after any line. Then every
+component still open closes, in order of the leftmost pixel of its bottom line,
+which is the last line. The page then closes and flag ``PAGE`` is set.
 
 Loader and broadcast buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -439,10 +442,11 @@ new symbol: 16-word bank write, lanes stalled                 17
 budget per component on the dense page                        200
 ============================================================= ===============
 
-The register ``PERF_CYCLES`` counts core clock cycles from the first round after
-the counters were cleared to the most recent decision, and ``COUNT_CLASSIFIED``
-counts the decisions. The testbench prints their quotient over the dense strip
-as ``FIGURE component_cycles N``. The limit is 200.
+The register ``PERF_CYCLES`` holds the number of core clock cycles from the
+first lane start after the counters were cleared to the most recent decision.
+The testbench divides it by the sum of ``MATCHES``, ``REFINEMENTS`` and
+``NEW_SYMBOLS`` over the dense strip and prints the result as
+``FIGURE component_cycles N``. The limit is 200.
 
 Output packer
 ~~~~~~~~~~~~~
@@ -454,15 +458,15 @@ slows the block but never changes a record.
 Memory map
 ----------
 
-============================ ======= ============================================ ======================
+============================ ======= ============================================ ===============================
 SRAM                         Count   Word                                         Instance
-============================ ======= ============================================ ======================
-dictionary bank 512 x 64     16      entry ``e`` of bank ``b``, rows 2k and 2k+1  ``u_lanes.gen_bank[b]``
-feature table 256 x 64       2       entries ``4a + 2f`` and ``4a + 2f + 1``      ``u_pruner.gen_feature[f]``
-component slots 512 x 64     2       slot words, see the slot scheme              ``u_labeler.gen_slot[i]``
-line runs 512 x 32           2       run: start 11:0, end 23:12, label 31:24      ``u_labeler.gen_runs[i]``
+============================ ======= ============================================ ===============================
+dictionary bank 512 x 64     16      entry ``e`` of bank ``b``, rows 2k and 2k+1  ``u_lanes.gen_bank[b].u_sram``
+feature table 256 x 64       2       entries ``4a + 2f`` and ``4a + 2f + 1``      ``u_pruner.gen_feature[f].u_sram``
+component slots 512 x 64     2       slot words, see the slot scheme              ``u_labeler.gen_slot[i].u_sram``
+line runs 512 x 32           2       run: start 11:0, end 23:12, label 31:24      ``u_labeler.gen_runs[i].u_sram``
 label table 256 x 64         1       box, count, slot and flags of a root         ``u_labeler.u_labels``
-============================ ======= ============================================ ======================
+============================ ======= ============================================ ===============================
 
 All SRAM contents are unknown after VDD_CLS returns. The core rebuilds valid
 state during initialisation: it clears every slot word (512 cycles, both slot
