@@ -1,0 +1,57 @@
+# JBIG2 symbol classifier build
+
+NUM_LANES ?= 16
+PYTHON ?= python3
+SIGNOFF ?= signoff
+LEVELS := cls_core jbig2_cls
+
+.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan clean
+
+all: ci
+
+# Generate test cases from the reference model
+cases:
+	$(PYTHON) model/gen_cases.py
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+# Lint the RTL
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-UNUSEDPARAM -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+		-Irtl --top-module jbig2_cls rtl/*.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_512x32_c2_bm_bist.v \
+		-DFUNCTIONAL --bbox-unsup -Wno-fatal
+
+# Run the testbench under sign-off
+bench:
+	$(SIGNOFF) run signoff/jbig2_cls.toml --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	$(SIGNOFF) run signoff/jbig2_cls.toml --only mutants --out build/signoff/mutants
+
+# Check constraints of each level on its placed or synthesized design
+early: build/cls_core/4_place.def build/jbig2_cls/synth.v
+	$(SIGNOFF) run signoff/cls_core.toml --early build/cls_core/4_place.def --out build/signoff/cls_core.early
+	$(SIGNOFF) run signoff/jbig2_cls.toml --early build/jbig2_cls/synth.v --out build/signoff/jbig2_cls.early
+
+# Hold the placed core to the floorplan and scan targets
+check-floorplan: build/cls_core/4_place.def
+	$(PYTHON) scripts/check_floorplan.py --level cls_core --def build/cls_core/4_place.def
+
+# Test command of the project
+ci: lint bench early check-floorplan
+
+# Whole sign-off of every level
+signoff:
+	$(SIGNOFF) run signoff/cls_core.toml
+	$(SIGNOFF) run signoff/jbig2_cls.toml
+
+clean:
+	rm -rf build/*
+
+include tools/synth.mk
+include tools/layout.mk

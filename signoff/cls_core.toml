@@ -1,0 +1,32 @@
+# Hardened core on VDD_CLS
+include = "signoff/cls_core.limits.toml"
+design = "designs/cls_core.json"
+
+[files]
+synth = "build/cls_core/synth.v"
+def = "build/cls_core/final.def"
+gds = "build/cls_core/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cls_core.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cls_core_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# Scan is stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds the enable low"

@@ -1,0 +1,43 @@
+# Top level with the always-on logic and the hardened core
+include = "signoff/jbig2_cls.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/jbig2_cls/synth.v"
+def = "build/jbig2_cls/final.def"
+gds = "build/jbig2_cls/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jbig2_cls.sdc"]
+
+[[mode]]
+name = "standby"
+sdc = ["constraints/jbig2_cls_standby.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jbig2_cls_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "cls_core"
+lef = "build/cls_core/cls_core.lef"
+gds = "build/cls_core/final.gds"
+lib = { slow = "build/cls_core/cls_core_slow.lib", typical = "build/cls_core/cls_core_typ.lib", fast = "build/cls_core/cls_core_fast.lib" }
+report = "build/signoff/cls_core/report.json"
+
+# Scan is stitched in the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis; functional mode holds the enable low"
