@@ -1,0 +1,154 @@
+"""Procedural glyphs and text pages"""
+
+import numpy as np
+
+NEIGHBOURS = [(dy, dx) for dy in (-1, 0, 1) for dx in (-1, 0, 1) if dy or dx]
+
+
+def count_components(bitmap):
+    black = set(zip(*np.nonzero(bitmap)))
+    count = 0
+    while black:
+        count += 1
+        stack = [black.pop()]
+        while stack:
+            y, x = stack.pop()
+            for dy, dx in NEIGHBOURS:
+                pixel = (y + dy, x + dx)
+                if pixel in black:
+                    black.remove(pixel)
+                    stack.append(pixel)
+    return count
+
+
+def draw_stroke(canvas, points, thickness):
+    height, width = canvas.shape
+    for (y0, x0), (y1, x1) in zip(points, points[1:]):
+        steps = int(max(abs(y1 - y0), abs(x1 - x0)) * 2) + 1
+        for t in np.linspace(0.0, 1.0, steps):
+            y = int(round(y0 + (y1 - y0) * t))
+            x = int(round(x0 + (x1 - x0) * t))
+            canvas[max(y, 0):min(y + thickness, height), max(x, 0):min(x + thickness, width)] = 1
+
+
+# radicals drawn into a region (top, left, height, width)
+def radical_frame(rng, canvas, top, left, height, width, pen):
+    bottom, right = top + height - pen, left + width - pen
+    draw_stroke(canvas, [(top, left), (top, right), (bottom, right), (bottom, left), (top, left)], pen)
+    for _ in range(rng.integers(0, 3)):
+        y = int(rng.integers(top + 3, bottom - 2)) if bottom - top > 6 else top
+        draw_stroke(canvas, [(y, left), (y, right)], pen)
+
+
+def radical_cross(rng, canvas, top, left, height, width, pen):
+    y = top + int(rng.integers(height // 4, height // 2 + 1))
+    x = left + int(rng.integers(width // 3, 2 * width // 3 + 1))
+    draw_stroke(canvas, [(y, left), (y, left + width - pen)], pen)
+    draw_stroke(canvas, [(top, x), (top + height - pen, x)], pen)
+    if rng.random() < 0.6:
+        draw_stroke(canvas, [(y + 1, x), (top + height - pen, left)], pen)
+    if rng.random() < 0.6:
+        draw_stroke(canvas, [(y + 1, x), (top + height - pen, left + width - pen)], pen)
+
+
+def radical_person(rng, canvas, top, left, height, width, pen):
+    peak = left + int(rng.integers(width // 3, 2 * width // 3 + 1))
+    draw_stroke(canvas, [(top, peak), (top + height - pen, left)], pen)
+    draw_stroke(canvas, [(top + height // 3, peak), (top + height - pen, left + width - pen)], pen)
+    if rng.random() < 0.5:
+        draw_stroke(canvas, [(top + height // 2, left + 1), (top + height // 2, left + width - pen)], pen)
+
+
+def radical_hook(rng, canvas, top, left, height, width, pen):
+    x = left + int(rng.integers(width // 2, width - pen + 1))
+    draw_stroke(canvas, [(top, left), (top, x), (top + height - pen, x), (top + height - 3, x - 3)], pen)
+    if rng.random() < 0.7:
+        y = top + int(rng.integers(height // 3, 2 * height // 3 + 1))
+        draw_stroke(canvas, [(y, left), (y, x)], pen)
+
+
+def radical_bars(rng, canvas, top, left, height, width, pen):
+    bars = int(rng.integers(2, 4))
+    gap = max((height - pen) // (bars - 1), pen + 2)
+    for index in range(bars):
+        y = top + index * gap
+        if y + pen > top + height:
+            break
+        inset = int(rng.integers(0, max(width // 5, 1)))
+        draw_stroke(canvas, [(y, left + inset), (y, left + width - pen - inset)], pen)
+
+
+def radical_dots(rng, canvas, top, left, height, width, pen):
+    dots = int(rng.integers(2, 4))
+    step = max(height // dots, 4)
+    for index in range(dots):
+        y = top + index * step + 1
+        length = int(rng.integers(2, 5))
+        x = left + int(rng.integers(0, max(width - length - pen, 1)))
+        draw_stroke(canvas, [(y, x), (min(y + length, top + height - pen), x + length)], pen)
+
+
+RADICALS = [radical_frame, radical_cross, radical_person, radical_hook, radical_bars, radical_dots]
+WEIGHTS = np.array([3, 3, 2, 2, 2, 2], dtype=float) / 14.0
+
+
+def make_character(rng, size):
+    canvas = np.zeros((size, size), dtype=np.uint8)
+    pen = 2
+    layout = rng.choice(["single", "left_right", "top_bottom"], p=[0.3, 0.45, 0.25])
+    if layout == "single":
+        regions = [(0, 0, size, size)]
+    elif layout == "left_right":
+        split = int(size * rng.uniform(0.3, 0.45))
+        regions = [(0, 0, size, split), (0, split + 3, size, size - split - 3)]
+    else:
+        split = int(size * rng.uniform(0.3, 0.45))
+        regions = [(0, 0, split, size), (split + 3, 0, size - split - 3, size)]
+    for top, left, height, width in regions:
+        radical = RADICALS[rng.choice(len(RADICALS), p=WEIGHTS)]
+        radical(rng, canvas, top, left, height, width, pen)
+    return canvas
+
+
+def make_font(rng, count, sizes=(24, 28)):
+    return [make_character(rng, int(rng.integers(sizes[0], sizes[1] + 1))) for _ in range(count)]
+
+
+def add_noise(rng, bitmap, flips):
+    """Flip a few edge pixels without joining or splitting components."""
+    target = count_components(bitmap)
+    noisy = bitmap.copy()
+    padded = np.pad(noisy, 1)
+    black_neighbours = sum(np.roll(np.roll(padded, dy, 0), dx, 1)
+                           for dy, dx in NEIGHBOURS)[1:-1, 1:-1]
+    edge = np.argwhere((noisy == 1) & (black_neighbours < 8) | (noisy == 0) & (black_neighbours > 0))
+    done = 0
+    for index in rng.permutation(len(edge)):
+        if done == flips:
+            break
+        y, x = edge[index]
+        noisy[y, x] ^= 1
+        if count_components(noisy) != target:
+            noisy[y, x] ^= 1
+            continue
+        done += 1
+    return noisy
+
+
+def text_document(rng, font, lines, width_px, pitch, advance, first_top, choose, flips):
+    """Image of a text document, characters from choose(rng) with scanning noise."""
+    height = first_top + lines * pitch + pitch
+    image = np.zeros((height, width_px), dtype=np.uint8)
+    columns = (width_px - 4) // advance
+    for line in range(lines):
+        top = first_top + line * pitch
+        for column in range(columns):
+            glyph = font[choose(rng)]
+            glyph = add_noise(rng, glyph, int(rng.integers(flips[0], flips[1] + 1)))
+            size = glyph.shape[0]
+            y = top + (30 - size) // 2
+            x = 2 + column * advance + (advance - 3 - size) // 2
+            if y < 0:
+                continue
+            image[y:y + size, x:x + size] |= glyph
+    return image
