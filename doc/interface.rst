@@ -95,7 +95,7 @@ Offset Name                 Access Reset       Fields
 0x040  ``GENERIC_REGIONS``  RO     0           generic-region records
 0x044  ``PERF_CYCLES``      RO     0           core cycles from the first round to the last
                                                decision, see the specification
-0x048  ``DICTIONARY``       RO     0           8:0 next symbol number; 9 full
+0x048  ``DICTIONARY``       RO     0           8:0 next symbol number; 9 full (symbol 511 was written)
 ====== ==================== ====== =========== ===================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` are both

@@ -59,7 +59,8 @@ line ``HEIGHT - 1`` ends                    the page closes: every open componen
 =========================================== ==================================================
 
 A line ends only at ``tlast``. A line longer than ``WIDTH`` beats therefore
-continues to drop beats until its ``tlast``.
+continues to drop beats until its ``tlast``, and a dropped beat with ``tlast``
+still ends the line.
 
 While the raster stop request from the sequencer is set and no page is open,
 the labeler accepts no beat (``s_axis_tready`` low). A page that has started is
@@ -104,7 +105,8 @@ run:
    slot held by a closed component, or being cleared, is freed without more
    input, so waiting for it cannot deadlock.
 2. If it joins runs of the previous line that belong to several components,
-   these merge, one at a time, into the component of the leftmost joined run.
+   these merge, one at a time from left to right in the order of their
+   leftmost joined run, into the component of the leftmost joined run.
    A merged component keeps its slot only if both parts hold one and the merged
    box fits 32 x 32. The slot of the absorbed part is ORed into the kept one and
    freed. Otherwise both slots are freed.
@@ -120,7 +122,8 @@ Each component in progress takes one of 256 labels. A label is in use from the
 component's first run until it closes. A label absorbed by a merge stays in use
 until the end of the line after the merge, because runs of the previous line
 still name it. A new component that finds no free label is dropped as white and
-flag ``OVERFLOW`` is set.
+flag ``OVERFLOW`` is set. Its run is not stored for the next line but still
+counts towards the 512 runs of its line.
 
 Capacity
 ~~~~~~~~
