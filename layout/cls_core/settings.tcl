@@ -1,0 +1,35 @@
+# cls_core layout settings
+
+# Outline in um
+set die_width 4650
+set die_height 1337
+set core_margin 5
+
+# Memory placement
+set keepout_pin 10
+set keepout_other 5
+set bank_pitch 804.5
+
+# Routing layers
+set min_route_layer Metal2
+set max_route_layer TopMetal1
+set max_clock_layer Metal5
+
+# Placement
+set place_density 0.70
+
+# Flops that keep their plain cell (glob patterns on instance names)
+set scan_exempt {}
+
+# Power grid straps: width and pitch of each pair in um
+set strap_metal4 {2.0 50.0}
+set strap_metal5 {5.0 50.0}
+set strap_topmetal1 {10.0 100.0}
+set supply_taps 6
+set supply_tap_size 10.0
+set place_timing_driven 1
+
+# Global routing capacity left to the router on each layer
+# Metal2 and Metal3 are held back most because crowding them slows detailed routing. Holding
+# them back further (0.65 and 0.5) raised the overflow from 5,468 to 7,387 tracks on this floorplan.
+set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}

@@ -1,0 +1,28 @@
+# jbig2_cls layout settings
+
+# Outline in um, with cls_core east of the always-on column
+set die_width 4750
+set die_height 1357
+set core_margin 5
+set always_on_width 80
+set block_inset 10
+
+# Routing layers
+set min_route_layer Metal2
+set max_route_layer TopMetal1
+set max_clock_layer Metal5
+
+# Power grid straps in the always-on column: width and pitch of each pair in um
+set strap_metal4 {2.0 20.0}
+set strap_metal5 {5.0 50.0}
+set strap_topmetal1 {10.0 40.0}
+set always_on_taps 4
+set supply_tap_size 10.0
+
+# Placement
+set place_density 0.70
+set place_timing_driven 1
+set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+
+# Flops that keep their plain cell (glob patterns on instance names)
+set scan_exempt {}
