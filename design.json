@@ -1,23 +1,32 @@
 {
   "top": "jbig2_cls",
   "files": [
-    "rtl/sram_sp.v",
     "rtl/clock_gate.v",
-    "rtl/sync_2ff.v",
-    "rtl/reset_sync.v",
+    "rtl/cls_core.v",
+    "rtl/core_regs.v",
+    "rtl/decision.v",
     "rtl/labeler.v",
+    "rtl/labeler_extract.v",
+    "rtl/labeler_fifo.v",
+    "rtl/labeler_lowest.v",
     "rtl/lane.v",
     "rtl/lane_array.v",
+    "rtl/lane_first_set.v",
+    "rtl/lane_popcount.v",
+    "rtl/lane_select.v",
     "rtl/loader.v",
-    "rtl/pruner.v",
-    "rtl/decision.v",
+    "rtl/loader_popcount.v",
     "rtl/packer.v",
-    "rtl/core_regs.v",
-    "rtl/cls_core.v",
-    "rtl/isolation_clamp.v",
+    "rtl/pruner.v",
+    "rtl/pruner_screen.v",
+    "rtl/reset_sync.v",
+    "rtl/sram_sp.v",
+    "rtl/sync_2ff.v",
     "rtl/axil_slave.v",
+    "rtl/isolation_clamp.v",
+    "rtl/jbig2_cls.v",
     "rtl/power_sequencer.v",
-    "rtl/jbig2_cls.v"
+    "rtl/reset_sync_port.v"
   ],
   "inc": [],
   "clocks": [
@@ -77,7 +86,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x32_c2_bm_bist"
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "cls_core"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

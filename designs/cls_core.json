@@ -1,19 +1,27 @@
 {
   "top": "cls_core",
   "files": [
-    "rtl/sram_sp.v",
     "rtl/clock_gate.v",
-    "rtl/sync_2ff.v",
-    "rtl/reset_sync.v",
+    "rtl/cls_core.v",
+    "rtl/core_regs.v",
+    "rtl/decision.v",
     "rtl/labeler.v",
+    "rtl/labeler_extract.v",
+    "rtl/labeler_fifo.v",
+    "rtl/labeler_lowest.v",
     "rtl/lane.v",
     "rtl/lane_array.v",
+    "rtl/lane_first_set.v",
+    "rtl/lane_popcount.v",
+    "rtl/lane_select.v",
     "rtl/loader.v",
-    "rtl/pruner.v",
-    "rtl/decision.v",
+    "rtl/loader_popcount.v",
     "rtl/packer.v",
-    "rtl/core_regs.v",
-    "rtl/cls_core.v"
+    "rtl/pruner.v",
+    "rtl/pruner_screen.v",
+    "rtl/reset_sync.v",
+    "rtl/sram_sp.v",
+    "rtl/sync_2ff.v"
   ],
   "inc": [],
   "clocks": [
@@ -31,10 +39,11 @@
   "bench": {
     "top": "jbig2_cls_tb",
     "files": [
-      "rtl/isolation_clamp.v",
       "rtl/axil_slave.v",
-      "rtl/power_sequencer.v",
+      "rtl/isolation_clamp.v",
       "rtl/jbig2_cls.v",
+      "rtl/power_sequencer.v",
+      "rtl/reset_sync_port.v",
       "tb/jbig2_cls_tb.sv"
     ],
     "inc": [

@@ -1,0 +1,933 @@
+// Component labeler
+
+module labeler (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire [31:0] s_axis_tdata,
+    input  wire        s_axis_tvalid,
+    output wire        s_axis_tready,
+    input  wire        s_axis_tlast,
+    input  wire        s_axis_tuser,
+    input  wire [7:0]  cfg_width,
+    input  wire [12:0] cfg_height,
+    input  wire        raster_stop,
+    output wire        raster_stopped,
+    output wire        page_open,
+    output wire        labeler_idle,
+    output wire        init_done,
+    output wire [4:0]  events,
+    output wire        cq_valid,
+    input  wire        cq_ready,
+    output wire [68:0] cq_header,
+    input  wire        slot_req,
+    input  wire        slot_we,
+    input  wire [9:0]  slot_addr,
+    output wire [63:0] slot_rdata,
+    input  wire        slot_release,
+    input  wire [5:0]  slot_release_id
+);
+
+    localparam S_IDLE        = 5'd0;
+    localparam S_JOIN        = 5'd1;
+    localparam S_WRITEBACK   = 5'd2;
+    localparam S_LOAD        = 5'd3;
+    localparam S_LOAD_WAIT   = 5'd4;
+    localparam S_LOAD_DATA   = 5'd5;
+    localparam S_MERGE       = 5'd6;
+    localparam S_MERGE_WAIT  = 5'd7;
+    localparam S_MERGE_DATA  = 5'd8;
+    localparam S_OR_READ     = 5'd9;
+    localparam S_OR_WAIT     = 5'd10;
+    localparam S_OR_CAPTURE  = 5'd11;
+    localparam S_OR_WRITE    = 5'd12;
+    localparam S_NEW         = 5'd13;
+    localparam S_ADD         = 5'd14;
+    localparam S_EOL         = 5'd15;
+    localparam S_WALK        = 5'd16;
+    localparam S_CLOSE_WAIT  = 5'd17;
+    localparam S_CLOSE_DATA  = 5'd18;
+    localparam S_CLOSE_PUSH  = 5'd19;
+    localparam S_LINE_DONE   = 5'd20;
+
+    localparam FETCH_DEPTH = 3'd4;
+
+    // Slot clearing after reset
+    reg  [9:0] init_count;
+    reg        init_finished;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            init_count <= 10'd0;
+            init_finished <= 1'b0;
+        end else if (!init_finished) begin
+            init_count <= init_count + 10'd1;
+            if (init_count == 10'd511) begin
+                init_finished <= 1'b1;
+            end
+        end
+    end
+
+    assign init_done = init_finished;
+
+    // Run extraction
+    wire        run_push;
+    wire [25:0] run_push_data;
+    wire        run_full;
+    wire        run_not_empty;
+    wire [25:0] run_head;
+    wire        run_pop;
+    wire        page_done;
+    wire        drop_event;
+    wire        frame_event;
+    wire        run_overflow_event;
+
+    labeler_extract u_extract (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(init_finished),
+        .s_axis_tdata(s_axis_tdata),
+        .s_axis_tvalid(s_axis_tvalid),
+        .s_axis_tready(s_axis_tready),
+        .s_axis_tlast(s_axis_tlast),
+        .s_axis_tuser(s_axis_tuser),
+        .cfg_width(cfg_width),
+        .cfg_height(cfg_height),
+        .raster_stop(raster_stop),
+        .page_done(page_done),
+        .page_open(page_open),
+        .raster_stopped(raster_stopped),
+        .run_push(run_push),
+        .run_data(run_push_data),
+        .run_full(run_full),
+        .drop_event(drop_event),
+        .frame_event(frame_event),
+        .overflow_event(run_overflow_event)
+    );
+
+    labeler_fifo #(
+        .WIDTH(26),
+        .DEPTH_LOG2(3)
+    ) u_run_fifo (
+        .clk(clk),
+        .rst_n(rst_n),
+        .clear(1'b0),
+        .push(run_push),
+        .push_data(run_push_data),
+        .pop(run_pop),
+        .not_empty(run_not_empty),
+        .full(run_full),
+        .head(run_head)
+    );
+
+    // Engine state
+    reg  [4:0]  state;
+    reg  [4:0]  writeback_return;
+    reg  [12:0] line;
+    reg         current_bank;
+    reg  [9:0]  previous_count;
+    reg  [9:0]  current_count;
+    reg  [11:0] run_left;
+    reg  [11:0] run_right;
+    reg         joined;
+    reg         page_end_pending;
+    reg         final_walk;
+    reg  [12:0] walk_bottom;
+
+    // Entry of the target root
+    reg         target_valid;
+    reg         target_dirty;
+    reg  [7:0]  target_root;
+    reg  [11:0] target_left;
+    reg  [11:0] target_right;
+    reg  [12:0] target_top;
+    reg  [10:0] target_count;
+    reg  [5:0]  target_slot;
+    reg         target_has_slot;
+
+    reg  [7:0]  load_root;
+    reg  [7:0]  merge_root;
+    reg  [5:0]  copy_source;
+    reg  [3:0]  copy_word;
+    reg  [63:0] copy_data;
+    reg  [68:0] close_header;
+
+    // Label roots and label sets
+    reg  [7:0]   root [0:255];
+    reg  [255:0] used;
+    reg  [255:0] continued;
+    reg  [255:0] absorbed_now;
+    reg  [255:0] absorbed_previous;
+
+    // Slot states
+    reg  [63:0] slot_free;
+    reg  [63:0] slot_open;
+    reg  [63:0] slot_clearing;
+    reg         clear_active;
+    reg  [5:0]  clear_slot;
+    reg  [3:0]  clear_word;
+
+    // Events
+    reg         page_event;
+    reg         overflow_event;
+    reg         spill_event;
+
+    // Previous-line run fetch
+    reg  [9:0]  fetch_index;
+    reg  [1:0]  fetch_pipe;
+    reg  [2:0]  fetch_outstanding;
+    wire        fetch_issue;
+    wire        fetch_flush;
+    wire        previous_not_empty;
+    wire        previous_pop;
+    wire        previous_exhausted;
+    wire [31:0] runs_read_data [0:1];
+
+    assign fetch_issue = state != S_EOL && state != S_LINE_DONE && fetch_index < previous_count && fetch_outstanding != FETCH_DEPTH;
+    assign fetch_flush = state == S_EOL && !(target_valid && target_dirty) && fetch_pipe == 2'b00;
+    assign previous_exhausted = fetch_outstanding == 3'd0 && fetch_index == previous_count;
+
+    // Previous-line runs, with the root looked up on arrival and kept compressed
+    reg  [11:0] previous_left [0:3];
+    reg  [11:0] previous_right [0:3];
+    reg  [7:0]  previous_root [0:3];
+    reg  [1:0]  previous_read_pointer;
+    reg  [1:0]  previous_write_pointer;
+    reg  [2:0]  previous_level;
+    wire [31:0] fetched_run = runs_read_data[~current_bank];
+    wire [7:0]  fetched_root = root[fetched_run[31:24]];
+    wire        merging = state == S_MERGE_DATA;
+    wire [7:0]  arriving_root = (merging && fetched_root == merge_root) ? target_root : fetched_root;
+    integer entry;
+
+    assign previous_not_empty = previous_level != 3'd0;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            previous_read_pointer <= 2'd0;
+            previous_write_pointer <= 2'd0;
+            previous_level <= 3'd0;
+        end else if (fetch_flush) begin
+            previous_read_pointer <= 2'd0;
+            previous_write_pointer <= 2'd0;
+            previous_level <= 3'd0;
+        end else begin
+            if (fetch_pipe[1]) begin
+                previous_write_pointer <= previous_write_pointer + 2'd1;
+            end
+            if (previous_pop) begin
+                previous_read_pointer <= previous_read_pointer + 2'd1;
+            end
+            if (fetch_pipe[1] && !previous_pop) begin
+                previous_level <= previous_level + 3'd1;
+            end else if (previous_pop && !fetch_pipe[1]) begin
+                previous_level <= previous_level - 3'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (entry = 0; entry < 4; entry = entry + 1) begin
+            if (merging && previous_root[entry] == merge_root) begin
+                previous_root[entry] <= target_root;
+            end
+        end
+        if (fetch_pipe[1]) begin
+            previous_left[previous_write_pointer] <= fetched_run[11:0];
+            previous_right[previous_write_pointer] <= fetched_run[23:12];
+            previous_root[previous_write_pointer] <= arriving_root;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fetch_pipe <= 2'b00;
+            fetch_outstanding <= 3'd0;
+        end else begin
+            fetch_pipe <= {fetch_pipe[0], fetch_issue};
+            if (fetch_flush) begin
+                fetch_outstanding <= 3'd0;
+            end else if (fetch_issue && !previous_pop) begin
+                fetch_outstanding <= fetch_outstanding + 3'd1;
+            end else if (previous_pop && !fetch_issue) begin
+                fetch_outstanding <= fetch_outstanding - 3'd1;
+            end
+        end
+    end
+
+    // Previous run at the head
+    wire [11:0] head_left = previous_left[previous_read_pointer];
+    wire [11:0] head_right = previous_right[previous_read_pointer];
+    wire [7:0]  head_root = previous_root[previous_read_pointer];
+    wire        head_used = used[head_root];
+    wire        head_continued = continued[head_root];
+    wire        head_before = {1'b0, head_right} + 13'd1 < {1'b0, run_left};
+    wire        head_after = {1'b0, head_left} > {1'b0, run_right} + 13'd1;
+    wire        head_extends = head_right > run_right;
+    wire        head_is_target = target_valid && target_root == head_root;
+    wire        walk_close = previous_not_empty && head_used && !head_continued;
+
+    // Join decision
+    wire join_finish = previous_exhausted || (previous_not_empty && !head_before && head_after);
+    wire join_hit = previous_not_empty && !head_before && !head_after;
+    wire join_same = join_hit && head_is_target;
+
+    // Look past the head, so that a run joining one previous run ends its scan in the same cycle
+    wire [1:0]  second_pointer = previous_read_pointer + 2'd1;
+    wire        second_after = previous_level >= 3'd2 && {1'b0, previous_left[second_pointer]} > {1'b0, run_right} + 13'd1;
+    wire        head_is_last = fetch_index == previous_count && fetch_outstanding == 3'd1;
+    wire        scan_ends = head_extends || second_after || head_is_last;
+    wire join_load = join_hit && !joined && !head_is_target;
+    wire join_merge = join_hit && joined && !head_is_target;
+
+    // Allocation
+    // Allocation candidates, registered; every change of the sets lies two or more cycles before S_NEW
+    wire       lowest_label_found;
+    wire [7:0] lowest_label;
+    wire       lowest_slot_found;
+    wire [5:0] lowest_slot;
+    reg        label_available;
+    reg  [7:0] free_label;
+    reg        slot_available;
+    reg  [5:0] free_slot;
+    reg        all_slots_open;
+
+    labeler_lowest #(
+        .WIDTH_LOG2(8)
+    ) u_free_label (
+        .bits(~used),
+        .found(lowest_label_found),
+        .index(lowest_label)
+    );
+
+    labeler_lowest #(
+        .WIDTH_LOG2(6)
+    ) u_free_slot (
+        .bits(slot_free),
+        .found(lowest_slot_found),
+        .index(lowest_slot)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            label_available <= 1'b0;
+            free_label <= 8'd0;
+            slot_available <= 1'b0;
+            free_slot <= 6'd0;
+            all_slots_open <= 1'b0;
+        end else begin
+            label_available <= lowest_label_found;
+            free_label <= lowest_label;
+            slot_available <= lowest_slot_found;
+            free_slot <= lowest_slot;
+            all_slots_open <= &slot_open;
+        end
+    end
+
+    wire        new_component = state == S_NEW && label_available && (slot_available || all_slots_open);
+
+    // Run added to the target
+    wire [11:0] add_left = (run_left < target_left) ? run_left : target_left;
+    wire [11:0] add_right = (run_right > target_right) ? run_right : target_right;
+    wire [12:0] run_length = {1'b0, run_right} - {1'b0, run_left} + 13'd1;
+    wire [12:0] add_sum = {2'b00, target_count} + run_length;
+    wire [10:0] add_count = (add_sum > 13'd2047) ? 11'd2047 : add_sum[10:0];
+    // Outgrow test one cycle ahead, in S_JOIN or S_NEW, because S_ADD holds the run-write decision
+    wire [12:0] span_box = {1'b0, target_right} - {1'b0, target_left};
+    wire [12:0] span_right = {1'b0, target_right} - {1'b0, run_left};
+    wire [12:0] span_left = {1'b0, run_right} - {1'b0, target_left};
+    wire [12:0] span_run = {1'b0, run_right} - {1'b0, run_left};
+    wire        wide_box = !span_box[12] && span_box >= 13'd32;
+    wire        wide_right = !span_right[12] && span_right >= 13'd32;
+    wire        wide_left = !span_left[12] && span_left >= 13'd32;
+    wire        wide_run = span_run >= 13'd32;
+    wire [12:0] add_height = line - target_top;
+    reg         add_outgrow;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_outgrow <= 1'b0;
+        end else if (state == S_NEW) begin
+            add_outgrow <= wide_run;
+        end else if (state != S_ADD) begin
+            add_outgrow <= wide_box || wide_right || wide_left || wide_run || add_height >= 13'd32;
+        end
+    end
+
+    wire        add_pixels = target_has_slot && !add_outgrow;
+
+    // Run pixels in the slot row, wrapping at bit 31
+    wire [31:0] from_left = 32'hFFFF_FFFF << run_left[4:0];
+    wire [31:0] to_right = 32'hFFFF_FFFF >> (5'd31 - run_right[4:0]);
+    wire [31:0] row_bits = (run_left[4:0] <= run_right[4:0]) ? (from_left & to_right) : (from_left | to_right);
+
+    // Label table
+    wire [63:0] label_read_data;
+    wire        label_enable;
+    wire        label_write;
+    wire [7:0]  label_address;
+    wire [63:0] target_entry = {9'd0, target_has_slot, target_slot, target_count, target_top, target_right, target_left};
+
+    assign label_write = state == S_WRITEBACK || (target_valid && target_dirty && (new_component || state == S_LOAD_WAIT));
+    assign label_enable = label_write || state == S_LOAD || state == S_MERGE || (state == S_WALK && walk_close);
+    assign label_address = label_write ? target_root : ((state == S_LOAD) ? load_root : ((state == S_MERGE) ? merge_root : head_root));
+
+    sram_sp #(
+        .WORDS(256),
+        .BITS(64)
+    ) u_labels (
+        .clk(clk),
+        .enable(label_enable),
+        .write(label_write),
+        .address(label_address),
+        .write_data(target_entry),
+        .write_mask(64'hFFFF_FFFF_FFFF_FFFF),
+        .read_data(label_read_data)
+    );
+
+    wire [11:0] entry_left = label_read_data[11:0];
+    wire [11:0] entry_right = label_read_data[23:12];
+    wire [12:0] entry_top = label_read_data[36:24];
+    wire [10:0] entry_count = label_read_data[47:37];
+    wire [5:0]  entry_slot = label_read_data[53:48];
+    wire        entry_has_slot = label_read_data[54];
+    wire [8:0]  unused_entry_bits = label_read_data[63:55];
+
+    // Merge of an absorbed root
+    wire [11:0] merge_left = (entry_left < target_left) ? entry_left : target_left;
+    wire [11:0] merge_right = (entry_right > target_right) ? entry_right : target_right;
+    wire [12:0] merge_top = (entry_top < target_top) ? entry_top : target_top;
+    wire [11:0] merge_sum = {1'b0, entry_count} + {1'b0, target_count};
+    wire [10:0] merge_count = merge_sum[11] ? 11'd2047 : merge_sum[10:0];
+    wire [12:0] merge_span_right = {1'b0, target_right} - {1'b0, entry_left};
+    wire [12:0] merge_span_left = {1'b0, entry_right} - {1'b0, target_left};
+    wire [12:0] merge_span_entry = {1'b0, entry_right} - {1'b0, entry_left};
+    wire [12:0] merge_height = line - entry_top;
+    wire        merge_wide = (!merge_span_right[12] && merge_span_right >= 13'd32) || (!merge_span_left[12] && merge_span_left >= 13'd32) || merge_span_entry >= 13'd32 || merge_height >= 13'd32;
+    wire        merge_fits = !merge_wide && !wide_box && add_height < 13'd32;
+    wire        merge_keep = target_has_slot && entry_has_slot && merge_fits;
+
+    // Closing walk
+    wire [11:0] close_width = entry_right - entry_left;
+    wire [12:0] close_height = walk_bottom - entry_top;
+    wire close_large = close_width >= 12'd32 || close_height >= 13'd32;
+
+    // Component queue
+    wire queue_full;
+    wire queue_not_empty;
+    wire queue_push = state == S_CLOSE_PUSH && !queue_full;
+
+    labeler_fifo #(
+        .WIDTH(69),
+        .DEPTH_LOG2(3)
+    ) u_queue (
+        .clk(clk),
+        .rst_n(rst_n),
+        .clear(1'b0),
+        .push(queue_push),
+        .push_data(close_header),
+        .pop(cq_valid && cq_ready),
+        .not_empty(queue_not_empty),
+        .full(queue_full),
+        .head(cq_header)
+    );
+
+    assign cq_valid = queue_not_empty;
+
+    // Engine slot accesses
+    reg         engine_slot_request;
+    reg         engine_slot_sram;
+    reg         engine_slot_write;
+    reg  [8:0]  engine_slot_address;
+    reg  [63:0] engine_slot_data;
+
+    always @(*) begin
+        engine_slot_request = 1'b0;
+        engine_slot_sram = target_slot[5];
+        engine_slot_write = 1'b1;
+        engine_slot_address = {target_slot[4:0], line[4:1]};
+        engine_slot_data = line[0] ? {row_bits, 32'd0} : {32'd0, row_bits};
+        if (state == S_ADD && add_pixels) begin
+            engine_slot_request = 1'b1;
+        end
+        if (state == S_OR_READ) begin
+            engine_slot_request = 1'b1;
+            engine_slot_sram = copy_source[5];
+            engine_slot_write = 1'b0;
+            engine_slot_address = {copy_source[4:0], copy_word};
+        end
+        if (state == S_OR_WRITE) begin
+            engine_slot_request = 1'b1;
+            engine_slot_address = {target_slot[4:0], copy_word};
+            engine_slot_data = copy_data;
+        end
+    end
+
+    // Slot SRAM ports, the loader first
+    wire [63:0] slot_read_data [0:1];
+    wire [1:0]  loader_hit;
+    wire [1:0]  engine_hit;
+    wire [1:0]  clear_hit;
+    wire        engine_granted = init_finished && !loader_hit[engine_slot_sram];
+    wire        clear_granted = init_finished && !loader_hit[clear_slot[5]] && !engine_hit[clear_slot[5]];
+    reg  [1:0]  loader_read_sram;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 2; bank = bank + 1) begin : gen_slot
+            wire        enable;
+            wire        write;
+            wire [8:0]  address;
+            wire [63:0] data;
+            wire [63:0] mask;
+
+            assign loader_hit[bank] = slot_req && slot_addr[9] == bank;
+            assign engine_hit[bank] = engine_slot_request && engine_slot_sram == bank;
+            assign clear_hit[bank] = clear_active && clear_slot[5] == bank;
+            assign enable = !init_finished || loader_hit[bank] || engine_hit[bank] || clear_hit[bank];
+            assign write = !init_finished || (loader_hit[bank] ? slot_we : (engine_hit[bank] ? engine_slot_write : 1'b1));
+            assign address = !init_finished ? init_count[8:0] : (loader_hit[bank] ? slot_addr[8:0] : (engine_hit[bank] ? engine_slot_address : {clear_slot[4:0], clear_word}));
+            assign data = (!init_finished || loader_hit[bank] || !engine_hit[bank]) ? 64'd0 : engine_slot_data;
+            assign mask = (!init_finished || loader_hit[bank] || !engine_hit[bank]) ? 64'hFFFF_FFFF_FFFF_FFFF : engine_slot_data;
+
+            sram_sp #(
+                .WORDS(512),
+                .BITS(64)
+            ) u_sram (
+                .clk(clk),
+                .enable(enable),
+                .write(write),
+                .address(address),
+                .write_data(data),
+                .write_mask(mask),
+                .read_data(slot_read_data[bank])
+            );
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        loader_read_sram <= {loader_read_sram[0], slot_addr[9]};
+    end
+
+    assign slot_rdata = slot_read_data[loader_read_sram[1]];
+
+    // Line-run SRAMs
+    wire runs_write = state == S_ADD && !(add_pixels && !engine_granted);
+
+    generate
+        for (bank = 0; bank < 2; bank = bank + 1) begin : gen_runs
+            wire is_current = current_bank == bank;
+
+            sram_sp #(
+                .WORDS(512),
+                .BITS(32)
+            ) u_sram (
+                .clk(clk),
+                .enable(is_current ? runs_write : fetch_issue),
+                .write(is_current),
+                .address(is_current ? current_count[8:0] : fetch_index[8:0]),
+                .write_data({target_root, run_right, run_left}),
+                .write_mask(32'hFFFF_FFFF),
+                .read_data(runs_read_data[bank])
+            );
+        end
+    endgenerate
+
+    // Slot state changes
+    reg  [63:0] free_set;
+    reg  [63:0] free_clear;
+    reg  [63:0] open_set;
+    reg  [63:0] open_clear;
+    reg  [63:0] clearing_set;
+    reg  [63:0] clearing_clear;
+    wire        clear_done = clear_active && clear_granted && clear_word == 4'd15;
+
+    always @(*) begin
+        free_set = 64'd0;
+        free_clear = 64'd0;
+        open_set = 64'd0;
+        open_clear = 64'd0;
+        clearing_set = 64'd0;
+        clearing_clear = 64'd0;
+        if (new_component && slot_available) begin
+            free_clear[free_slot] = 1'b1;
+            open_set[free_slot] = 1'b1;
+        end
+        if (state == S_ADD && runs_write && target_has_slot && add_outgrow) begin
+            open_clear[target_slot] = 1'b1;
+            clearing_set[target_slot] = 1'b1;
+        end
+        if (state == S_MERGE_DATA && !merge_keep) begin
+            if (target_has_slot) begin
+                open_clear[target_slot] = 1'b1;
+                clearing_set[target_slot] = 1'b1;
+            end
+            if (entry_has_slot) begin
+                open_clear[entry_slot] = 1'b1;
+                clearing_set[entry_slot] = 1'b1;
+            end
+        end
+        if (state == S_OR_WRITE && engine_granted && copy_word == 4'd15) begin
+            open_clear[copy_source] = 1'b1;
+            clearing_set[copy_source] = 1'b1;
+        end
+        if (queue_push && !close_header[62]) begin
+            open_clear[close_header[68:63]] = 1'b1;
+        end
+        if (clear_done) begin
+            clearing_clear[clear_slot] = 1'b1;
+            free_set[clear_slot] = 1'b1;
+        end
+        if (slot_release) begin
+            free_set[slot_release_id] = 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_free <= {64{1'b1}};
+            slot_open <= 64'd0;
+            slot_clearing <= 64'd0;
+        end else begin
+            slot_free <= (slot_free & ~free_clear) | free_set;
+            slot_open <= (slot_open & ~open_clear) | open_set;
+            slot_clearing <= (slot_clearing & ~clearing_clear) | clearing_set;
+        end
+    end
+
+    // Clear freed slots, sixteen writes each
+    wire       next_clear_found;
+    wire [5:0] next_clear;
+
+    labeler_lowest #(
+        .WIDTH_LOG2(6)
+    ) u_next_clear (
+        .bits(slot_clearing),
+        .found(next_clear_found),
+        .index(next_clear)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_active <= 1'b0;
+            clear_slot <= 6'd0;
+            clear_word <= 4'd0;
+        end else if (!clear_active) begin
+            if (next_clear_found) begin
+                clear_active <= 1'b1;
+                clear_slot <= next_clear;
+                clear_word <= 4'd0;
+            end
+        end else if (clear_granted) begin
+            clear_word <= clear_word + 4'd1;
+            if (clear_word == 4'd15) begin
+                clear_active <= 1'b0;
+            end
+        end
+    end
+
+    // Engine
+    assign run_pop = (state == S_IDLE || (state == S_ADD && runs_write)) && run_not_empty;
+    assign previous_pop = (state == S_JOIN && previous_not_empty && (head_before || (join_same && !head_extends))) || (state == S_LOAD_DATA && !head_extends) || (state == S_WALK && previous_not_empty);
+    assign page_done = state == S_LINE_DONE && final_walk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= S_IDLE;
+            writeback_return <= S_IDLE;
+            line <= 13'd0;
+            current_bank <= 1'b0;
+            previous_count <= 10'd0;
+            current_count <= 10'd0;
+            fetch_index <= 10'd0;
+            joined <= 1'b0;
+            page_end_pending <= 1'b0;
+            final_walk <= 1'b0;
+            walk_bottom <= 13'd0;
+            target_valid <= 1'b0;
+            target_dirty <= 1'b0;
+            target_root <= 8'd0;
+            target_left <= 12'd0;
+            target_right <= 12'd0;
+            target_top <= 13'd0;
+            target_count <= 11'd0;
+            target_slot <= 6'd0;
+            target_has_slot <= 1'b0;
+            run_left <= 12'd0;
+            run_right <= 12'd0;
+            load_root <= 8'd0;
+            merge_root <= 8'd0;
+            copy_source <= 6'd0;
+            copy_word <= 4'd0;
+            used <= 256'd0;
+            continued <= 256'd0;
+            absorbed_now <= 256'd0;
+            absorbed_previous <= 256'd0;
+            page_event <= 1'b0;
+            overflow_event <= 1'b0;
+            spill_event <= 1'b0;
+        end else begin
+            page_event <= 1'b0;
+            overflow_event <= 1'b0;
+            spill_event <= 1'b0;
+
+            if (fetch_issue) begin
+                fetch_index <= fetch_index + 10'd1;
+            end
+
+            case (state)
+                S_JOIN: begin
+                    if (join_finish) begin
+                        if (joined) begin
+                            state <= S_ADD;
+                        end else begin
+                            state <= S_NEW;
+                        end
+                    end else if (join_same) begin
+                        joined <= 1'b1;
+                        if (scan_ends) begin
+                            state <= S_ADD;
+                        end
+                    end else if (join_load) begin
+                        load_root <= head_root;
+                        state <= S_LOAD;
+                    end else if (join_merge) begin
+                        merge_root <= head_root;
+                        state <= S_MERGE;
+                    end
+                end
+
+                S_WRITEBACK: begin
+                    target_dirty <= 1'b0;
+                    state <= writeback_return;
+                end
+
+                S_LOAD: begin
+                    state <= S_LOAD_WAIT;
+                end
+
+                S_LOAD_WAIT: begin
+                    state <= S_LOAD_DATA;
+                end
+
+                S_LOAD_DATA: begin
+                    target_valid <= 1'b1;
+                    target_dirty <= 1'b0;
+                    target_root <= load_root;
+                    target_left <= entry_left;
+                    target_right <= entry_right;
+                    target_top <= entry_top;
+                    target_count <= entry_count;
+                    target_slot <= entry_slot;
+                    target_has_slot <= entry_has_slot;
+                    joined <= 1'b1;
+                    if (scan_ends) begin
+                        state <= S_ADD;
+                    end else begin
+                        state <= S_JOIN;
+                    end
+                end
+
+                S_MERGE: begin
+                    state <= S_MERGE_WAIT;
+                end
+
+                S_MERGE_WAIT: begin
+                    state <= S_MERGE_DATA;
+                end
+
+                S_MERGE_DATA: begin
+                    target_dirty <= 1'b1;
+                    target_left <= merge_left;
+                    target_right <= merge_right;
+                    target_top <= merge_top;
+                    target_count <= merge_count;
+                    target_has_slot <= merge_keep;
+                    absorbed_now[merge_root] <= 1'b1;
+                    copy_source <= entry_slot;
+                    copy_word <= 4'd0;
+                    if (merge_keep) begin
+                        state <= S_OR_READ;
+                    end else begin
+                        state <= S_JOIN;
+                    end
+                end
+
+                S_OR_READ: begin
+                    if (engine_granted) begin
+                        state <= S_OR_WAIT;
+                    end
+                end
+
+                S_OR_WAIT: begin
+                    state <= S_OR_CAPTURE;
+                end
+
+                S_OR_CAPTURE: begin
+                    state <= S_OR_WRITE;
+                end
+
+                S_OR_WRITE: begin
+                    if (engine_granted) begin
+                        copy_word <= copy_word + 4'd1;
+                        if (copy_word == 4'd15) begin
+                            state <= S_JOIN;
+                        end else begin
+                            state <= S_OR_READ;
+                        end
+                    end
+                end
+
+                S_NEW: begin
+                    if (!label_available) begin
+                        overflow_event <= 1'b1;
+                        state <= S_IDLE;
+                    end else if (new_component) begin
+                        target_valid <= 1'b1;
+                        target_dirty <= 1'b1;
+                        target_root <= free_label;
+                        target_left <= run_left;
+                        target_right <= run_right;
+                        target_top <= line;
+                        target_count <= 11'd0;
+                        target_slot <= free_slot;
+                        target_has_slot <= slot_available;
+                        used[free_label] <= 1'b1;
+                        state <= S_ADD;
+                    end
+                end
+
+                S_ADD: begin
+                    if (runs_write) begin
+                        target_dirty <= 1'b1;
+                        target_left <= add_left;
+                        target_right <= add_right;
+                        target_count <= add_count;
+                        if (add_outgrow) begin
+                            target_has_slot <= 1'b0;
+                        end
+                        continued[target_root] <= 1'b1;
+                        current_count <= current_count + 10'd1;
+                        state <= S_IDLE;
+                    end
+                end
+
+                S_EOL: begin
+                    if (target_valid && target_dirty) begin
+                        writeback_return <= S_EOL;
+                        state <= S_WRITEBACK;
+                    end else if (fetch_flush) begin
+                        target_valid <= 1'b0;
+                        fetch_index <= 10'd0;
+                        state <= S_WALK;
+                    end
+                end
+
+                S_WALK: begin
+                    if (walk_close) begin
+                        used[head_root] <= 1'b0;
+                        state <= S_CLOSE_WAIT;
+                    end else if (previous_exhausted) begin
+                        state <= S_LINE_DONE;
+                    end
+                end
+
+                S_CLOSE_WAIT: begin
+                    state <= S_CLOSE_DATA;
+                end
+
+                S_CLOSE_DATA: begin
+                    state <= S_CLOSE_PUSH;
+                end
+
+                S_CLOSE_PUSH: begin
+                    if (queue_push) begin
+                        spill_event <= close_header[62] && close_header[50];
+                        state <= S_WALK;
+                    end
+                end
+
+                S_LINE_DONE: begin
+                    if (final_walk) begin
+                        line <= 13'd0;
+                        previous_count <= 10'd0;
+                        fetch_index <= 10'd0;
+                        current_count <= 10'd0;
+                        used <= 256'd0;
+                        continued <= 256'd0;
+                        absorbed_now <= 256'd0;
+                        absorbed_previous <= 256'd0;
+                        final_walk <= 1'b0;
+                        page_end_pending <= 1'b0;
+                        page_event <= 1'b1;
+                        state <= S_IDLE;
+                    end else begin
+                        used <= used & ~absorbed_previous;
+                        absorbed_previous <= absorbed_now;
+                        absorbed_now <= 256'd0;
+                        continued <= 256'd0;
+                        current_bank <= ~current_bank;
+                        previous_count <= current_count;
+                        current_count <= 10'd0;
+                        fetch_index <= 10'd0;
+                        if (page_end_pending) begin
+                            final_walk <= 1'b1;
+                            walk_bottom <= line;
+                            state <= S_WALK;
+                        end else begin
+                            line <= line + 13'd1;
+                            state <= S_IDLE;
+                        end
+                    end
+                end
+
+                default: begin
+                    state <= S_IDLE;
+                end
+            endcase
+
+            // Take the next run or line end
+            if (run_pop) begin
+                if (run_head[24]) begin
+                    page_end_pending <= run_head[25];
+                    walk_bottom <= line - 13'd1;
+                    state <= S_EOL;
+                end else begin
+                    run_left <= run_head[11:0];
+                    run_right <= run_head[23:12];
+                    joined <= 1'b0;
+                    state <= S_JOIN;
+                end
+            end
+        end
+    end
+
+    // Capture copied slot words and closing headers
+    always @(posedge clk) begin
+        if (state == S_OR_CAPTURE) begin
+            copy_data <= slot_read_data[copy_source[5]];
+        end
+        if (state == S_CLOSE_DATA) begin
+            close_header <= {entry_slot, !entry_has_slot, entry_count, !entry_has_slot && !close_large, walk_bottom, entry_right, entry_top, entry_left};
+        end
+    end
+
+    // Root compression on a merge
+    integer label;
+
+    always @(posedge clk) begin
+        if (state == S_MERGE_DATA) begin
+            for (label = 0; label < 256; label = label + 1) begin
+                if (root[label] == merge_root) begin
+                    root[label] <= target_root;
+                end
+            end
+        end
+        if (new_component) begin
+            root[free_label] <= free_label;
+        end
+    end
+
+    assign events = {spill_event, overflow_event | run_overflow_event, frame_event, drop_event, page_event};
+    assign labeler_idle = !page_open && !queue_not_empty && slot_clearing == 64'd0;
+
+endmodule

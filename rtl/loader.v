@@ -1,0 +1,441 @@
+// Component loader and broadcast buffer
+
+module loader (
+    input  wire        clk,
+    input  wire        rst_n,
+
+    input  wire        cq_valid,
+    output wire        cq_ready,
+    input  wire [68:0] cq_header,
+
+    output reg         slot_req,
+    output reg         slot_we,
+    output reg  [9:0]  slot_addr,
+    input  wire [63:0] slot_rdata,
+    output reg         slot_release,
+    output reg  [5:0]  slot_release_id,
+
+    output reg  [1:0]  half_full,
+    output reg  [1:0]  half_generic,
+    output wire [61:0] half0_header,
+    output wire [61:0] half1_header,
+    output wire [31:0] half0_feature,
+    output wire [31:0] half1_feature,
+    input  wire [1:0]  half_free,
+
+    input  wire        bc_read,
+    input  wire        bc_half,
+    input  wire [3:0]  bc_index,
+    output reg  [63:0] bc_word,
+
+    input  wire        rec_read,
+    input  wire        rec_half,
+    input  wire [3:0]  rec_index,
+    output reg  [63:0] rec_word,
+
+    output wire        idle
+);
+
+    localparam S_IDLE  = 2'd0;
+    localparam S_READ  = 2'd1;
+    localparam S_CLEAR = 2'd2;
+
+    reg [1:0]  state;
+    reg [3:0]  step;
+    reg [1:0]  half_used;
+    reg        load_ptr;
+
+    reg        cur_half;
+    reg [5:0]  cur_slot;
+    reg [3:0]  cur_first;
+    reg        cur_odd;
+    reg [4:0]  cur_shift;
+    reg [4:0]  cur_wlast;
+    reg [4:0]  cur_hlast;
+
+    reg [61:0] header_store [0:1];
+    reg [31:0] feature_store [0:1];
+    reg [63:0] buffer [0:31];
+
+    wire       accept;
+    wire       head_generic;
+    wire [5:0] head_slot;
+    wire [4:0] head_left;
+    wire [4:0] head_top;
+    wire [4:0] head_right;
+    wire [4:0] head_bottom;
+
+    assign head_slot = cq_header[68:63];
+    assign head_generic = cq_header[62];
+    assign head_bottom = cq_header[41:37];
+    assign head_right = cq_header[29:25];
+    assign head_top = cq_header[16:12];
+    assign head_left = cq_header[4:0];
+
+    // Take a header when the next half is free
+    assign cq_ready = (state == S_IDLE) && !half_used[load_ptr];
+    assign accept = cq_valid && cq_ready;
+
+    // Slot read and clear sequence
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= S_IDLE;
+            step <= 4'd0;
+            slot_req <= 1'b0;
+            slot_we <= 1'b0;
+            slot_addr <= 10'd0;
+            slot_release <= 1'b0;
+            slot_release_id <= 6'd0;
+            load_ptr <= 1'b0;
+            cur_half <= 1'b0;
+            cur_slot <= 6'd0;
+            cur_first <= 4'd0;
+            cur_odd <= 1'b0;
+            cur_shift <= 5'd0;
+            cur_wlast <= 5'd0;
+            cur_hlast <= 5'd0;
+        end else begin
+            slot_release <= 1'b0;
+            case (state)
+                S_IDLE: begin
+                    if (accept) begin
+                        load_ptr <= ~load_ptr;
+                        cur_half <= load_ptr;
+                        if (!head_generic) begin
+                            state <= S_READ;
+                            step <= 4'd0;
+                            slot_req <= 1'b1;
+                            slot_we <= 1'b0;
+                            slot_addr <= {head_slot, head_top[4:1]};
+                            cur_slot <= head_slot;
+                            cur_first <= head_top[4:1];
+                            cur_odd <= head_top[0];
+                            cur_shift <= head_left;
+                            cur_wlast <= head_right - head_left;
+                            cur_hlast <= head_bottom - head_top;
+                        end
+                    end
+                end
+                S_READ: begin
+                    step <= step + 4'd1;
+                    if (step == 4'd15) begin
+                        state <= S_CLEAR;
+                        slot_we <= 1'b1;
+                        slot_addr <= {cur_slot, 4'd0};
+                    end else begin
+                        slot_addr <= {cur_slot, cur_first + step + 4'd1};
+                    end
+                end
+                S_CLEAR: begin
+                    step <= step + 4'd1;
+                    if (step == 4'd15) begin
+                        state <= S_IDLE;
+                        slot_req <= 1'b0;
+                        slot_we <= 1'b0;
+                        slot_release <= 1'b1;
+                        slot_release_id <= cur_slot;
+                    end else begin
+                        slot_addr <= {cur_slot, step + 4'd1};
+                    end
+                end
+                default: begin
+                    state <= S_IDLE;
+                end
+            endcase
+        end
+    end
+
+    // Track read data two cycles behind the request
+    reg        read_tag1;
+    reg        read_tag2;
+    reg [3:0]  received;
+    reg        tail;
+    reg [63:0] previous;
+    reg [31:0] first_low;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_tag1 <= 1'b0;
+            read_tag2 <= 1'b0;
+            received <= 4'd0;
+            tail <= 1'b0;
+        end else begin
+            read_tag1 <= slot_req && !slot_we;
+            read_tag2 <= read_tag1;
+            tail <= read_tag2 && (received == 4'd15);
+            if (read_tag2) begin
+                received <= received + 4'd1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (read_tag2) begin
+            previous <= slot_rdata;
+        end
+        if (read_tag2 && (received == 4'd0)) begin
+            first_low <= slot_rdata[31:0];
+        end
+    end
+
+    // Pair rows across words when the top line is odd
+    wire        emit;
+    wire [3:0]  emit_index;
+    wire [31:0] next_low;
+    wire [63:0] pair;
+
+    assign emit = (read_tag2 && (received != 4'd0)) || tail;
+    assign emit_index = tail ? 4'd15 : received - 4'd1;
+    assign next_low = tail ? first_low : slot_rdata[31:0];
+    assign pair = cur_odd ? {next_low, previous[63:32]} : previous;
+
+    // Rotate to column 0 and clear outside the box
+    wire [31:0] rotated_low;
+    wire [31:0] rotated_high;
+    wire [31:0] column_mask;
+    wire        row_low_inside;
+    wire        row_high_inside;
+    wire [63:0] normalised;
+
+    assign rotated_low = (pair[31:0] >> cur_shift) | (pair[31:0] << (6'd32 - {1'b0, cur_shift}));
+    assign rotated_high = (pair[63:32] >> cur_shift) | (pair[63:32] << (6'd32 - {1'b0, cur_shift}));
+    assign column_mask = 32'hFFFF_FFFF >> (5'd31 - cur_wlast);
+    assign row_low_inside = {emit_index, 1'b0} <= cur_hlast;
+    assign row_high_inside = {emit_index, 1'b1} <= cur_hlast;
+    assign normalised = {rotated_high & column_mask & {32{row_high_inside}},
+                         rotated_low & column_mask & {32{row_low_inside}}};
+
+    // Broadcast buffer halves and their read ports
+    always @(posedge clk) begin
+        if (emit) begin
+            buffer[{cur_half, emit_index}] <= normalised;
+        end
+        if (bc_read) begin
+            bc_word <= buffer[{bc_half, bc_index}];
+        end
+        if (rec_read) begin
+            rec_word <= buffer[{rec_half, rec_index}];
+        end
+    end
+
+    // Count pixels per word
+    reg        count_valid;
+    reg [3:0]  count_index;
+    reg [63:0] count_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            count_valid <= 1'b0;
+        end else begin
+            count_valid <= emit;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (emit) begin
+            count_index <= emit_index;
+            count_word <= normalised;
+        end
+    end
+
+    wire [5:0]  pop_low;
+    wire [5:0]  pop_high;
+    wire [29:0] pop_weight;
+
+    loader_popcount u_pop_low (
+        .bits(count_word[31:0]),
+        .count(pop_low)
+    );
+
+    loader_popcount u_pop_high (
+        .bits(count_word[63:32]),
+        .count(pop_high)
+    );
+
+    // Column-index sums, one count per bit of the column index
+    genvar p;
+    genvar m;
+    generate
+        for (p = 0; p < 5; p = p + 1) begin : gen_weight
+            wire [31:0] picked;
+            for (m = 0; m < 16; m = m + 1) begin : gen_pick
+                localparam integer COLUMN = ((m >> p) << (p + 1)) | (1 << p) | (m & ((1 << p) - 1));
+                assign picked[m] = count_word[COLUMN];
+                assign picked[m+16] = count_word[COLUMN+32];
+            end
+            loader_popcount u_pop (
+                .bits(picked),
+                .count(pop_weight[6*p+5:6*p])
+            );
+        end
+    endgenerate
+
+    reg        sum_valid;
+    reg        sum_last;
+    reg [3:0]  sum_index;
+    reg [5:0]  sum_low;
+    reg [5:0]  sum_high;
+    reg [29:0] sum_weight;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sum_valid <= 1'b0;
+            sum_last <= 1'b0;
+        end else begin
+            sum_valid <= count_valid;
+            sum_last <= count_valid && (count_index == 4'd15);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (count_valid) begin
+            sum_index <= count_index;
+            sum_low <= pop_low;
+            sum_high <= pop_high;
+            sum_weight <= pop_weight;
+        end
+    end
+
+    // Form the word's increments of n, sum x and sum y
+    wire [6:0]  pair_count;
+    wire [9:0]  column_sum;
+    wire [10:0] row_sum;
+
+    assign pair_count = {1'b0, sum_low} + {1'b0, sum_high};
+    assign column_sum = {4'd0, sum_weight[5:0]}
+                      + {3'd0, sum_weight[11:6], 1'b0}
+                      + {2'd0, sum_weight[17:12], 2'd0}
+                      + {1'd0, sum_weight[23:18], 3'd0}
+                      + {sum_weight[29:24], 4'd0};
+    assign row_sum = {sum_index, 1'b0} * pair_count + {5'd0, sum_high};
+
+    reg        add_valid;
+    reg        add_last;
+    reg [6:0]  add_count;
+    reg [9:0]  add_column;
+    reg [10:0] add_row;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            add_valid <= 1'b0;
+            add_last <= 1'b0;
+        end else begin
+            add_valid <= sum_valid;
+            add_last <= sum_last;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (sum_valid) begin
+            add_count <= pair_count;
+            add_column <= column_sum;
+            add_row <= row_sum;
+        end
+    end
+
+    // Accumulate and divide for the centroid
+    reg [10:0] pixels;
+    reg [14:0] column_total;
+    reg [14:0] row_total;
+    reg [2:0]  divide_step;
+    reg [15:0] divisor;
+    reg [15:0] remainder_x;
+    reg [15:0] remainder_y;
+    reg [4:0]  quotient_x;
+    reg [4:0]  quotient_y;
+
+    wire [16:0] trial_x;
+    wire [16:0] trial_y;
+
+    assign trial_x = {1'b0, remainder_x} - {1'b0, divisor};
+    assign trial_y = {1'b0, remainder_y} - {1'b0, divisor};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            divide_step <= 3'd0;
+        end else if (add_last) begin
+            divide_step <= 3'd6;
+        end else if (divide_step != 3'd0) begin
+            divide_step <= divide_step - 3'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            pixels <= 11'd0;
+            column_total <= 15'd0;
+            row_total <= 15'd0;
+        end else if (add_valid) begin
+            pixels <= pixels + {4'd0, add_count};
+            column_total <= column_total + {5'd0, add_column};
+            row_total <= row_total + {4'd0, add_row};
+        end
+        if (add_last) begin
+            divisor <= {pixels + {4'd0, add_count}, 5'd0};
+            remainder_x <= {column_total + {5'd0, add_column}, 1'b0};
+            remainder_y <= {row_total + {4'd0, add_row}, 1'b0};
+        end else if (divide_step != 3'd0) begin
+            divisor <= {1'b0, divisor[15:1]};
+            quotient_x <= {quotient_x[3:0], ~trial_x[16]};
+            quotient_y <= {quotient_y[3:0], ~trial_y[16]};
+            if (!trial_x[16]) begin
+                remainder_x <= trial_x[15:0];
+            end
+            if (!trial_y[16]) begin
+                remainder_y <= trial_y[15:0];
+            end
+        end
+    end
+
+    // Half bookkeeping
+    wire [9:0]  pixels_minus_one;
+    wire        features_done;
+
+    assign pixels_minus_one = pixels[9:0] - 10'd1;
+    assign features_done = (divide_step == 3'd1);
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            half_used <= 2'b00;
+            half_full <= 2'b00;
+            half_generic <= 2'b00;
+        end else begin
+            if (half_free[0]) begin
+                half_used[0] <= 1'b0;
+                half_full[0] <= 1'b0;
+            end
+            if (half_free[1]) begin
+                half_used[1] <= 1'b0;
+                half_full[1] <= 1'b0;
+            end
+            if (accept) begin
+                half_used[load_ptr] <= 1'b1;
+                half_generic[load_ptr] <= head_generic;
+                if (head_generic) begin
+                    half_full[load_ptr] <= 1'b1;
+                end
+            end
+            if (features_done) begin
+                half_full[cur_half] <= 1'b1;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (accept) begin
+            header_store[load_ptr] <= cq_header[61:0];
+        end
+        if (features_done) begin
+            feature_store[cur_half] <= {quotient_y[4:0], ~trial_y[16], quotient_x[4:0], ~trial_x[16],
+                                        pixels_minus_one, cur_hlast, cur_wlast};
+        end
+    end
+
+    assign half0_header = header_store[0];
+    assign half1_header = header_store[1];
+    assign half0_feature = feature_store[0];
+    assign half1_feature = feature_store[1];
+
+    assign idle = (state == S_IDLE) && (half_used == 2'b00);
+
+endmodule
