@@ -88,7 +88,7 @@ Offset Name                 Access Reset       Fields
 0x028  ``FLAGS``            W1C    0           0 ``PAGE``: a page closed; 1 ``DROP``; 2 ``FRAME``;
                                                3 ``OVERFLOW``; 4 ``SPILL``: a generic region with
                                                cause 1 was queued
-0x030  ``COMPONENTS``       RO     0           components queued
+0x030  ``COMPONENTS``       RO     0           components taken by the loader
 0x034  ``MATCHES``          RO     0           instance records
 0x038  ``REFINEMENTS``      RO     0           refinement records
 0x03C  ``NEW_SYMBOLS``      RO     0           new-symbol records

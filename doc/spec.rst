@@ -205,8 +205,7 @@ Symbol ``s`` is a candidate of component ``c`` when it is valid and
 - ``|N_s - N_c| <= TOL_COUNT``,
 - ``|CX_s - CX_c| <= TOL_CENTROID`` and ``|CY_s - CY_c| <= TOL_CENTROID``,
 
-with the tolerances of register ``TOLERANCE`` as sampled when the header of
-``c`` entered the loader. Each component is compared with the dictionary as it stands after the
+with the tolerances of register ``TOLERANCE`` as sampled when the pruner takes ``c``. Each component is compared with the dictionary as it stands after the
 decision of the component before it. In particular, a new symbol made from
 component ``n`` is a candidate of ``n + 1`` exactly when it passes this test,
 and an entry that it replaced counts only as the new symbol.
@@ -234,8 +233,8 @@ into rounds, which lane compares them, or when a new symbol joined a mask.
 Decision
 ~~~~~~~~
 
-With the thresholds of register ``THRESHOLD`` as sampled when the header of the
-component entered the loader:
+With the thresholds of register ``THRESHOLD`` as sampled when the pruner takes the
+component:
 
 ============================================ =================================
 Condition                                    Outcome
@@ -358,21 +357,24 @@ Loader and broadcast buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The broadcast buffer has two halves of 16 words. One half holds the component
-being compared, the other the next one, loaded from the component queue and
-then pruned. The loader reads the 16 words of a symbol's slot, one a cycle,
-rotates them into the normalised bitmap, and then clears the slot with 16 writes
-and frees it while the pruner runs. Its slot accesses take priority, and the
-labeler waits for them. While loading, the loader counts the black pixels and
-their column and row sums, then divides for ``CX`` and ``CY`` (six quotient bits
-each). A generic region takes a half as well, needs no pruning and no rounds,
-and is passed to the packer in its turn.
+being compared, the other the next one. The loader reads a symbol's slot twice,
+one word a cycle, through the slot port. The first pass counts the black pixels
+and their column and row sums and divides for ``CX`` and ``CY`` (six quotient
+bits each), so the pruner can screen the component before a half is free. The
+second pass, once a half is free, rotates the words into the normalised bitmap
+and writes them into the half. The loader then clears the slot with 16 writes
+and frees it. Its slot accesses take priority, and the labeler waits for them.
+A generic region takes a half as well, needs no pruning and no rounds, and is
+passed to the packer in its turn.
 
 Pruner
 ~~~~~~
 
 The pruner reads the two feature SRAMs at the same word, four entries a cycle,
 over 128 cycles, and builds a 32-bit candidate mask for each bank: bit ``e`` of
-bank ``b``'s mask is symbol ``16 e + b``.
+bank ``b``'s mask is symbol ``16 e + b``. It keeps two mask buffers, so it can
+screen the next component while a finished mask waits for the lanes. A
+new-symbol write recomputes the symbol's bit in both buffers.
 
 Lanes
 ~~~~~
