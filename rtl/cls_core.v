@@ -95,7 +95,9 @@ module cls_core #(
     // Loader and broadcast buffer
     wire [1:0]  half_full;
     wire [1:0]  half_generic;
-    wire [1:0]  half_pruned;
+    wire        stage_ready;
+    wire [31:0] stage_feature;
+    wire        stage_take;
     wire [1:0]  half_free;
     wire [61:0] half0_header;
     wire [61:0] half1_header;
@@ -123,6 +125,9 @@ module cls_core #(
         .slot_rdata(slot_rdata),
         .slot_release(slot_release),
         .slot_release_id(slot_release_id),
+        .stage_ready(stage_ready),
+        .stage_feature_out(stage_feature),
+        .stage_take(stage_take),
         .half_full(half_full),
         .half_generic(half_generic),
         .half0_header(half0_header),
@@ -155,12 +160,9 @@ module cls_core #(
     pruner u_pruner (
         .clk(clk),
         .rst_n(core_rst_n),
-        .half_full(half_full),
-        .half_generic(half_generic),
-        .half0_feature(half0_feature),
-        .half1_feature(half1_feature),
-        .half_free(half_free),
-        .half_pruned(half_pruned),
+        .stage_ready(stage_ready),
+        .stage_feature(stage_feature),
+        .stage_take(stage_take),
         .cfg_tolerance(cfg_tolerance),
         .cfg_threshold({cfg_threshold[29:16], cfg_threshold[13:0]}),
         .mask_valid(mask_valid),
@@ -231,7 +233,6 @@ module cls_core #(
         .rst_n(core_rst_n),
         .half_full(half_full),
         .half_generic(half_generic),
-        .half_pruned(half_pruned),
         .half0_header(half0_header),
         .half1_header(half1_header),
         .half0_feature(half0_feature),

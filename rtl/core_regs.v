@@ -87,7 +87,7 @@ module core_regs (
         end
     end
 
-    // Cycles from the first lane start to the latest decision, that cycle included
+    // Count cycles from the first lane start to the latest decision, that cycle included
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             perf_on <= 1'b0;

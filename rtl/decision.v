@@ -6,7 +6,6 @@ module decision (
 
     input  wire [1:0]  half_full,
     input  wire [1:0]  half_generic,
-    input  wire [1:0]  half_pruned,
     input  wire [61:0] half0_header,
     input  wire [61:0] half1_header,
     input  wire [31:0] half0_feature,
@@ -101,7 +100,7 @@ module decision (
 
     assign header = compare_ptr ? half1_header : half0_header;
     assign feature = compare_ptr ? half1_feature : half0_feature;
-    assign half_ready = half_full[compare_ptr] && half_pruned[compare_ptr];
+    assign half_ready = half_full[compare_ptr];
 
     // Merge the round's result with the best so far
     wire res_match;
@@ -196,7 +195,7 @@ module decision (
         end
     end
 
-    // Best candidate and the settings of the component in the lanes
+    // Keep the best candidate and the thresholds of the component in the lanes
     always @(posedge clk) begin
         if (state == M_WAIT && may_start && !generic_push) begin
             match_limit <= threshold[13:0];
@@ -274,7 +273,7 @@ module decision (
     assign dw_addr = {stream_number[8:4], word_index};
     assign dw_data = rec_word;
 
-    // Record words into the packer
+    // Select the word for the packer
     wire [63:0] instance_header;
     wire [63:0] symbol_header;
 
@@ -292,7 +291,7 @@ module decision (
                      : generic_push ? KIND_GENERIC
                      : record_kind;
 
-    // Bound the decision loop, from the last row read to the record's first word in the packer
+    // Check the decision loop, from the last row read to the first record word in the packer
     reg [4:0] loop_cycles;
     reg       loop_armed;
     reg       loop_stalled;

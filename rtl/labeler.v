@@ -29,7 +29,6 @@ module labeler (
 
     localparam S_IDLE        = 5'd0;
     localparam S_JOIN        = 5'd1;
-    localparam S_WRITEBACK   = 5'd2;
     localparam S_LOAD        = 5'd3;
     localparam S_LOAD_WAIT   = 5'd4;
     localparam S_LOAD_DATA   = 5'd5;
@@ -110,7 +109,6 @@ module labeler (
     ) u_run_fifo (
         .clk(clk),
         .rst_n(rst_n),
-        .clear(1'b0),
         .push(run_push),
         .push_data(run_push_data),
         .pop(run_pop),
@@ -121,7 +119,6 @@ module labeler (
 
     // Engine state
     reg  [4:0]  state;
-    reg  [4:0]  writeback_return;
     reg  [12:0] line;
     reg         current_bank;
     reg  [9:0]  previous_count;
@@ -145,6 +142,7 @@ module labeler (
     reg         target_has_slot;
 
     reg  [7:0]  load_root;
+    wire [63:0] label_read_data;
     reg  [7:0]  merge_root;
     reg  [5:0]  copy_source;
     reg  [3:0]  copy_word;
@@ -171,6 +169,10 @@ module labeler (
     reg         overflow_event;
     reg         spill_event;
 
+    // Open components and those the current line continued
+    reg  [8:0]  open_count;
+    reg  [8:0]  continued_count;
+
     // Previous-line run fetch
     reg  [9:0]  fetch_index;
     reg  [1:0]  fetch_pipe;
@@ -182,8 +184,12 @@ module labeler (
     wire        previous_exhausted;
     wire [31:0] runs_read_data [0:1];
 
-    assign fetch_issue = state != S_EOL && state != S_LINE_DONE && fetch_index < previous_count && fetch_outstanding != FETCH_DEPTH;
-    assign fetch_flush = state == S_EOL && !(target_valid && target_dirty) && fetch_pipe == 2'b00;
+    // End a walk once every component that the line did not continue has closed
+    wire        walk_finished = open_count == continued_count;
+    wire        walk_stopping = state == S_WALK && walk_finished;
+
+    assign fetch_issue = state != S_EOL && state != S_LINE_DONE && !walk_stopping && fetch_index < previous_count && fetch_outstanding != FETCH_DEPTH;
+    assign fetch_flush = ((state == S_EOL && !(target_valid && target_dirty)) || walk_stopping) && fetch_pipe == 2'b00;
     assign previous_exhausted = fetch_outstanding == 3'd0 && fetch_index == previous_count;
 
     // Previous-line runs, with the root looked up on arrival and kept compressed
@@ -270,17 +276,22 @@ module labeler (
     wire join_finish = previous_exhausted || (previous_not_empty && !head_before && head_after);
     wire join_hit = previous_not_empty && !head_before && !head_after;
     wire join_same = join_hit && head_is_target;
+    wire join_load = join_hit && !joined && !head_is_target;
+    wire join_merge = join_hit && joined && !head_is_target;
 
-    // Look past the head, so that a run joining one previous run ends its scan in the same cycle
+    // Start the label read for the next run while adding this one
+    wire [12:0] next_left = {1'b0, run_head[11:0]};
+    wire [12:0] next_right = {1'b0, run_head[23:12]};
+    wire        early_load = state == S_ADD && run_pop && !run_head[24] && previous_not_empty && !head_is_target && !({1'b0, head_right} + 13'd1 < next_left) && !({1'b0, head_left} > next_right + 13'd1);
+
+    // Look past the head to end a scan early
     wire [1:0]  second_pointer = previous_read_pointer + 2'd1;
     wire        second_after = previous_level >= 3'd2 && {1'b0, previous_left[second_pointer]} > {1'b0, run_right} + 13'd1;
     wire        head_is_last = fetch_index == previous_count && fetch_outstanding == 3'd1;
     wire        scan_ends = head_extends || second_after || head_is_last;
-    wire join_load = join_hit && !joined && !head_is_target;
-    wire join_merge = join_hit && joined && !head_is_target;
 
-    // Allocation
-    // Allocation candidates, registered; every change of the sets lies two or more cycles before S_NEW
+    // Register the allocation candidates
+    // Every change of the label and slot sets lies two or more cycles before S_NEW, so the registered values are exact there.
     wire       lowest_label_found;
     wire [7:0] lowest_label;
     wire       lowest_slot_found;
@@ -331,16 +342,22 @@ module labeler (
     wire [12:0] run_length = {1'b0, run_right} - {1'b0, run_left} + 13'd1;
     wire [12:0] add_sum = {2'b00, target_count} + run_length;
     wire [10:0] add_count = (add_sum > 13'd2047) ? 11'd2047 : add_sum[10:0];
-    // Outgrow test one cycle ahead, in S_JOIN or S_NEW, because S_ADD holds the run-write decision
-    wire [12:0] span_box = {1'b0, target_right} - {1'b0, target_left};
-    wire [12:0] span_right = {1'b0, target_right} - {1'b0, run_left};
-    wire [12:0] span_left = {1'b0, run_right} - {1'b0, target_left};
+
+    // Test for outgrowing one cycle ahead
+    // S_ADD decides the run write on it, so it is registered in S_JOIN, S_LOAD_DATA or S_NEW from the entry being loaded.
+    wire        box_loading = state == S_LOAD_DATA;
+    wire [11:0] box_left = box_loading ? label_read_data[11:0] : target_left;
+    wire [11:0] box_right = box_loading ? label_read_data[23:12] : target_right;
+    wire [12:0] box_top = box_loading ? label_read_data[36:24] : target_top;
+    wire [12:0] span_box = {1'b0, box_right} - {1'b0, box_left};
+    wire [12:0] span_right = {1'b0, box_right} - {1'b0, run_left};
+    wire [12:0] span_left = {1'b0, run_right} - {1'b0, box_left};
     wire [12:0] span_run = {1'b0, run_right} - {1'b0, run_left};
     wire        wide_box = !span_box[12] && span_box >= 13'd32;
     wire        wide_right = !span_right[12] && span_right >= 13'd32;
     wire        wide_left = !span_left[12] && span_left >= 13'd32;
     wire        wide_run = span_run >= 13'd32;
-    wire [12:0] add_height = line - target_top;
+    wire [12:0] add_height = line - box_top;
     reg         add_outgrow;
 
     always @(posedge clk or negedge rst_n) begin
@@ -361,14 +378,15 @@ module labeler (
     wire [31:0] row_bits = (run_left[4:0] <= run_right[4:0]) ? (from_left & to_right) : (from_left | to_right);
 
     // Label table
-    wire [63:0] label_read_data;
     wire        label_enable;
     wire        label_write;
     wire [7:0]  label_address;
     wire [63:0] target_entry = {9'd0, target_has_slot, target_slot, target_count, target_top, target_right, target_left};
 
-    assign label_write = state == S_WRITEBACK || (target_valid && target_dirty && (new_component || state == S_LOAD_WAIT));
-    assign label_enable = label_write || state == S_LOAD || state == S_MERGE || (state == S_WALK && walk_close);
+    // Write the old target back while a load waits for its data
+    // The read data register samples the macro output at the same edge as this write, so the load still sees its own word.
+    assign label_write = target_valid && target_dirty && (state == S_EOL || new_component || state == S_LOAD_WAIT);
+    assign label_enable = label_write || state == S_LOAD || state == S_MERGE || early_load || (state == S_WALK && walk_close);
     assign label_address = label_write ? target_root : ((state == S_LOAD) ? load_root : ((state == S_MERGE) ? merge_root : head_root));
 
     sram_sp #(
@@ -422,7 +440,6 @@ module labeler (
     ) u_queue (
         .clk(clk),
         .rst_n(rst_n),
-        .clear(1'b0),
         .push(queue_push),
         .push_data(close_header),
         .pop(cq_valid && cq_ready),
@@ -633,7 +650,6 @@ module labeler (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
-            writeback_return <= S_IDLE;
             line <= 13'd0;
             current_bank <= 1'b0;
             previous_count <= 10'd0;
@@ -694,11 +710,6 @@ module labeler (
                         merge_root <= head_root;
                         state <= S_MERGE;
                     end
-                end
-
-                S_WRITEBACK: begin
-                    target_dirty <= 1'b0;
-                    state <= writeback_return;
                 end
 
                 S_LOAD: begin
@@ -812,13 +823,15 @@ module labeler (
                 end
 
                 S_EOL: begin
-                    if (target_valid && target_dirty) begin
-                        writeback_return <= S_EOL;
-                        state <= S_WRITEBACK;
-                    end else if (fetch_flush) begin
+                    target_dirty <= 1'b0;
+                    if (fetch_flush) begin
                         target_valid <= 1'b0;
                         fetch_index <= 10'd0;
-                        state <= S_WALK;
+                        if (walk_finished) begin
+                            state <= S_LINE_DONE;
+                        end else begin
+                            state <= S_WALK;
+                        end
                     end
                 end
 
@@ -826,7 +839,7 @@ module labeler (
                     if (walk_close) begin
                         used[head_root] <= 1'b0;
                         state <= S_CLOSE_WAIT;
-                    end else if (previous_exhausted) begin
+                    end else if (fetch_flush || previous_exhausted) begin
                         state <= S_LINE_DONE;
                     end
                 end
@@ -861,6 +874,7 @@ module labeler (
                         page_event <= 1'b1;
                         state <= S_IDLE;
                     end else begin
+                        // Free absorbed labels one line late, because runs of the merge line still name them
                         used <= used & ~absorbed_previous;
                         absorbed_previous <= absorbed_now;
                         absorbed_now <= 256'd0;
@@ -895,8 +909,40 @@ module labeler (
                     run_left <= run_head[11:0];
                     run_right <= run_head[23:12];
                     joined <= 1'b0;
-                    state <= S_JOIN;
+                    if (early_load) begin
+                        load_root <= head_root;
+                        state <= S_LOAD_WAIT;
+                    end else begin
+                        state <= S_JOIN;
+                    end
                 end
+            end
+        end
+    end
+
+    // Count open and continued components
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_count <= 9'd0;
+            continued_count <= 9'd0;
+        end else if (page_done) begin
+            open_count <= 9'd0;
+            continued_count <= 9'd0;
+        end else begin
+            if (new_component) begin
+                open_count <= open_count + 9'd1;
+            end
+            if (state == S_MERGE_DATA || (state == S_WALK && walk_close)) begin
+                open_count <= open_count - 9'd1;
+            end
+            if (state == S_ADD && runs_write && !continued[target_root]) begin
+                continued_count <= continued_count + 9'd1;
+            end
+            if (state == S_MERGE_DATA && continued[merge_root]) begin
+                continued_count <= continued_count - 9'd1;
+            end
+            if (state == S_LINE_DONE) begin
+                continued_count <= 9'd0;
             end
         end
     end

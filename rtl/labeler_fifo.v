@@ -6,7 +6,6 @@ module labeler_fifo #(
 ) (
     input  wire             clk,
     input  wire             rst_n,
-    input  wire             clear,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
     input  wire             pop,
@@ -36,10 +35,6 @@ module labeler_fifo #(
     // Track pointers and level
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            read_pointer <= 0;
-            write_pointer <= 0;
-            level <= 0;
-        end else if (clear) begin
             read_pointer <= 0;
             write_pointer <= 0;
             level <= 0;

@@ -15,6 +15,10 @@ module loader (
     output reg         slot_release,
     output reg  [5:0]  slot_release_id,
 
+    output wire        stage_ready,
+    output wire [31:0] stage_feature_out,
+    input  wire        stage_take,
+
     output reg  [1:0]  half_full,
     output reg  [1:0]  half_generic,
     output wire [61:0] half0_header,
@@ -36,11 +40,13 @@ module loader (
     output wire        idle
 );
 
-    localparam S_IDLE  = 2'd0;
-    localparam S_READ  = 2'd1;
-    localparam S_CLEAR = 2'd2;
+    localparam S_IDLE  = 3'd0;
+    localparam S_SCAN  = 3'd1;
+    localparam S_WAIT  = 3'd2;
+    localparam S_FILL  = 3'd3;
+    localparam S_CLEAR = 3'd4;
 
-    reg [1:0]  state;
+    reg [2:0]  state;
     reg [3:0]  step;
     reg [1:0]  half_used;
     reg        load_ptr;
@@ -53,11 +59,19 @@ module loader (
     reg [4:0]  cur_wlast;
     reg [4:0]  cur_hlast;
 
+    reg        stage_generic;
+    reg        stage_scanned;
+    reg        stage_pruned;
+    reg [61:0] stage_header;
+    reg [31:0] stage_feature;
+
     reg [61:0] header_store [0:1];
     reg [31:0] feature_store [0:1];
     reg [63:0] buffer [0:31];
 
     wire       accept;
+    wire       move;
+    wire       features_done;
     wire       head_generic;
     wire [5:0] head_slot;
     wire [4:0] head_left;
@@ -72,11 +86,14 @@ module loader (
     assign head_top = cq_header[16:12];
     assign head_left = cq_header[4:0];
 
-    // Take a header when the next half is free
-    assign cq_ready = (state == S_IDLE) && !half_used[load_ptr];
+    // Scan a symbol for its features first, so that the pruner can start before a half is free
+    assign cq_ready = (state == S_IDLE);
     assign accept = cq_valid && cq_ready;
+    assign stage_ready = (state == S_WAIT) && stage_scanned && !stage_generic && !stage_pruned;
+    assign stage_feature_out = stage_feature;
+    assign move = (state == S_WAIT) && stage_scanned && (stage_generic || stage_pruned) && !half_used[load_ptr];
 
-    // Slot read and clear sequence
+    // Scan, fill and clear the slot
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
@@ -94,15 +111,27 @@ module loader (
             cur_shift <= 5'd0;
             cur_wlast <= 5'd0;
             cur_hlast <= 5'd0;
+            stage_generic <= 1'b0;
+            stage_scanned <= 1'b0;
+            stage_pruned <= 1'b0;
         end else begin
             slot_release <= 1'b0;
+            if (stage_take) begin
+                stage_pruned <= 1'b1;
+            end
+            if (features_done) begin
+                stage_scanned <= 1'b1;
+            end
             case (state)
                 S_IDLE: begin
                     if (accept) begin
-                        load_ptr <= ~load_ptr;
-                        cur_half <= load_ptr;
-                        if (!head_generic) begin
-                            state <= S_READ;
+                        stage_generic <= head_generic;
+                        stage_scanned <= head_generic;
+                        stage_pruned <= 1'b0;
+                        if (head_generic) begin
+                            state <= S_WAIT;
+                        end else begin
+                            state <= S_SCAN;
                             step <= 4'd0;
                             slot_req <= 1'b1;
                             slot_we <= 1'b0;
@@ -116,7 +145,30 @@ module loader (
                         end
                     end
                 end
-                S_READ: begin
+                S_SCAN: begin
+                    step <= step + 4'd1;
+                    if (step == 4'd15) begin
+                        state <= S_WAIT;
+                        slot_req <= 1'b0;
+                    end else begin
+                        slot_addr <= {cur_slot, cur_first + step + 4'd1};
+                    end
+                end
+                S_WAIT: begin
+                    if (move) begin
+                        load_ptr <= ~load_ptr;
+                        cur_half <= load_ptr;
+                        if (stage_generic) begin
+                            state <= S_IDLE;
+                        end else begin
+                            state <= S_FILL;
+                            step <= 4'd0;
+                            slot_req <= 1'b1;
+                            slot_addr <= {cur_slot, cur_first};
+                        end
+                    end
+                end
+                S_FILL: begin
                     step <= step + 4'd1;
                     if (step == 4'd15) begin
                         state <= S_CLEAR;
@@ -148,6 +200,9 @@ module loader (
     // Track read data two cycles behind the request
     reg        read_tag1;
     reg        read_tag2;
+    reg        fill_tag1;
+    reg        fill_tag2;
+    reg        tail_fill;
     reg [3:0]  received;
     reg        tail;
     reg [63:0] previous;
@@ -157,11 +212,17 @@ module loader (
         if (!rst_n) begin
             read_tag1 <= 1'b0;
             read_tag2 <= 1'b0;
+            fill_tag1 <= 1'b0;
+            fill_tag2 <= 1'b0;
+            tail_fill <= 1'b0;
             received <= 4'd0;
             tail <= 1'b0;
         end else begin
             read_tag1 <= slot_req && !slot_we;
             read_tag2 <= read_tag1;
+            fill_tag1 <= (state == S_FILL);
+            fill_tag2 <= fill_tag1;
+            tail_fill <= fill_tag2;
             tail <= read_tag2 && (received == 4'd15);
             if (read_tag2) begin
                 received <= received + 4'd1;
@@ -180,11 +241,13 @@ module loader (
 
     // Pair rows across words when the top line is odd
     wire        emit;
+    wire        emit_fill;
     wire [3:0]  emit_index;
     wire [31:0] next_low;
     wire [63:0] pair;
 
     assign emit = (read_tag2 && (received != 4'd0)) || tail;
+    assign emit_fill = tail ? tail_fill : fill_tag2;
     assign emit_index = tail ? 4'd15 : received - 4'd1;
     assign next_low = tail ? first_low : slot_rdata[31:0];
     assign pair = cur_odd ? {next_low, previous[63:32]} : previous;
@@ -205,9 +268,9 @@ module loader (
     assign normalised = {rotated_high & column_mask & {32{row_high_inside}},
                          rotated_low & column_mask & {32{row_low_inside}}};
 
-    // Broadcast buffer halves and their read ports
+    // Write the halves and serve both read ports
     always @(posedge clk) begin
-        if (emit) begin
+        if (emit && emit_fill) begin
             buffer[{cur_half, emit_index}] <= normalised;
         end
         if (bc_read) begin
@@ -227,12 +290,12 @@ module loader (
         if (!rst_n) begin
             count_valid <= 1'b0;
         end else begin
-            count_valid <= emit;
+            count_valid <= emit && !emit_fill;
         end
     end
 
     always @(posedge clk) begin
-        if (emit) begin
+        if (emit && !emit_fill) begin
             count_index <= emit_index;
             count_word <= normalised;
         end
@@ -252,7 +315,7 @@ module loader (
         .count(pop_high)
     );
 
-    // Column-index sums, one count per bit of the column index
+    // Count once for each bit of the column index
     genvar p;
     genvar m;
     generate
@@ -387,9 +450,8 @@ module loader (
         end
     end
 
-    // Half bookkeeping
+    // Track the halves
     wire [9:0]  pixels_minus_one;
-    wire        features_done;
 
     assign pixels_minus_one = pixels[9:0] - 10'd1;
     assign features_done = (divide_step == 3'd1);
@@ -408,14 +470,14 @@ module loader (
                 half_used[1] <= 1'b0;
                 half_full[1] <= 1'b0;
             end
-            if (accept) begin
+            if (move) begin
                 half_used[load_ptr] <= 1'b1;
-                half_generic[load_ptr] <= head_generic;
-                if (head_generic) begin
+                half_generic[load_ptr] <= stage_generic;
+                if (stage_generic) begin
                     half_full[load_ptr] <= 1'b1;
                 end
             end
-            if (features_done) begin
+            if (tail && tail_fill) begin
                 half_full[cur_half] <= 1'b1;
             end
         end
@@ -423,11 +485,15 @@ module loader (
 
     always @(posedge clk) begin
         if (accept) begin
-            header_store[load_ptr] <= cq_header[61:0];
+            stage_header <= cq_header[61:0];
         end
         if (features_done) begin
-            feature_store[cur_half] <= {quotient_y[4:0], ~trial_y[16], quotient_x[4:0], ~trial_x[16],
-                                        pixels_minus_one, cur_hlast, cur_wlast};
+            stage_feature <= {quotient_y[4:0], ~trial_y[16], quotient_x[4:0], ~trial_x[16],
+                              pixels_minus_one, cur_hlast, cur_wlast};
+        end
+        if (move) begin
+            header_store[load_ptr] <= stage_header;
+            feature_store[load_ptr] <= stage_feature;
         end
     end
 

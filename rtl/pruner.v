@@ -4,19 +4,16 @@ module pruner (
     input  wire         clk,
     input  wire         rst_n,
 
-    input  wire [1:0]   half_full,
-    input  wire [1:0]   half_generic,
-    input  wire [31:0]  half0_feature,
-    input  wire [31:0]  half1_feature,
-    input  wire [1:0]   half_free,
-    output reg  [1:0]   half_pruned,
+    input  wire         stage_ready,
+    input  wire [31:0]  stage_feature,
+    output wire         stage_take,
 
     input  wire [20:0]  cfg_tolerance,
     input  wire [27:0]  cfg_threshold,
 
-    output reg          mask_valid,
-    output reg  [511:0] mask,
-    output reg  [27:0]  threshold,
+    output wire         mask_valid,
+    output wire [511:0] mask,
+    output wire [27:0]  threshold,
     input  wire         mask_take,
 
     input  wire         feature_write,
@@ -27,71 +24,83 @@ module pruner (
     output wire         idle
 );
 
-    localparam S_IDLE   = 3'd0;
-    localparam S_RUN    = 3'd1;
-    localparam S_DRAIN  = 3'd2;
-    localparam S_WRITE  = 3'd3;
-    localparam S_REREAD = 3'd4;
-    localparam S_SETTLE = 3'd5;
+    localparam S_IDLE    = 3'd0;
+    localparam S_RUN     = 3'd1;
+    localparam S_DRAIN   = 3'd2;
+    localparam S_WRITE   = 3'd3;
+    localparam S_REREAD0 = 3'd4;
+    localparam S_REREAD1 = 3'd5;
+    localparam S_SETTLE  = 3'd6;
 
     reg [2:0]   state;
-    reg         prune_ptr;
     reg         resume;
     reg [7:0]   next_addr;
     reg [511:0] valid;
 
-    reg [31:0]  component;
-    reg [4:0]   tol_size;
-    reg [9:0]   tol_count;
-    reg [5:0]   tol_centroid;
+    // Two mask buffers, so that the next component can be screened while a mask waits for the lanes
+    reg [1:0]   done;
+    reg         build_sel;
+    reg         out_sel;
+    reg [511:0] mask0;
+    reg [511:0] mask1;
+    reg [31:0]  component [0:1];
+    reg [4:0]   tol_size [0:1];
+    reg [9:0]   tol_count [0:1];
+    reg [5:0]   tol_centroid [0:1];
+    reg [27:0]  threshold_store [0:1];
 
     reg [8:0]   write_number;
     reg [31:0]  write_entry;
 
     reg         read_enable;
+    reg         read_sel;
     reg         write_enable;
     reg [6:0]   sram_addr;
 
     reg         tag1;
     reg         tag2;
     reg         tag3;
+    reg         sel1;
+    reg         sel2;
+    reg         sel3;
     reg [6:0]   addr1;
     reg [6:0]   addr2;
     reg [6:0]   addr3;
 
     wire        drained;
-    wire        start_half;
-    wire [31:0] next_feature;
-    wire        reread;
+    wire        reread0;
+    wire        reread1;
+    wire        word_screened;
 
     assign drained = !read_enable && !tag1 && !tag2 && !tag3;
-    assign next_feature = prune_ptr ? half1_feature : half0_feature;
-    assign start_half = half_full[prune_ptr] && !half_pruned[prune_ptr];
-    assign reread = mask_valid || (resume && ({1'b0, write_number[8:2]} < next_addr));
+    assign stage_take = (state == S_IDLE) && !feature_pending && stage_ready && !done[build_sel];
+    assign word_screened = resume && ({1'b0, write_number[8:2]} < next_addr);
+    assign reread0 = done[0] || (word_screened && !build_sel);
+    assign reread1 = done[1] || (word_screened && build_sel);
+
+    assign mask_valid = done[out_sel];
+    assign mask = out_sel ? mask1 : mask0;
+    assign threshold = threshold_store[out_sel];
 
     // Sequence the screen and the feature writes
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= S_IDLE;
-            prune_ptr <= 1'b0;
             resume <= 1'b0;
             next_addr <= 8'd0;
-            half_pruned <= 2'b00;
-            mask_valid <= 1'b0;
+            done <= 2'b00;
+            build_sel <= 1'b0;
+            out_sel <= 1'b0;
             feature_pending <= 1'b0;
             read_enable <= 1'b0;
+            read_sel <= 1'b0;
             write_enable <= 1'b0;
             sram_addr <= 7'd0;
             valid <= 512'd0;
         end else begin
-            if (half_free[0]) begin
-                half_pruned[0] <= 1'b0;
-            end
-            if (half_free[1]) begin
-                half_pruned[1] <= 1'b0;
-            end
             if (mask_take) begin
-                mask_valid <= 1'b0;
+                done[out_sel] <= 1'b0;
+                out_sel <= ~out_sel;
             end
             if (feature_write) begin
                 feature_pending <= 1'b1;
@@ -104,13 +113,11 @@ module pruner (
                     if (feature_pending) begin
                         resume <= 1'b0;
                         state <= S_DRAIN;
-                    end else if (start_half && half_generic[prune_ptr]) begin
-                        half_pruned[prune_ptr] <= 1'b1;
-                        prune_ptr <= ~prune_ptr;
-                    end else if (start_half && !mask_valid) begin
-                        half_pruned[prune_ptr] <= 1'b1;
-                        prune_ptr <= ~prune_ptr;
-                        next_addr <= 8'd0;
+                    end else if (stage_take) begin
+                        read_enable <= 1'b1;
+                        read_sel <= build_sel;
+                        sram_addr <= 7'd0;
+                        next_addr <= 8'd1;
                         state <= S_RUN;
                     end
                 end
@@ -120,10 +127,12 @@ module pruner (
                         state <= S_DRAIN;
                     end else if (!next_addr[7]) begin
                         read_enable <= 1'b1;
+                        read_sel <= build_sel;
                         sram_addr <= next_addr[6:0];
                         next_addr <= next_addr + 8'd1;
-                    end else if (drained) begin
-                        mask_valid <= 1'b1;
+                    end else if (!read_enable && !tag1 && !tag2) begin
+                        done[build_sel] <= 1'b1;
+                        build_sel <= ~build_sel;
                         state <= S_IDLE;
                     end
                 end
@@ -136,10 +145,16 @@ module pruner (
                     end
                 end
                 S_WRITE: begin
-                    state <= S_REREAD;
+                    read_enable <= reread0;
+                    read_sel <= 1'b0;
+                    state <= S_REREAD0;
                 end
-                S_REREAD: begin
-                    read_enable <= reread;
+                S_REREAD0: begin
+                    read_enable <= reread1;
+                    read_sel <= 1'b1;
+                    state <= S_REREAD1;
+                end
+                S_REREAD1: begin
                     state <= S_SETTLE;
                 end
                 S_SETTLE: begin
@@ -157,12 +172,12 @@ module pruner (
 
     // Sample the component and its settings as it enters
     always @(posedge clk) begin
-        if (state == S_IDLE && !feature_pending && start_half && !half_generic[prune_ptr] && !mask_valid) begin
-            component <= next_feature;
-            tol_count <= cfg_tolerance[9:0];
-            tol_centroid <= cfg_tolerance[15:10];
-            tol_size <= cfg_tolerance[20:16];
-            threshold <= cfg_threshold;
+        if (stage_take) begin
+            component[build_sel] <= stage_feature;
+            tol_count[build_sel] <= cfg_tolerance[9:0];
+            tol_centroid[build_sel] <= cfg_tolerance[15:10];
+            tol_size[build_sel] <= cfg_tolerance[20:16];
+            threshold_store[build_sel] <= cfg_threshold;
         end
         if (feature_write) begin
             write_number <= feature_number;
@@ -170,7 +185,7 @@ module pruner (
         end
     end
 
-    // Feature SRAMs, entries 4a to 4a + 3 at word a
+    // Read entries 4a to 4a + 3 at word a
     wire [127:0] read_data;
 
     genvar f;
@@ -207,19 +222,34 @@ module pruner (
         addr1 <= sram_addr;
         addr2 <= addr1;
         addr3 <= addr2;
+        sel1 <= read_sel;
+        sel2 <= sel1;
+        sel3 <= sel2;
     end
 
-    // Distances of the four entries of a word
+    // Measure the distances of the four entries
     reg [19:0] dist_size_width;
     reg [19:0] dist_size_height;
     reg [39:0] dist_count;
     reg [23:0] dist_x;
     reg [23:0] dist_y;
 
+    wire [3:0]  candidates;
+    wire [31:0] screened;
+    wire [4:0]  size_limit;
+    wire [9:0]  count_limit;
+    wire [5:0]  centroid_limit;
+
+    assign screened = component[sel2];
+    assign size_limit = tol_size[sel3];
+    assign count_limit = tol_count[sel3];
+    assign centroid_limit = tol_centroid[sel3];
+
     genvar j;
     generate
         for (j = 0; j < 4; j = j + 1) begin : gen_entry
             localparam [1:0] ENTRY_INDEX = j;
+
             wire [4:0] size_width;
             wire [4:0] size_height;
             wire [9:0] count;
@@ -228,7 +258,7 @@ module pruner (
 
             pruner_screen u_screen (
                 .entry(read_data[32*j+31:32*j]),
-                .component(component),
+                .component(screened),
                 .size_width(size_width),
                 .size_height(size_height),
                 .count(count),
@@ -246,23 +276,34 @@ module pruner (
                 end
             end
 
-            // Compare with the tolerances and place the bit at bank s mod 16, entry s div 16
-            wire candidate;
-            assign candidate = valid[{addr3, ENTRY_INDEX}]
-                            && (dist_size_width[5*j+4:5*j] <= tol_size)
-                            && (dist_size_height[5*j+4:5*j] <= tol_size)
-                            && (dist_count[10*j+9:10*j] <= tol_count)
-                            && (dist_x[6*j+5:6*j] <= tol_centroid)
-                            && (dist_y[6*j+5:6*j] <= tol_centroid);
+            // Compare with the tolerances
+            assign candidates[j] = valid[{addr3, ENTRY_INDEX}]
+                                && (dist_size_width[5*j+4:5*j] <= size_limit)
+                                && (dist_size_height[5*j+4:5*j] <= size_limit)
+                                && (dist_count[10*j+9:10*j] <= count_limit)
+                                && (dist_x[6*j+5:6*j] <= centroid_limit)
+                                && (dist_y[6*j+5:6*j] <= centroid_limit);
+        end
+    endgenerate
+
+    // Place symbol s at bit 32 (s mod 16) + s div 16 of the mask being built
+    genvar s;
+    generate
+        for (s = 0; s < 512; s = s + 1) begin : gen_mask
+            localparam integer WORD = s / 4;
+            localparam integer BIT = 32 * (s % 16) + s / 16;
 
             always @(posedge clk) begin
-                if (tag3) begin
-                    mask[{addr3[1:0], ENTRY_INDEX, addr3[6:2]}] <= candidate;
+                if (tag3 && !sel3 && (addr3 == WORD[6:0])) begin
+                    mask0[BIT] <= candidates[s % 4];
+                end
+                if (tag3 && sel3 && (addr3 == WORD[6:0])) begin
+                    mask1[BIT] <= candidates[s % 4];
                 end
             end
         end
     endgenerate
 
-    assign idle = (state == S_IDLE) && !mask_valid && !feature_pending;
+    assign idle = (state == S_IDLE) && (done == 2'b00) && !feature_pending;
 
 endmodule
