@@ -178,10 +178,7 @@ module jbig2_cls_tb;
   endfunction
 
   // Failure and progress
-  int failures = 0;
-
   task automatic fail(input string message);
-    failures++;
     $display("BENCH FAIL: %s (time %0t, clk cycle %0d)", message, $time, clk_count);
     $finish;
   endtask
@@ -190,7 +187,7 @@ module jbig2_cls_tb;
     $display("[%0d] %s", clk_count, message);
   endtask
 
-  int watchdog_cycles = 6000000;
+  int watchdog_cycles = 1500000;
 
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));
@@ -509,6 +506,21 @@ module jbig2_cls_tb;
     last_ack <= pwr_ack;
   end
 
+  // Edges of pwr_ack and irq in axil_clk cycles
+  longint unsigned ack_rise_cycle = 0;
+  longint unsigned irq_rise_cycle = 0;
+  longint unsigned irq_fall_cycle = 0;
+  logic last_ack_edge = 1'b0;
+  logic last_irq = 1'b0;
+
+  always @(posedge axil_clk) begin
+    if (pwr_ack && !last_ack_edge) ack_rise_cycle <= axil_count;
+    if (irq === 1'b1 && !last_irq) irq_rise_cycle <= axil_count;
+    if (irq === 1'b0 && last_irq) irq_fall_cycle <= axil_count;
+    last_ack_edge <= pwr_ack;
+    last_irq <= (irq === 1'b1);
+  end
+
   // Record monitor
   localparam int MONITOR_OFF     = 0;
   localparam int MONITOR_COMPARE = 1;
@@ -637,7 +649,7 @@ module jbig2_cls_tb;
   int gap_max = 4;
   bit driver_stop = 1'b0;
   int beats_accepted = 0;
-  logic [33:0] local_beats [0:63];
+  logic [33:0] local_beats [0:255];
 
   task automatic send_beat(input logic [33:0] beat);
     int stalled;
@@ -682,7 +694,7 @@ module jbig2_cls_tb;
     s_axis_tvalid = 1'b0;
   endtask
 
-  // Register helpers
+  // Register access
   logic [31:0] current_width = WIDTH_RESET;
   logic [31:0] current_height = HEIGHT_RESET;
 
@@ -889,9 +901,32 @@ module jbig2_cls_tb;
     read_expect(REG_DICTIONARY, setup_words[12], "DICTIONARY");
   endtask
 
+  // Tell whether beat index lies inside a page of the loaded case
+  function automatic bit inside_page(input int index);
+    int lines;
+    lines = 0;
+    for (int i = index - 1; i >= 0; i--) begin
+      if (raster[i][32]) lines++;
+      if (raster[i][33]) return lines < int'(setup_words[1]);
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic check_perf_cycles(input longint unsigned elapsed);
+    logic [31:0] perf;
+    longint unsigned decisions;
+    decisions = longint'(setup_words[7]) + longint'(setup_words[8]) + longint'(setup_words[9]);
+    axil_read(REG_PERF_CYCLES, perf);
+    if (decisions > 0 && (perf < decisions || perf > elapsed))
+      fail($sformatf("PERF_CYCLES %0d for %0d decisions in %0d cycles", perf, decisions, elapsed));
+  endtask
+
   task automatic run_loaded_case(input bit check = 1'b1);
+    longint unsigned clear_cycle;
+    int middle;
     configure_case();
     expect_records(case_words);
+    beats_accepted = 0;
     if (warm_beats > 0) begin
       note($sformatf("%s: warm-up", case_name));
       drive_beats(0, warm_beats);
@@ -899,16 +934,29 @@ module jbig2_cls_tb;
       wait_idle();
     end
     axil_write(REG_CONTROL, 32'h3);
+    clear_cycle = clk_count;
     read_expect(REG_CONTROL, 32'h1, "CONTROL after CLEAR");
-    if (warm_beats > 0) read_expect(REG_COMPONENTS, 0, "COMPONENTS after CLEAR");
+    if (warm_beats > 0) check_counters_zero("counters after CLEAR");
 
     note($sformatf("%s: raster", case_name));
+    middle = warm_beats + (case_beats - warm_beats) / 2;
     fork
       drive_beats(warm_beats, case_beats - warm_beats);
       wait_words(case_words, 1'b1);
+      if (inside_page(middle)) begin
+        logic [31:0] status;
+        wait (beats_accepted >= middle);
+        read_status(status);
+        if (status[1:0] != 2'd2 || !status[3] || status[2] || !status[4])
+          fail($sformatf("STATUS 0x%08h inside a page", status));
+        note($sformatf("%s: STATUS 0x%08h inside a page", case_name, status));
+      end
     join
     wait_idle();
-    if (check) check_counters();
+    if (check) begin
+      check_counters();
+      check_perf_cycles(clk_count - clear_cycle);
+    end
     note($sformatf("%s: %0d record words match", case_name, case_words));
   endtask
 
@@ -1671,6 +1719,22 @@ module jbig2_cls_tb;
     wait_idle();
     read_expect(REG_FLAGS, 32'h1, "FLAGS after a page at the new WIDTH and HEIGHT");
 
+    // Out-of-range sizes act as the nearest legal one
+    note("WIDTH and HEIGHT 0 act as 1, WIDTH above 128 as 128");
+    set_size(0, 0);
+    expect_dot(9);
+    local_beats[0] = {1'b1, 1'b1, 32'h1 << 9};
+    drive_local(1);
+    wait_words(expect_count);
+    wait_idle();
+    set_size(200, 1);
+    expect_dot(4095);
+    for (int i = 0; i < 128; i++) local_beats[i] = {i == 0, i == 127, (i == 127) ? 32'h8000_0000 : 32'h0};
+    drive_local(128);
+    wait_words(expect_count);
+    wait_idle();
+    read_expect(REG_FLAGS, 32'h1, "FLAGS after pages of clipped sizes");
+
     // POWER changed during a transition
     note("POWER changed during power-down");
     ack_delay_min = 20;
@@ -1696,6 +1760,60 @@ module jbig2_cls_tb;
     clear_power_cause();
     ack_delay_min = 3;
     ack_delay_max = 3;
+    power_cause_meets_clear();
+  endtask
+
+  // Time a W1C of IRQ_STATUS.POWER against the ON event, both measured through irq
+  task automatic power_cause_meets_clear();
+    longint unsigned on_latency;
+    longint unsigned call_latency;
+    longint unsigned clear_latency;
+    longint unsigned start;
+    longint unsigned target;
+    longint unsigned last_rise;
+    longint rel;
+    logic [31:0] value;
+    bit met;
+
+    note("IRQ_STATUS.POWER set and cleared together");
+    axil_write(REG_IRQ_ENABLE, 32'h1);
+    last_rise = ack_rise_cycle;
+    axil_write(REG_CONTROL, 32'h1);
+    wait_power_state(2'd2);
+    wait (irq === 1'b1);
+    repeat (2) @(posedge axil_clk);
+    if (ack_rise_cycle == last_rise || irq_rise_cycle <= ack_rise_cycle) fail("no pwr_ack or irq edge seen");
+    on_latency = irq_rise_cycle - ack_rise_cycle;
+    @(axil_point);
+    start = axil_count;
+    axil_write(REG_IRQ_STATUS, 32'h1);
+    call_latency = write_accept_cycle - start;
+    wait (irq === 1'b0);
+    repeat (2) @(posedge axil_clk);
+    clear_latency = irq_fall_cycle - write_accept_cycle;
+    note($sformatf("ON reaches irq %0d cycles after pwr_ack, a W1C reaches it after %0d", on_latency, clear_latency));
+
+    met = 1'b0;
+    for (int offset = -3; offset <= 3; offset++) begin
+      axil_write(REG_CONTROL, 32'h0);
+      wait_power_state(2'd0);
+      clear_power_cause();
+      last_rise = ack_rise_cycle;
+      axil_write(REG_CONTROL, 32'h1);
+      wait (ack_rise_cycle != last_rise);
+      target = ack_rise_cycle + on_latency - clear_latency;
+      while (longint'(axil_count + call_latency) < longint'(target) + longint'(offset)) @(axil_point);
+      axil_write(REG_IRQ_STATUS, 32'h1);
+      rel = longint'(write_accept_cycle) - longint'(target);
+      wait_power_state(2'd2);
+      axil_read(REG_IRQ_STATUS, value);
+      if (value[0] != (rel <= 0))
+        fail($sformatf("W1C %0d cycles from the ON event leaves IRQ_STATUS.POWER %b", rel, value[0]));
+      if (rel == 0) met = 1'b1;
+    end
+    if (!met) fail("the W1C never met the ON event");
+    clear_power_cause();
+    axil_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
   // Dashes before the TOLERANCE write refine symbol 0, the first after it is a new symbol
@@ -1780,7 +1898,6 @@ module jbig2_cls_tb;
     endcase
 
     repeat (10) @(posedge clk);
-    if (failures != 0) fail("failures counted");
     note($sformatf("%0d beats taken, %0d record words seen", beats_seen, words_seen));
     $display("BENCH PASS");
     $finish;
