@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := cls_core jbig2_cls
 
-.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan clean
+.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps clean
 
 all: ci
 
@@ -42,8 +42,12 @@ early: build/cls_core/4_place.def build/jbig2_cls/synth.v
 check-floorplan: build/cls_core/4_place.def
 	$(PYTHON) scripts/check_floorplan.py --level cls_core --def build/cls_core/4_place.def
 
+# Check that every core port passes a clamp
+check-clamps: build/jbig2_cls/synth.v
+	$(PYTHON) scripts/check_clamps.py --netlist build/jbig2_cls/synth.v
+
 # Test command of the project
-ci: lint bench early check-floorplan
+ci: lint bench early check-floorplan check-clamps
 
 # Whole sign-off of every level
 signoff:
