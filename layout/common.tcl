@@ -196,6 +196,11 @@ proc place_level {} {
     estimate_parasitics -placement
     repair_design -case_ports
     detailed_placement
+
+    # Repair setup paths once the placement is legal
+    estimate_parasitics -placement
+    repair_timing -setup -repair_tns 100
+    detailed_placement
     check_placement -report_file_name $build/reports/check_placement.rpt
     puts "Placement took [expr {[clock seconds] - $start}] s"
 

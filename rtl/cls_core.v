@@ -35,8 +35,6 @@ module cls_core #(
     output wire [31:0] reg_rdata
 );
 
-    wire core_rst_n;
-
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused_inputs;
     assign unused_inputs = scan_en && (|scan_in) && (|cfg_threshold[15:14]);
@@ -45,11 +43,60 @@ module cls_core #(
     // Scan chains are stitched in the layout
     assign scan_out = 16'd0;
 
-    reset_sync u_reset (
+    // Release each unit from its own synchronizer
+    // One reset net across the whole partition could not meet recovery in a cycle.
+    wire labeler_rst_n;
+
+    reset_sync u_reset_labeler (
         .clk(clk),
         .rst_n(rst_n),
         .test_mode(test_mode),
-        .sync_rst_n(core_rst_n)
+        .sync_rst_n(labeler_rst_n)
+    );
+
+    wire loader_rst_n;
+
+    reset_sync u_reset_loader (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .sync_rst_n(loader_rst_n)
+    );
+
+    wire pruner_rst_n;
+
+    reset_sync u_reset_pruner (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .sync_rst_n(pruner_rst_n)
+    );
+
+    wire decision_rst_n;
+
+    reset_sync u_reset_decision (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .sync_rst_n(decision_rst_n)
+    );
+
+    wire packer_rst_n;
+
+    reset_sync u_reset_packer (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .sync_rst_n(packer_rst_n)
+    );
+
+    wire regs_rst_n;
+
+    reset_sync u_reset_regs (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .sync_rst_n(regs_rst_n)
     );
 
     // Labeler and component queue
@@ -67,7 +114,7 @@ module cls_core #(
 
     labeler u_labeler (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(labeler_rst_n),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tvalid(s_axis_tvalid),
         .s_axis_tready(s_axis_tready),
@@ -115,7 +162,7 @@ module cls_core #(
 
     loader u_loader (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(loader_rst_n),
         .cq_valid(cq_valid),
         .cq_ready(cq_ready),
         .cq_header(cq_header),
@@ -159,7 +206,7 @@ module cls_core #(
 
     pruner u_pruner (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(pruner_rst_n),
         .stage_ready(stage_ready),
         .stage_feature(stage_feature),
         .stage_take(stage_take),
@@ -194,7 +241,8 @@ module cls_core #(
         .NUM_LANES(NUM_LANES)
     ) u_lanes (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
         .start(lane_start),
         .start_mask(mask),
         .busy(lanes_busy),
@@ -230,7 +278,7 @@ module cls_core #(
 
     decision u_decision (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(decision_rst_n),
         .half_full(half_full),
         .half_generic(half_generic),
         .half0_header(half0_header),
@@ -281,7 +329,7 @@ module cls_core #(
 
     packer u_packer (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(packer_rst_n),
         .push(push),
         .push_data(push_data),
         .push_last(push_last),
@@ -298,7 +346,7 @@ module cls_core #(
     // Counters and flags
     core_regs u_regs (
         .clk(clk),
-        .rst_n(core_rst_n),
+        .rst_n(regs_rst_n),
         .counter_clear(counter_clear),
         .flag_clear(flag_clear),
         .events(events),

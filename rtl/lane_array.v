@@ -5,6 +5,7 @@ module lane_array #(
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_mode,
     input  wire         start,
     input  wire [511:0] start_mask,
     output reg          busy,
@@ -26,6 +27,17 @@ module lane_array #(
 
     localparam BANKS_PER_LANE = 16 / NUM_LANES;
     localparam CHANNELS = NUM_LANES / 8;
+
+    // Release the array control and each lane from its own synchronizer
+    // One reset net across the whole array could not meet recovery in a cycle.
+    wire array_rst_n;
+
+    reset_sync u_reset (
+        .clk(clk),
+        .rst_n(rst_n),
+        .test_mode(test_mode),
+        .sync_rst_n(array_rst_n)
+    );
 
     genvar lane_index;
     genvar bank_index;
@@ -50,8 +62,8 @@ module lane_array #(
     // The start mask crosses the partition, so it only reaches flops in the start cycle.
     assign pick = launch | next_round;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge array_rst_n) begin
+        if (!array_rst_n) begin
             issue <= 1'b0;
             word <= 4'd0;
             launch <= 1'b0;
@@ -82,8 +94,8 @@ module lane_array #(
     // Collect the lanes' remaining candidates
     wire [NUM_LANES-1:0] lane_remaining;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge array_rst_n) begin
+        if (!array_rst_n) begin
             more <= 1'b0;
         end else begin
             more <= |lane_remaining;
@@ -117,8 +129,8 @@ module lane_array #(
                 far_address <= near_address;
             end
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
+            always @(posedge clk or negedge array_rst_n) begin
+                if (!array_rst_n) begin
                     near_write <= 8'd0;
                     far_write <= 4'd0;
                 end else begin
@@ -133,8 +145,8 @@ module lane_array #(
                 reg       far_issue;
                 reg [3:0] far_word_index;
 
-                always @(posedge clk or negedge rst_n) begin
-                    if (!rst_n) begin
+                always @(posedge clk or negedge array_rst_n) begin
+                    if (!array_rst_n) begin
                         far_pick <= 1'b0;
                         far_issue <= 1'b0;
                         far_word_index <= 4'd0;
@@ -218,6 +230,14 @@ module lane_array #(
             wire                         lane_pick;
             wire                         lane_issue;
             wire [3:0]                   lane_word;
+            wire                         lane_rst_n;
+
+            reset_sync u_reset (
+                .clk(clk),
+                .rst_n(rst_n),
+                .test_mode(test_mode),
+                .sync_rst_n(lane_rst_n)
+            );
 
             if (BANKS_PER_LANE == 2) begin : gen_two_banks
                 assign lane_mask = {start_mask[32*(lane_index + 8) +: 32], start_mask[32*lane_index +: 32]};
@@ -244,7 +264,7 @@ module lane_array #(
                 .BANKS(BANKS_PER_LANE)
             ) u_lane (
                 .clk(clk),
-                .rst_n(rst_n),
+                .rst_n(lane_rst_n),
                 .start(start),
                 .start_mask(lane_mask),
                 .pick(lane_pick),
@@ -334,8 +354,8 @@ module lane_array #(
 
     assign result_load = result_pending & (result_timer == 4'd0);
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge array_rst_n) begin
+        if (!array_rst_n) begin
             result_pending <= 1'b0;
             result_timer <= 4'd0;
             result_final <= 1'b0;
@@ -352,8 +372,8 @@ module lane_array #(
     end
 
     // Give the result
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always @(posedge clk or negedge array_rst_n) begin
+        if (!array_rst_n) begin
             res_valid <= 1'b0;
             res_any <= 1'b0;
             res_last <= 1'b0;

@@ -1,8 +1,8 @@
 # cls_core layout settings
 
 # Outline in um
-set die_width 4650
-set die_height 1337
+set die_width 4716
+set die_height 1356
 set core_margin 5
 
 # Memory placement

@@ -1,8 +1,8 @@
 # jbig2_cls layout settings
 
 # Outline in um, with cls_core east of the always-on column
-set die_width 4750
-set die_height 1357
+set die_width 4816
+set die_height 1376
 set core_margin 5
 set always_on_width 80
 set block_inset 10
