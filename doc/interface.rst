@@ -99,7 +99,8 @@ Offset Name                 Access Reset       Fields
 ====== ==================== ====== =========== ===================================================
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` are both
-high.
+high. ``axil_rst_n`` clears ``IRQ_STATUS``, and the sequencer reaching OFF after
+that reset does not set ``IRQ_STATUS.POWER``.
 
 Registers from ``FLAGS`` onwards, and ``STATUS`` bits 4:2, live in ``cls_core``
 on VDD_CLS. They read as 0 while the core is off or in reset, and ``rst_n`` or a

@@ -244,9 +244,9 @@ module jbig2_cls #(
     );
 
     // Switched core
-    cls_core #(
-        .NUM_LANES(NUM_LANES)
-    ) u_core (
+    // The core is a hardened block built at its own NUM_LANES, so it takes no override here. The top's
+    // parameter only sets the CONFIG register and must equal the core's.
+    cls_core u_core (
         .clk(core_clk),
         .rst_n(core_rst_n),
         .scan_en(core_scan_en),

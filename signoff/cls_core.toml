@@ -30,3 +30,35 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds the enable low"
+# Ports that pass straight to top-level ports
+[[timing.port]]
+name = "s_axis_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "m_axis_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "scan_*"
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = "test_mode"
+input_pct = [0, 50]
+
+# Sequencer flop through one clamp, and through gates on to s_axis_tready
+[[timing.port]]
+name = "raster_stop"
+input_pct = [0, 20]
+
+# Ports to and from top-level flops
+[[timing.port]]
+name = "*"
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "sg13g2_buf_2"
+load_ff = 20

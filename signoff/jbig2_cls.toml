@@ -41,3 +41,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added after synthesis; functional mode holds the enable low"
+
+# Resets and scan ports outside scan shift
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "standby"]
+input_ns = [0.0, 3.1]
+
+[[timing.port]]
+name = "axil_rst_n"
+modes = ["func", "standby"]
+input_ns = [0.0, 8.6]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "standby"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 3.1]
