@@ -54,19 +54,6 @@ synthesize
 # Write the netlist and reports
 write_netlist -flat -paths $out_dir/synth.v
 
-# Drop the parameters of the hardened core's instance, which timers and the router refuse on a macro
-# The core is built on its own with the same NUM_LANES.
-if {$level eq "jbig2_cls"} {
-    set netlist [open $out_dir/synth.v]
-    set text [read $netlist]
-    close $netlist
-    if {![regsub {\n  cls_core #\([^\n]*\) u_core \(} $text "\n  cls_core u_core (" text]} {
-        error "instance u_core of cls_core not found in the netlist"
-    }
-    set netlist [open $out_dir/synth.v w]
-    puts -nonewline $netlist $text
-    close $netlist
-}
 report_cell_usage > $out_dir/synth_stat.txt
 report_results > $out_dir/synth_results.txt
 report_estimate -path_count 4 > $out_dir/synth_estimate.txt
