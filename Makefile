@@ -33,23 +33,22 @@ bench:
 	$(SIGNOFF) run signoff/jbig2_cls.toml --only lock,design,bench --out build/signoff/bench
 
 mutants:
-	$(SIGNOFF) run signoff/jbig2_cls.toml --only mutants --out build/signoff/mutants
+	$(SIGNOFF) run signoff/jbig2_cls.toml --only mutants -j 8 --out build/signoff/mutants
 
-# Check constraints of each level on its placed or synthesized design
-early: build/cls_core/4_place.def build/jbig2_cls/synth.v
-	$(SIGNOFF) run signoff/cls_core.toml --early build/cls_core/4_place.def --out build/signoff/cls_core.early
-	$(SIGNOFF) run signoff/jbig2_cls.toml --early build/jbig2_cls/synth.v --out build/signoff/jbig2_cls.early
+# Check constraints of each level on its placed design
+early: build/cls_core/4_place.def build/jbig2_cls/4_place.def
+	$(SIGNOFF) run signoff/cls_core.toml --early build/cls_core/4_place.def -j 4 --out build/signoff/cls_core.early
+	$(SIGNOFF) run signoff/jbig2_cls.toml --early build/jbig2_cls/4_place.def -j 4 --out build/signoff/jbig2_cls.early
 
 # Hold the placed core to the floorplan and scan targets
-check-floorplan: build/cls_core/4_place.def
-	$(PYTHON) scripts/check_floorplan.py --level cls_core --def build/cls_core/4_place.def
+check-floorplan: layout-cls_core layout-jbig2_cls
 
 # Check that every core port passes a clamp
 check-clamps: build/jbig2_cls/synth.v
 	$(PYTHON) scripts/check_clamps.py --netlist build/jbig2_cls/synth.v
 
 # Test command of the project
-ci: lint bench early check-floorplan check-clamps
+ci: lint bench mutants check-floorplan check-clamps early
 
 # Whole sign-off of every level
 signoff:

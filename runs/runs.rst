@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow on ``cls_core`` at full size, judged at the
+slow corner (1.08 V, 125 C) with the SDC's derates and uncertainty and ideal
+clocks. Setup figures are for register-to-register and port paths, hold is
+read before the clock tree and only shows what the tree must fix. Overflow is
+the global router's total congestion count. A record follows for each run that
+decided something.
+
+=========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
+Run         Commit    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overflow   DRC     Cells      Utilization    Record
+=========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
+place-1     2da872c   placement    -1.18     -549.87    --        1,115      --      120,093    69.2%          ``runs/place-1.rst``
+place-2     b571d5a   placement    +0.18     0.00       -0.68     1,193      --      123,010    66.6%          ``runs/place-2.rst``
+=========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
+
+Cells are the placed instances including scan flops, repair buffers, tap and
+tie cells, without fill. Utilization is standard-cell area over the core area
+less the SRAMs and their keep-outs. No run has reached detailed routing, so no
+DRC count exists yet.
