@@ -55,6 +55,10 @@ signoff:
 	$(SIGNOFF) run signoff/cls_core.toml
 	$(SIGNOFF) run signoff/jbig2_cls.toml
 
+# Reduce the layout picture for the README
+doc/cls_core_placed.png: build/cls_core/layout.png
+	convert $< -resize 800x -colors 64 -strip PNG8:$@
+
 clean:
 	rm -rf build/*
 
