@@ -48,7 +48,7 @@ check-clamps: build/jbig2_cls/synth.v
 	$(PYTHON) scripts/check_clamps.py --netlist build/jbig2_cls/synth.v
 
 # Test command of the project
-ci: lint bench mutants check-floorplan check-clamps early
+ci: lint bench sim mutants check-floorplan check-clamps early
 
 # Whole sign-off of every level
 signoff:
@@ -64,3 +64,4 @@ clean:
 
 include tools/synth.mk
 include tools/layout.mk
+include tools/sim.mk
