@@ -18,12 +18,14 @@ RTL_jbig2_cls := $(TOP_RTL)
 synth: synth-cls_core synth-jbig2_cls
 
 define SYNTH_LEVEL
-# Rebuild when NUM_LANES changes
-build/$(1)/synth.params: FORCE
+# Fingerprint the inputs by content, so that a new date alone starts nothing
+build/$(1)/synth.inputs: FORCE
 	@mkdir -p build/$(1)
-	@echo NUM_LANES=$(NUM_LANES) | cmp -s - $$@ || echo NUM_LANES=$(NUM_LANES) > $$@
+	@{ echo NUM_LANES=$(NUM_LANES); sha256sum $(RTL_$(1)) $(SDC_FILES_$(1)) tools/synth.tcl; } > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
 
-build/$(1)/synth.v build/$(1)/synth_cells.txt &: $(RTL_$(1)) $(SDC_FILES_$(1)) tools/synth.tcl build/$(1)/synth.params
+build/$(1)/synth.v build/$(1)/synth_cells.txt &: build/$(1)/synth.inputs
 	@echo "synthesizing $(1) with NUM_LANES=$(NUM_LANES)"
 	timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) build/$(1) $(NUM_LANES) $(RTL_$(1)) \
 		> build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
