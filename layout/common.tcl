@@ -177,8 +177,355 @@ proc swap_flops {report_file} {
     puts "Swapped $swapped of [llength $flops] flops, [llength $kept] kept plain"
 }
 
+# Find the clock port behind a clock pin, through buffers and clock gates
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set next "NULL"
+        foreach pin [$net getITerms] {
+            if {![$pin isOutputSignal]} { continue }
+            foreach input {CLK A} {
+                set source [[$pin getInst] findITerm $input]
+                if {$source ne "NULL"} {
+                    set next [$source getNet]
+                    break
+                }
+            }
+            break
+        }
+        set net $next
+    }
+    return ""
+}
+
+# Take the centre of a box in database units
+proc box_centre {box} {
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Split items {x y weight flops} into parts of equal weight along an axis
+proc split_by_weight {items axis parts} {
+    set total 0
+    foreach item $items { incr total [lindex $item 2] }
+    set result {}
+    set part {}
+    set done 0
+    foreach item [lsort -integer -index $axis $items] {
+        lappend part $item
+        incr done [lindex $item 2]
+        if {[llength $result] < $parts - 1 && $done >= round(double([llength $result] + 1) * $total / $parts)} {
+            lappend result $part
+            set part {}
+        }
+    }
+    lappend result $part
+    while {[llength $result] < $parts} { lappend result {} }
+    return $result
+}
+
+# Order items in strips across an axis, each strip run the other way from the last
+# Strips are sqrt(3 A / n) wide, the width that keeps a serpentine through random points shortest.
+proc serpentine {items axis reverse} {
+    if {[llength $items] < 2} { return $items }
+    set cross [expr {1 - $axis}]
+    set along [lmap item $items {lindex $item $axis}]
+    set across [lmap item $items {lindex $item $cross}]
+    set along_min [tcl::mathfunc::min {*}$along]
+    set along_size [expr {max(1, [tcl::mathfunc::max {*}$along] - $along_min)}]
+    set across_size [expr {max(1, [tcl::mathfunc::max {*}$across] - [tcl::mathfunc::min {*}$across])}]
+    set pitch [expr {sqrt(3.0 * $along_size * $across_size / [llength $items])}]
+    set keyed {}
+    foreach item $items {
+        set strip [expr {int(([lindex $item $axis] - $along_min) / $pitch)}]
+        if {$reverse} { set strip [expr {-$strip}] }
+        set key [expr {$strip % 2 ? -[lindex $item $cross] : [lindex $item $cross]}]
+        lappend keyed [list $strip $key $item]
+    }
+    set keyed [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
+    return [lmap entry $keyed {lindex $entry 2}]
+}
+
+# Order a region in a U, out along its long axis in one half and back in the other
+proc order_region {items} {
+    if {[llength $items] < 2} { return $items }
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    lassign [split_by_weight $items [expr {1 - $axis}] 2] near far
+    return [concat [serpentine $far $axis 0] [serpentine $near $axis 1]]
+}
+
+# Shorten an ordered path by reversing stretches of up to window items (2-opt), ends fixed
+proc shorten_path {items start end window} {
+    set xs [concat [lindex $start 0] [lmap item $items {lindex $item 0}] [lindex $end 0]]
+    set ys [concat [lindex $start 1] [lmap item $items {lindex $item 1}] [lindex $end 1]]
+    set order [concat [list {}] $items [list {}]]
+    set last [llength $items]
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set gained 0
+        for {set i 1} {$i < $last} {incr i} {
+            set ax [lindex $xs [expr {$i - 1}]]
+            set ay [lindex $ys [expr {$i - 1}]]
+            set bx [lindex $xs $i]
+            set by [lindex $ys $i]
+            set before [expr {abs($ax - $bx) + abs($ay - $by)}]
+            set stop [expr {min($last, $i + $window)}]
+            for {set j [expr {$i + 1}]} {$j <= $stop} {incr j} {
+                set cx [lindex $xs $j]
+                set cy [lindex $ys $j]
+                set dx [lindex $xs [expr {$j + 1}]]
+                set dy [lindex $ys [expr {$j + 1}]]
+                set gain [expr {$before + abs($cx - $dx) + abs($cy - $dy)
+                    - abs($ax - $cx) - abs($ay - $cy) - abs($bx - $dx) - abs($by - $dy)}]
+                if {$gain > 0} {
+                    set xs [lreplace $xs $i $j {*}[lreverse [lrange $xs $i $j]]]
+                    set ys [lreplace $ys $i $j {*}[lreverse [lrange $ys $i $j]]]
+                    set order [lreplace $order $i $j {*}[lreverse [lrange $order $i $j]]]
+                    incr gained $gain
+                    set bx [lindex $xs $i]
+                    set by [lindex $ys $i]
+                    set before [expr {abs($ax - $bx) + abs($ay - $by)}]
+                }
+            }
+        }
+        if {$gained == 0} { break }
+    }
+    return [lrange $order 1 end-1]
+}
+
+# Remove a net that drives nothing, with the buffers and ties that fed only it
+proc remove_dangling {net} {
+    if {[llength [$net getBTerms]] > 0} { return }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { return }
+        set driver [$iterm getInst]
+    }
+    odb::dbNet_destroy $net
+    if {$driver eq ""} { return }
+    set master [$driver getMaster]
+    set outputs 0
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
+    }
+    if {[$master isBlock] || $outputs != 1 || [$master findMTerm CLK] ne "NULL"} { return }
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+    }
+    odb::dbInst_destroy $driver
+    foreach input $inputs { remove_dangling $input }
+}
+
+# Tell whether a flop is the first stage of a synchronizer
+proc first_stage {name} {
+    foreach pattern $::sync_first_stages {
+        if {[string match $pattern $name]} { return 1 }
+    }
+    return 0
+}
+
+# Stitch the scan flops of some clocks into chains first to first + count - 1
+# A single chain takes the clocks in the order given, and several chains split one clock into
+# bands of equal length from south to north. A synchronizer's first stage is always followed by
+# its own second stage, because a chain that ends on it fails the crossing check.
+proc stitch_chains {clocks first count report_file} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    if {$count > 1 && [llength $clocks] != 1} {
+        error "several chains need a single clock, not $clocks"
+    }
+
+    # Sort the scan flops by clock port
+    set scan_flops {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] findMTerm SCD] eq "NULL"} { continue }
+        lappend scan_flops $inst
+        lappend domain([clock_port [$inst findITerm CLK]]) $inst
+    }
+
+    # Pair each synchronizer's first stage with the flop that takes its output
+    set second_stages {}
+    foreach inst $scan_flops {
+        if {![first_stage [$inst getName]]} { continue }
+        set loads {}
+        foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+            if {[[$iterm getMTerm] getName] eq "D" && [[[$iterm getInst] getMaster] findMTerm SCD] ne "NULL"} {
+                lappend loads [$iterm getInst]
+            }
+        }
+        if {[llength $loads] != 1} {
+            error "first stage [$inst getName] feeds [llength $loads] flops instead of one"
+        }
+        set next_stage([$inst getName]) [lindex $loads 0]
+        lappend second_stages [[lindex $loads 0] getName]
+    }
+
+    # Make one item a flop, or a first stage with its second, at the flop's place
+    foreach clock [array names domain] {
+        set items($clock) {}
+        foreach inst $domain($clock) {
+            set name [$inst getName]
+            if {$name in $second_stages} { continue }
+            lassign [box_centre [$inst getBBox]] x y
+            if {[info exists next_stage($name)]} {
+                lappend items($clock) [list $x $y 2 [list $inst $next_stage($name)]]
+            } else {
+                lappend items($clock) [list $x $y 1 [list $inst]]
+            }
+        }
+    }
+    foreach clock $clocks {
+        if {![info exists items($clock)]} { error "no scan flop is clocked from $clock" }
+    }
+
+    # Order the chains
+    if {$count == 1} {
+        set order {}
+        foreach clock $clocks {
+            set order [concat $order [order_region $items($clock)]]
+        }
+        set chain_order($first) $order
+    } else {
+        set indices {}
+        for {set index $first} {$index < $first + $count} {incr index} {
+            set y_in [lindex [box_centre [[$block findBTerm "scan_in\[$index\]"] getBBox]] 1]
+            set y_out [lindex [box_centre [[$block findBTerm "scan_out\[$index\]"] getBBox]] 1]
+            lappend indices [list $index [expr {$y_in + $y_out}]]
+        }
+        set bands [split_by_weight $items([lindex $clocks 0]) 1 $count]
+        foreach entry [lsort -integer -index 1 $indices] band $bands {
+            set chain_order([lindex $entry 0]) [order_region $band]
+        }
+    }
+
+    # Connect each flop's scan input to the last flop's output, from scan_in to scan_out
+    set report [open $report_file w]
+    set total_wire 0
+    set lines {}
+    set ::scan_clock_changes {}
+    for {set index $first} {$index < $first + $count} {incr index} {
+        set in_port [$block findBTerm "scan_in\[$index\]"]
+        set out_port [$block findBTerm "scan_out\[$index\]"]
+        if {$in_port eq "NULL" || $out_port eq "NULL"} { error "scan ports of chain $index are missing" }
+        set chain_order($index) [shorten_path $chain_order($index) [box_centre [$in_port getBBox]] \
+            [box_centre [$out_port getBBox]] 50]
+        set previous [$in_port getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+            $in_port connect $previous
+        }
+        lassign [box_centre [$in_port getBBox]] last_x last_y
+        set wire 0
+        set flops {}
+        set chain_clocks {}
+        set last_clock ""
+        foreach item $chain_order($index) {
+            foreach inst [lindex $item 3] {
+                set clock [clock_port [$inst findITerm CLK]]
+                if {$last_clock ne "" && $clock ne $last_clock} {
+                    lappend ::scan_clock_changes [$inst getName]
+                }
+                if {$clock ni $chain_clocks} { lappend chain_clocks $clock }
+                set last_clock $clock
+                set scan_data [$inst findITerm SCD]
+                $scan_data disconnect
+                $scan_data connect $previous
+                set previous [[$inst findITerm Q] getNet]
+                lassign [box_centre [$inst getBBox]] x y
+                set wire [expr {$wire + abs($x - $last_x) + abs($y - $last_y)}]
+                set last_x $x
+                set last_y $y
+                lappend flops [list [$inst getName] $clock $x $y]
+            }
+        }
+        if {[llength $flops] == 0} { error "chain $index has no flops" }
+        set old [$out_port getNet]
+        if {$old ne "NULL"} {
+            $out_port disconnect
+            remove_dangling $old
+        }
+        $out_port connect $previous
+        lassign [box_centre [$out_port getBBox]] x y
+        set wire [expr {($wire + abs($x - $last_x) + abs($y - $last_y)) / double($dbu)}]
+        set total_wire [expr {$total_wire + $wire}]
+
+        set last_name [lindex $flops end 0]
+        if {[first_stage $last_name]} { error "chain $index ends on first stage $last_name" }
+        set length($index) [llength $flops]
+        set summary($index) [format "%5d %7d %9.0f  %-14s %s" $index [llength $flops] $wire [join $chain_clocks ,] $last_name]
+        lappend lines "" "Chain $index: scan_in\[$index\] to scan_out\[$index\], [llength $flops] flops"
+        set position 0
+        foreach flop $flops {
+            lassign $flop name clock x y
+            lappend lines [format "%6d  %-9s %9.2f %8.2f  %s" [incr position] $clock \
+                [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $name]
+        }
+    }
+
+    # List the scan flops of other clocks, which keep shifting their own output
+    set stitched 0
+    foreach index [array names length] { incr stitched $length($index) }
+    set left {}
+    foreach clock [array names domain] {
+        if {$clock in $clocks} { continue }
+        foreach inst $domain($clock) { lappend left [list [$inst getName] $clock] }
+    }
+
+    puts $report "Scan chains of [$block getName] stitched by placement"
+    puts $report ""
+    puts $report "scan flops          [llength $scan_flops]"
+    puts $report "stitched            $stitched"
+    puts $report "not stitched        [llength $left]"
+    puts $report "first stages paired [llength $second_stages]"
+    puts $report [format "chain wire          %.0f um" $total_wire]
+    puts $report ""
+    puts $report "chain  length   wire_um  clocks          last flop"
+    foreach index [lsort -integer [array names summary]] { puts $report $summary($index) }
+    foreach entry $left {
+        puts $report "not stitched: [lindex $entry 0] on [lindex $entry 1]"
+    }
+    foreach line $lines { puts $report $line }
+    close $report
+
+    set lengths [lmap index [lsort -integer [array names length]] {set length($index)}]
+    puts [format "Stitched %d flops into %d chains (lengths %s), %.0f um of chain wire" \
+        $stitched $count [lsort -unique -integer $lengths] $total_wire]
+    if {[llength $left] > 0} {
+        puts "[llength $left] scan flops on other clocks are not stitched"
+    }
+}
+
+# Report timing in scan shift from the level's shift SDC
+# The shift SDC is read over the functional one, which it overrides clock by clock, so this runs last.
+proc report_shift_timing {report} {
+    set shift_sdc [file rootname $::env(SDC)]_shift.sdc
+    if {![file exists $shift_sdc]} { return }
+    read_sdc $shift_sdc
+    estimate_parasitics -placement
+    report_worst_slack -max > $report
+    report_worst_slack -min >> $report
+    report_tns -max >> $report
+    report_tns -min >> $report
+    report_checks -path_delay min -group_path_count 3 -fields {slew cap fanout} >> $report
+    foreach name $::scan_clock_changes {
+        set file [open $report a]
+        puts $file "\nChain path that changes clock into $name"
+        close $file
+        report_checks -path_delay min_max -to [get_pins $name/SCD] -fields {slew cap fanout} >> $report
+    }
+    puts "Shift mode:"
+    report_worst_slack -max
+    report_worst_slack -min
+}
+
 # Place, repair and report a level
-proc place_level {} {
+proc place_level {scan_clocks first_chain chain_count} {
     global build place_density place_timing_driven route_adjustment
     set_dont_use $::dont_use
 
@@ -190,6 +537,13 @@ proc place_level {} {
         global_placement -density $place_density
     }
     puts "Global placement took [expr {[clock seconds] - $start}] s"
+
+    # Stitch the chains along the placement, then place again with their nets
+    # The second pass took the block's global-route overflow from 284 to 242 tracks.
+    stitch_chains $scan_clocks $first_chain $chain_count $build/reports/scan_chains.rpt
+    set second [clock seconds]
+    global_placement -incremental -density $place_density
+    puts "Incremental placement took [expr {[clock seconds] - $second}] s"
 
     # Repair slew, load and fanout, then legalize
     # The SDC holds scan_en by case analysis, so its ports are buffered on request to give scan_en a tree.
@@ -220,6 +574,7 @@ proc place_level {} {
 
     save_stage 4_place
     write_def $build/4_place.def
+    write_verilog $build/4_place.v
 
     # Report congestion by a global route
     foreach {layer adjustment} $route_adjustment {
@@ -228,4 +583,122 @@ proc place_level {} {
     set start [clock seconds]
     global_route -allow_congestion -congestion_report_file $build/reports/congestion.rpt -verbose
     puts "Global routing took [expr {[clock seconds] - $start}] s"
+
+    report_shift_timing $build/reports/place_shift_timing.rpt
+}
+
+# Library names of each corner
+array set corner_suffix {
+    slow {stdcell slow_1p08V_125C macro slow_1p08V_125C}
+    typ  {stdcell typ_1p20V_25C macro typ_1p20V_25C}
+    fast {stdcell fast_1p32V_m40C macro fast_1p32V_m55C}
+}
+
+# Read timing views of one corner, or of several under their own names
+# A hardened block's view is named by its slow corner, and the others lie beside it.
+proc read_corner_views {corners} {
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+        array set suffix $::corner_suffix($corner)
+        read_liberty {*}$option $::platform/lib/sg13g2_stdcell_$suffix(stdcell).lib
+        foreach macro [used_macros] {
+            read_liberty {*}$option $::sram_dir/lib/${macro}_$suffix(macro).lib
+        }
+        if {[info exists ::env(BLOCK_LIB)]} {
+            foreach lib $::env(BLOCK_LIB) {
+                read_liberty {*}$option [regsub {_slow\.lib$} $lib _$corner.lib]
+            }
+        }
+    }
+}
+
+# Open a stage with the timing views of some corners
+proc open_corner_stage {name corners} {
+    read_corner_views $corners
+    read_db $::build/$name.odb
+    read_sdc $::env(SDC)
+    set_parasitics
+}
+
+# Open a stage behind the clock tree
+# The SDC budgets the ports from the mean clock arrival only once clock_tree_built is set.
+proc open_clocked_stage {name {corners slow}} {
+    set ::clock_tree_built 1
+    open_corner_stage $name $corners
+    set_propagated_clock [all_clocks]
+}
+
+# Count the instances of cells whose names match a pattern
+proc count_cells {pattern} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { incr count }
+    }
+    return $count
+}
+
+# Write the figures of a stage to its report and the log
+proc report_stage {name {corners {}}} {
+    set file $::build/reports/$name.rpt
+    set block [ord::get_db_block]
+    set cells 0
+    set fill 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[[$inst getMaster] isBlock]} { continue }
+        if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} {
+            incr fill
+        } else {
+            incr cells
+        }
+    }
+    set report [open $file w]
+    puts $report "cells            $cells"
+    puts $report "fill cells       $fill"
+    puts $report "buffers          [count_cells sg13g2_buf_*]"
+    puts $report "delay cells      [count_cells sg13g2_dlygate*]"
+    puts $report "antenna diodes   [count_cells sg13g2_antennanp]"
+    close $report
+
+    set options {{}}
+    if {$corners ne ""} {
+        set options [lmap corner $corners { list -corner $corner }]
+    }
+    foreach option $options {
+        set handle [open $file a]
+        puts $handle "corner [lindex $option 1]"
+        close $handle
+        report_worst_slack -max {*}$option >> $file
+        report_tns -max {*}$option >> $file
+        report_worst_slack -min {*}$option >> $file
+        report_tns -min {*}$option >> $file
+    }
+    report_design_area >> $file
+    report_clock_skew >> $file
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} >> $file
+    report_checks -path_delay min -group_path_count 3 >> $file
+
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^(corner|worst slack|tns|cells|fill|buffers|delay|antenna|Design area)} $line]} { puts "$name: $line" }
+    }
+    close $handle
+}
+
+# Extract the routed wires and annotate the timer with them
+# The extraction reaches the timer only through a SPEF file, so it is written and read back.
+proc extract_wires {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+}
+
+# Put an antenna diode on a net near a point, for the legalizer to place
+proc place_diode {name net x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_antennanp] $name]
+    [$inst findITerm A] connect $net
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
 }

@@ -27,9 +27,15 @@ set strap_metal5 {5.0 50.0}
 set strap_topmetal1 {10.0 100.0}
 set supply_taps 6
 set supply_tap_size 10.0
-set place_timing_driven 1
 
-# Global routing capacity left to the router on each layer
+# Timing-driven placement is off because it drew the pruner's critical nets straight across the
+# feature memories, where only TopMetal1 runs north-south. That left 1,805 tracks of overflow
+# at global route against 171 without it, for 0.15 ns less placed slack.
+set place_timing_driven 0
+
+# Global routing capacity held back from the router on each layer
 # Metal2 and Metal3 are held back most because crowding them slows detailed routing. Holding
 # them back further (0.65 and 0.5) raised the overflow from 5,468 to 7,387 tracks on this floorplan.
-set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# TopMetal1 is held back by half, because its tracks lie 2.28 um apart while a wire and its spacing
+# take 3.28 um, so only every other track can carry a wire.
+set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}

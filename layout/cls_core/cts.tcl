@@ -1,0 +1,38 @@
+# cls_core clock tree
+
+source $::env(LAYOUT_DIR)/../common.tcl
+
+# Load the slow and the fast corner, so that hold is repaired at both
+open_corner_stage 4_place {slow fast}
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# Build the tree from the clock port on the west edge
+# Leaves take at most 8 sinks, because the library's fanout limit of 8 binds clock nets too.
+# The skew bound keeps the builder from spending skew on data paths.
+set start [clock seconds]
+set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+puts "Clock tree took [expr {[clock seconds] - $start}] s"
+
+# Budget the ports again from the built tree
+set clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew > $build/reports/cts_skew.rpt
+report_stage cts_before_repair
+
+# Repair setup, then hold
+# Hold is repaired with 0.1 ns in hand, which the SRAMs' data and address inputs need at sign-off.
+set start [clock seconds]
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement -report_file_name $build/reports/cts_check_placement.rpt
+puts "Repair after the tree took [expr {[clock seconds] - $start}] s"
+
+estimate_parasitics -placement
+report_stage cts
+save_stage 5_cts
