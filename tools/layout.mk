@@ -1,8 +1,11 @@
 # Layout stages with laypnr
 #
 #   make -f tools/layout.mk layout-cls_core      floorplan to placement of the block, its check and picture
-#   make -f tools/layout.mk abstract-cls_core    LEF and Liberty of the placed block for the top
+#   make -f tools/layout.mk final-cls_core       clock tree, routing, fill, final DEF, netlist and GDS
+#   make -f tools/layout.mk timing-cls_core      slow and fast timing of the final block, extracted
+#   make -f tools/layout.mk abstract-cls_core    LEF and Liberty per corner of the routed block for the top
 #   make -f tools/layout.mk layout-jbig2_cls     the top, with the block as a hard macro
+#   make -f tools/layout.mk final-jbig2_cls      the top through to GDS
 #
 # NETLIST_<level> and SDC_<level> point a level at another netlist or SDC, and BUILD_ROOT
 # moves the results elsewhere.
@@ -22,17 +25,35 @@ NETLIST_jbig2_cls ?= build/jbig2_cls/synth.v
 SDC_cls_core ?= constraints/cls_core.sdc
 SDC_jbig2_cls ?= constraints/jbig2_cls.sdc
 
-BLOCK_VIEWS := $(BUILD_ROOT)/cls_core/cls_core.lef $(BUILD_ROOT)/cls_core/cls_core.lib
+CORNERS := slow typ fast
+BLOCK_LIBS := $(foreach corner,$(CORNERS),$(BUILD_ROOT)/cls_core/cls_core_$(corner).lib)
+BLOCK_VIEWS := $(BUILD_ROOT)/cls_core/cls_core.lef $(BLOCK_LIBS)
 EXTRA_cls_core :=
-EXTRA_jbig2_cls := BLOCK_LEF=$(abspath $(BUILD_ROOT)/cls_core/cls_core.lef) BLOCK_LIB=$(abspath $(BUILD_ROOT)/cls_core/cls_core.lib)
+EXTRA_jbig2_cls := BLOCK_LEF=$(abspath $(BUILD_ROOT)/cls_core/cls_core.lef) BLOCK_LIB=$(abspath $(BUILD_ROOT)/cls_core/cls_core_slow.lib)
 DEPS_jbig2_cls := $(BLOCK_VIEWS)
 
-# Run one laypnr stage: level, script, log name
+# Cells that the GDS merge takes from other layouts
+# The DEF reader looks for relative LEF paths beside the DEF, so they are made absolute.
+MERGE_cls_core :=
+MERGE_jbig2_cls := --lef $(abspath $(BUILD_ROOT)/cls_core/cls_core.lef) --gds $(BUILD_ROOT)/cls_core/final.gds
+GDS_DEPS_jbig2_cls := $(BUILD_ROOT)/cls_core/final.gds
+GDS_ALLOW_EMPTY := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+# Run one laypnr stage: level, script, log name, more variables
 run_stage = mkdir -p $(BUILD_ROOT)/$(1)/logs && \
 	env LEVEL=$(1) BUILD=$(abspath $(BUILD_ROOT)/$(1)) LAYOUT_DIR=$(abspath layout/$(1)) \
-	NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath $(SDC_$(1))) $(EXTRA_$(1)) \
+	NETLIST=$(abspath $(NETLIST_$(1))) SDC=$(abspath $(SDC_$(1))) $(EXTRA_$(1)) $(4) \
 	timeout $(LAYOUT_TIMEOUT) $(LAYPNR) -exit -no_splash -threads 4 \
 	-log $(BUILD_ROOT)/$(1)/logs/$(3).log layout/$(1)/$(2).tcl
+
+# Stream a level's final DEF with the cells' and memories' layouts: level
+merge_gds = macros=$$(grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' $(NETLIST_$(1)) | sort -u); \
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(BUILD_ROOT)/$(1)/final.def --top $(1) \
+	--map $(PLATFORM_DIR)/sg13g2.map --allow-empty '$(GDS_ALLOW_EMPTY)' \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$$(for macro in $$macros; do echo --lef $(SRAM_DIR)/lef/$$macro.lef --gds $(SRAM_DIR)/gds/$$macro.gds; done) \
+	$(MERGE_$(1)) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	--out $(BUILD_ROOT)/$(1)/final.gds > $(BUILD_ROOT)/$(1)/logs/merge_gds.log 2>&1
 
 define LAYOUT_LEVEL
 $(BUILD_ROOT)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(DEPS_$(1)) layout/common.tcl layout/$(1)/settings.tcl layout/$(1)/floorplan.tcl
@@ -54,20 +75,43 @@ $(BUILD_ROOT)/$(1)/reports/check_floorplan.txt: $(BUILD_ROOT)/$(1)/4_place.def s
 		$(if $(filter jbig2_cls,$(1)),--block-lef $(BUILD_ROOT)/cls_core/cls_core.lef) \
 		--report $$@
 
+$(BUILD_ROOT)/$(1)/5_cts.odb: $(BUILD_ROOT)/$(1)/4_place.odb layout/$(1)/cts.tcl
+	$$(call run_stage,$(1),cts,5_cts)
+
+# Detailed routing takes 8 threads of its own and stops itself after an hour
+$(BUILD_ROOT)/$(1)/6_route.odb: private LAYOUT_TIMEOUT = 7200
+$(BUILD_ROOT)/$(1)/6_route.odb: $(BUILD_ROOT)/$(1)/5_cts.odb layout/$(1)/route.tcl
+	$$(call run_stage,$(1),route,6_route)
+
+$(BUILD_ROOT)/$(1)/7_final.odb $(BUILD_ROOT)/$(1)/final.def $(BUILD_ROOT)/$(1)/final.v &: $(BUILD_ROOT)/$(1)/6_route.odb layout/$(1)/finish.tcl
+	$$(call run_stage,$(1),finish,7_final)
+
+$(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.def scripts/merge_gds.py $(GDS_DEPS_$(1))
+	$$(call merge_gds,$(1))
+
+$(BUILD_ROOT)/$(1)/reports/final_%.rpt: $(BUILD_ROOT)/$(1)/7_final.odb layout/$(1)/views.tcl
+	$$(call run_stage,$(1),views,final_$$*,CORNER=$$* TIMING_VIEW=0)
+
 floorplan-$(1): $(BUILD_ROOT)/$(1)/1_floorplan.odb
 pdn-$(1): $(BUILD_ROOT)/$(1)/2_pdn.odb
 scan-$(1): $(BUILD_ROOT)/$(1)/3_scan.odb
 place-$(1): $(BUILD_ROOT)/$(1)/4_place.odb
 check-$(1): $(BUILD_ROOT)/$(1)/reports/check_floorplan.txt
 layout-$(1): check-$(1)
-.PHONY: floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) layout-$(1)
+cts-$(1): $(BUILD_ROOT)/$(1)/5_cts.odb
+route-$(1): $(BUILD_ROOT)/$(1)/6_route.odb
+final-$(1): $(BUILD_ROOT)/$(1)/final.gds
+timing-$(1): $(BUILD_ROOT)/$(1)/reports/final_slow.rpt $(BUILD_ROOT)/$(1)/reports/final_fast.rpt
+.PHONY: floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) layout-$(1) cts-$(1) route-$(1) final-$(1) timing-$(1)
 endef
 
 $(foreach level,cls_core jbig2_cls,$(eval $(call LAYOUT_LEVEL,$(level))))
 
-# Block views for the top
-$(BLOCK_VIEWS) &: $(BUILD_ROOT)/cls_core/4_place.odb layout/cls_core/abstract.tcl
-	$(call run_stage,cls_core,abstract,5_abstract)
+# Block views for the top, each corner in a session of its own
+# The LEF comes with the slow view.
+$(BUILD_ROOT)/cls_core/cls_core.lef: $(BUILD_ROOT)/cls_core/cls_core_slow.lib
+$(BUILD_ROOT)/cls_core/cls_core_%.lib: $(BUILD_ROOT)/cls_core/7_final.odb layout/cls_core/views.tcl
+	$(call run_stage,cls_core,views,views_$*,CORNER=$* TIMING_VIEW=1)
 abstract-cls_core: $(BLOCK_VIEWS)
 
 # Picture of the placed block
