@@ -1,6 +1,8 @@
 # Top level with the always-on logic and the hardened core
 include = "signoff/jbig2_cls.limits.toml"
 design = "design.json"
+# axil_clk is clk divided by two outside the block, with aligned rising edges
+related_clocks = [["clk", "axil_clk"]]
 
 [files]
 synth = "build/jbig2_cls/synth.v"
