@@ -406,8 +406,98 @@ def case_limits():
     return case
 
 
+# screen
+def case_screen():
+    case = Case("screen", height=40, tolerance=model.pack_tolerance(8, 2, 2),
+                threshold=model.pack_threshold(4, 6))
+    image = blank(40, 32)
+    left = 2
+
+    # place every item with its bottom on line 33, so they close together in order of their left edge
+    def item(bitmap):
+        nonlocal left
+        h, w = bitmap.shape
+        place(image, bitmap, 34 - h, left)
+        left += w + 4
+
+    # a dot and a bar of three at centroid distance TOL_CENTROID
+    item(np.ones((1, 1), np.uint8))
+    item(np.ones((1, 3), np.uint8))
+
+    # fillers put the wide block in bank 2 and the two near copies in banks 4 and 6
+    wide = np.ones((6, 30), np.uint8)
+    base = np.ones((12, 12), np.uint8)
+    pair = holes(base, [(5, 5), (5, 6)])
+    scattered = holes(base, [(2, 2), (2, 9), (9, 2), (9, 9)])
+    item(np.ones((16, 16), np.uint8))
+    item(wide)
+    item(np.ones((22, 22), np.uint8))
+    item(pair)
+    item(np.ones((28, 28), np.uint8))
+    item(scattered)
+
+    # equal weighted XOR against banks 4 and 6, the pair wins on Hamming distance
+    item(base)
+
+    # a diagonal mismatch pair in columns 28 and 29 against the wide block
+    item(holes(wide, [(0, 29), (1, 28)]))
+
+    # a comb that is new next to its neighbour, which differs by one tooth
+    item(comb(496))
+    item(comb(497))
+
+    # combs that are new here, each one screened into the first mask buffer
+    block = np.ones((10, 10), np.uint8)
+    for index in range(292, 296):
+        if index > 292:
+            item(block)
+        item(comb(index))
+
+    log = case.page(image)
+    c = case.classifier
+    expect(kinds(log[:2]) == [model.KIND_NEW_SYMBOL, model.KIND_INSTANCE], "bar matches the dot")
+    expect(log[1]["best"] == (4, 2, 0), "bar at the centroid limit")
+    expect([entry.get("number") for entry in log[2:8]] == [1, 2, 3, 4, 5, 6], "bank arrangement")
+    expect(log[8]["kind"] == model.KIND_INSTANCE and log[8]["candidates"] == 2, "two candidates")
+    expect(log[8]["best"] == (4, 2, 4), "equal weighted XOR decided by Hamming distance")
+    expect(log[9]["kind"] == model.KIND_INSTANCE and log[9]["best"] == (4, 2, 2), "diagonal pair")
+    expect(log[10]["number"] == 7 and log[11]["kind"] == model.KIND_NEW_SYMBOL, "combs are new")
+    expect(log[11]["candidates"] >= 1, "the second comb has a candidate")
+    expect([entry.get("number") for entry in log[12::2]] == [9, 11, 12, 13], "combs 292 to 295 are new")
+
+    # 140 labels taken on the first line of the next page, then new components on the second line
+    image = blank(40, 32)
+    for index in range(140):
+        image[0:3, 4 * index] = 1
+    for index in range(5):
+        image[1, 4 * index + 2] = 1
+    log = case.page(image)
+    expect(len(log) == 145 and c.generic_regions == 140 - 64 + 5 and c.flags == model.FLAG_PAGE | model.FLAG_SPILL,
+           "bars and dots, most without a slot")
+
+    # combs up to past symbol 135
+    first = c.next_symbol
+    comb_pages(case, 0, 160, rows=4)
+    expect(c.next_symbol > 135, "combs past symbol 135")
+    numbered = {number: index for index, number in enumerate(range(first, c.next_symbol))}
+
+    # copies of symbols 132 to 135, each after a block, once in each mask buffer
+    image = blank(40, 32)
+    left = 2
+    targets = [comb(numbered[number]) for number in range(132, 136)]
+    for bitmap in [block] + [shape for target in targets for shape in (target, block)] + \
+                  [shape for target in targets for shape in (block, target)]:
+        item(bitmap)
+    log = case.page(image)
+    copies = [entry for entry in log if entry["kind"] == model.KIND_INSTANCE and entry["best"][0] == 0]
+    expect(len(log) == 17 and len(copies) == 17, "every copy matches exactly")
+    expect([entry["best"][2] for entry in log[1:8:2] + log[10::2]] == [132, 133, 134, 135] * 2,
+           "copies of 132 to 135")
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_pages, case_capacity, case_rotation, case_bypass,
-                 case_saturation, case_limits]
+                 case_saturation, case_limits, case_screen]
 
 
 def main():

@@ -1072,6 +1072,11 @@ module jbig2_cls_tb;
     if (perf == 0 || setup_words[13] == 0) fail("no comparisons counted for the figure");
     note($sformatf("PERF_CYCLES %0d for %0d comparisons", perf, setup_words[13]));
     $display("FIGURE comparisons_per_cycle_x100 %0d", rounded_quotient(100 * longint'(setup_words[13]), perf));
+
+    // Empty the dictionary with rst_n and run the screen case, whose combs must never match the old bitmaps left in the banks
+    core_reset();
+    wait_core_ready();
+    run_case("screen");
   endtask
 
   task automatic test_capacity();
@@ -1252,6 +1257,34 @@ module jbig2_cls_tb;
     dot_page(9);
     ack_delay_min = 3;
     ack_delay_max = 3;
+    power_cause_after_reset();
+  endtask
+
+  // IRQ_STATUS.POWER set at OFF and at ON, then axil_rst_n, which clears it and reaches OFF without setting it
+  task automatic power_cause_after_reset();
+    note("axil_rst_n clears IRQ_STATUS.POWER set at OFF");
+    axil_write(REG_CONTROL, 32'h0);
+    wait_power_state(2'd0);
+    read_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS at OFF");
+    register_reset(5);
+    wait_power_state(2'd0);
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after axil_rst_n at OFF");
+
+    note("axil_rst_n clears IRQ_STATUS.POWER set at ON");
+    axil_write(REG_CONTROL, 32'h1);
+    wait_power_state(2'd2);
+    wait_core_ready();
+    read_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS at ON");
+    register_reset(5);
+    wait_power_state(2'd0);
+    repeat (20) @(posedge axil_clk);
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after axil_rst_n at ON");
+    stream_check = 1'b1;
+
+    // Come back ON for the end of the run
+    power_up();
+    forget_dictionary();
+    dot_page(6);
   endtask
 
   task automatic test_test_mode();
@@ -1528,6 +1561,8 @@ module jbig2_cls_tb;
     logic [11:0] unmapped [0:7];
     logic [31:0] read_value;
     longint unsigned read_cycle;
+    longint unsigned page_start;
+    longint unsigned page_cycles;
     longint unsigned write_cycle;
 
     note("reset values");
@@ -1633,6 +1668,19 @@ module jbig2_cls_tb;
     axil_write(REG_CONTROL, 32'h3);
     check_counters_zero("counters after CLEAR");
     read_expect(REG_DICTIONARY, 1, "DICTIONARY after CLEAR");
+
+    // Idle time after a CLEAR stays out of PERF_CYCLES, which starts at the first lane start
+    note("PERF_CYCLES after a CLEAR and idle time");
+    repeat (3000) @(posedge clk);
+    page_start = clk_count;
+    dot_page(21);
+    page_cycles = clk_count - page_start;
+    axil_read(REG_PERF_CYCLES, value);
+    if (value == 0 || value > page_cycles)
+      fail($sformatf("PERF_CYCLES %0d for one page of %0d cycles after 3000 idle cycles", value, page_cycles));
+    note($sformatf("PERF_CYCLES %0d for one page of %0d cycles", value, page_cycles));
+    axil_write(REG_CONTROL, 32'h3);
+    axil_write(REG_FLAGS, 32'h1);
 
     // CLEAR and a FLAGS W1C from well before to well after the events of a page
     note("CLEAR and FLAGS W1C meeting events");
