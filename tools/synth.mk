@@ -25,7 +25,7 @@ build/$(1)/synth.inputs: FORCE
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 
-build/$(1)/synth.v build/$(1)/synth_cells.txt &: build/$(1)/synth.inputs
+build/$(1)/synth.v build/$(1)/synth_cells.txt build/$(1)/stages/ladder.txt &: build/$(1)/synth.inputs
 	@echo "synthesizing $(1) with NUM_LANES=$(NUM_LANES)"
 	timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) build/$(1) $(NUM_LANES) $(RTL_$(1)) \
 		> build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
@@ -36,3 +36,5 @@ synth-$(1): build/$(1)/synth.v
 endef
 
 $(foreach level,cls_core jbig2_cls,$(eval $(call SYNTH_LEVEL,$(level))))
+
+include tools/eqcheck.mk

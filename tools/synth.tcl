@@ -49,7 +49,9 @@ if {[llength $clamps]} {
 }
 
 read_sdc -read_dir /opt/signoff constraints/$level.sdc
-synthesize
+
+# Keep the inner stages, which guide the equivalence check
+synthesize -stages $out_dir/stages
 
 # Write the netlist and reports
 write_netlist -flat -paths $out_dir/synth.v
