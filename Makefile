@@ -48,7 +48,7 @@ check-clamps: build/jbig2_cls/synth.v
 	$(PYTHON) scripts/check_clamps.py --netlist build/jbig2_cls/synth.v
 
 # Test command of the project
-ci: lint bench sim mutants check-floorplan check-clamps scan-shift early
+ci: lint bench sim mutants check-floorplan check-clamps scan-shift equiv early
 
 # Whole sign-off of every level
 signoff:
