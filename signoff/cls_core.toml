@@ -2,10 +2,14 @@
 include = "signoff/cls_core.limits.toml"
 design = "designs/cls_core.json"
 
+# Layout results; -D layout=FOLDER judges a saved copy
+[vars]
+layout = "build/cls_core"
+
 [files]
 synth = "build/cls_core/synth.v"
-def = "build/cls_core/final.def"
-gds = "build/cls_core/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"

@@ -4,10 +4,14 @@ design = "design.json"
 # axil_clk is clk divided by two outside the block, with aligned rising edges
 related_clocks = [["clk", "axil_clk"]]
 
+# Layout results; -D layout=FOLDER judges a saved copy
+[vars]
+layout = "build/jbig2_cls"
+
 [files]
 synth = "build/jbig2_cls/synth.v"
-def = "build/jbig2_cls/final.def"
-gds = "build/jbig2_cls/final.gds"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
 
 [[mode]]
 name = "func"
