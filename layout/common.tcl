@@ -525,6 +525,43 @@ proc report_shift_timing {report} {
 }
 
 # Place, repair and report a level
+# Put each memory output register beside the pin that it samples
+# The 512x64 memory's clock-to-output leaves about 0.6 ns of the period, so the wire to its register must stay short.
+proc place_memory_registers {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            regsub {\.gen_\w+\.u_macro$} [$inst getName] "" wrapper
+            set memory($wrapper) $inst
+        }
+    }
+    set gap [expr {round(($::keepout_pin + 1.0) * $dbu)}]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^(.*\.u_sram)\.read_data\\?\[(\d+)\\?\]} [$inst getName] -> wrapper bit]} {
+            continue
+        }
+        if {![info exists memory($wrapper)]} {
+            error "no memory found for [$inst getName]"
+        }
+        set macro $memory($wrapper)
+        set pin [[$macro findITerm "A_DOUT\[$bit\]"] getBBox]
+        set outline [$macro getBBox]
+        set height [[$inst getMaster] getHeight]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        if {[$macro getOrient] eq "MX"} {
+            set y [expr {[$outline yMax] + $gap}]
+        } else {
+            set y [expr {[$outline yMin] - $gap - $height}]
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        incr moved
+    }
+    puts "Placed $moved memory output registers beside their memories"
+}
+
 proc place_level {scan_clocks first_chain chain_count} {
     global build place_density place_timing_driven route_adjustment
     set_dont_use $::dont_use
@@ -544,6 +581,7 @@ proc place_level {scan_clocks first_chain chain_count} {
     set second [clock seconds]
     global_placement -incremental -density $place_density
     puts "Incremental placement took [expr {[clock seconds] - $second}] s"
+    place_memory_registers
 
     # Repair slew, load and fanout, then legalize
     # The SDC holds scan_en by case analysis, so its ports are buffered on request to give scan_en a tree.
