@@ -625,11 +625,12 @@ proc place_level {scan_clocks first_chain chain_count} {
     report_shift_timing $build/reports/place_shift_timing.rpt
 }
 
-# Library names of each corner
+# Library names and wire capacitance of each corner
+# Sign-off extracts the slow corner with 12% more capacitance and the fast one with 12% less.
 array set corner_suffix {
-    slow {stdcell slow_1p08V_125C macro slow_1p08V_125C}
-    typ  {stdcell typ_1p20V_25C macro typ_1p20V_25C}
-    fast {stdcell fast_1p32V_m40C macro fast_1p32V_m55C}
+    slow {stdcell slow_1p08V_125C macro slow_1p08V_125C capacitance 1.12}
+    typ  {stdcell typ_1p20V_25C macro typ_1p20V_25C capacitance 1.0}
+    fast {stdcell fast_1p32V_m40C macro fast_1p32V_m55C capacitance 0.88}
 }
 
 # Read timing views of one corner, or of several under their own names
@@ -725,12 +726,25 @@ proc report_stage {name {corners {}}} {
     close $handle
 }
 
-# Extract the routed wires and annotate the timer with them
-# The extraction reaches the timer only through a SPEF file, so it is written and read back.
-proc extract_wires {spef} {
+# Extract the routed wires and annotate the timer with them, corner by corner
+# The extraction reaches the timer only through a SPEF file. Each corner reads a copy whose
+# capacitance unit carries the corner's scale.
+proc extract_wires {name corners} {
+    set spef $::build/$name.spef
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $spef
-    read_spef $spef
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    foreach corner $corners {
+        array set suffix $::corner_suffix($corner)
+        set scaled $::build/$name.$corner.spef
+        set handle [open $scaled w]
+        puts -nonewline $handle [regsub -line {^\*C_UNIT .*$} $text "*C_UNIT $suffix(capacitance) PF"]
+        close $handle
+        read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $scaled
+        file delete $scaled
+    }
 }
 
 # Put an antenna diode on a net near a point, for the legalizer to place

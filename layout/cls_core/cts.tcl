@@ -5,6 +5,12 @@ source $::env(LAYOUT_DIR)/../common.tcl
 # Load the slow and the fast corner, so that hold is repaired at both
 open_corner_stage 4_place {slow fast}
 set_dont_use $dont_use
+
+# Buffer the ports
+# Sign-off wants a buffer between every switching port and its logic, and the placed netlist
+# leaves about 150 ports without one.
+buffer_ports -inputs -outputs
+detailed_placement
 estimate_parasitics -placement
 
 # Build the tree from the clock port on the west edge

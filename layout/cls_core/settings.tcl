@@ -15,9 +15,6 @@ set min_route_layer Metal2
 set max_route_layer TopMetal1
 set max_clock_layer Metal5
 
-# Placement
-set place_density 0.70
-
 # Flops that keep their plain cell (glob patterns on instance names)
 set scan_exempt {}
 
@@ -28,10 +25,14 @@ set strap_topmetal1 {10.0 100.0}
 set supply_taps 6
 set supply_tap_size 10.0
 
-# Timing-driven placement is off because it drew the pruner's critical nets straight across the
-# feature memories, where only TopMetal1 runs north-south. That left 1,805 tracks of overflow
-# at global route against 171 without it, for 0.15 ns less placed slack.
-set place_timing_driven 0
+# Timing-driven placement at a high density
+# At 0.70, timing-driven placement drew critical nets straight across the feature memories, where
+# only TopMetal1 runs north-south, for 1,805 tracks of overflow at global route. Without timing it
+# left 171, but it put the SRAMs' read flops far from their pins, and sign-off then missed setup
+# by 0.37 ns. At 0.90 it left 613 tracks of overflow, which detailed routing clears, and
+# 0.06 ns of slow-corner setup slack once extracted.
+set place_density 0.90
+set place_timing_driven 1
 
 # Global routing capacity held back from the router on each layer
 # Metal2 and Metal3 are held back most because crowding them slows detailed routing. Holding

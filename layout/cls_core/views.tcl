@@ -9,7 +9,7 @@ source $::env(LAYOUT_DIR)/../common.tcl
 set corner $::env(CORNER)
 set timing_view $::env(TIMING_VIEW)
 open_clocked_stage 7_final $corner
-extract_wires $build/final_$corner.spef
+extract_wires views_$corner $corner
 
 if {$timing_view} {
     report_stage views_$corner

@@ -3,7 +3,6 @@
 source $::env(LAYOUT_DIR)/../common.tcl
 
 open_clocked_stage 6_route
-set block [ord::get_db_block]
 
 # Fill the rows with filler cells alone
 # Decap cells break rule M1.b of the kit's deck, so they are left out.
@@ -25,7 +24,7 @@ write_def $build/final.def
 write_verilog -remove_cells {sg13g2_fill_*} $build/final.v
 
 # Report the slow corner on extracted wires
-extract_wires $build/final.spef
+extract_wires final slow
 report_stage final
 set report [open $build/reports/final.rpt a]
 puts $report "routing violations $violations"
