@@ -16,8 +16,8 @@ REF_BOXES_cls_core :=
 REF_BOXES_jbig2_cls := --blackbox cls_core
 
 # Layout netlist of each level, the synthesized one until placement has written its own
-LAYOUT_NETLIST_cls_core ?= $(firstword $(wildcard build/cls_core/4_place.v) build/cls_core/synth.v)
-LAYOUT_NETLIST_jbig2_cls ?= $(firstword $(wildcard build/jbig2_cls/4_place.v) build/jbig2_cls/synth.v)
+LAYOUT_NETLIST_cls_core ?= $(firstword $(wildcard build/cls_core/final.v build/cls_core/4_place.v) build/cls_core/synth.v)
+LAYOUT_NETLIST_jbig2_cls ?= $(firstword $(wildcard build/jbig2_cls/final.v build/jbig2_cls/4_place.v) build/jbig2_cls/synth.v)
 
 # Turn an output of a top module into a wire: module, port
 remove_output = perl -0777 -pe 's{^(module\s+$(1)\s*\()(.*?)(\);)}{$$1 . join(",", grep { !/^\s*$(2)\s*$$/ } split(/,/, $$2)) . $$3}mse; \
