@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := cls_core jbig2_cls
 
-.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps clean
+.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps check-final clean
 
 all: ci
 
@@ -43,12 +43,17 @@ early: build/cls_core/4_place.def build/jbig2_cls/4_place.def
 # Hold the placed core to the floorplan and scan targets
 check-floorplan: layout-cls_core layout-jbig2_cls
 
+# Hold the routed levels to zero router DRC and antenna violations and to positive slack, or to the pending list
+check-final: timing-cls_core timing-jbig2_cls
+	$(PYTHON) scripts/check_final.py --level cls_core --reports build/cls_core/reports
+	$(PYTHON) scripts/check_final.py --level jbig2_cls --reports build/jbig2_cls/reports
+
 # Check that every core port passes a clamp
 check-clamps: build/jbig2_cls/synth.v
 	$(PYTHON) scripts/check_clamps.py --netlist build/jbig2_cls/synth.v
 
 # Test command of the project
-ci: lint bench sim mutants check-floorplan check-clamps scan-shift equiv early
+ci: lint bench sim mutants check-floorplan check-final check-clamps scan-shift equiv early
 
 # Whole sign-off of every level
 signoff:
