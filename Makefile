@@ -53,7 +53,10 @@ check-clamps: build/jbig2_cls/synth.v
 	$(PYTHON) scripts/check_clamps.py --netlist build/jbig2_cls/synth.v
 
 # Test command of the project
-ci: lint bench sim mutants check-floorplan check-final check-clamps scan-shift equiv early
+# The equivalence check runs in a second make, which then finds the final netlists
+ci:
+	$(MAKE) lint bench sim mutants check-floorplan check-final check-clamps scan-shift
+	$(MAKE) equiv early
 
 # Whole sign-off of every level
 signoff:
