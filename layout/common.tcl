@@ -528,6 +528,10 @@ proc report_shift_timing {report} {
 # Put each memory output register beside the pin that it samples
 # The 512x64 memory's clock-to-output leaves about 0.6 ns of the period, so the wire to its register must stay short.
 proc place_memory_registers {} {
+    if {![info exists ::keepout_pin]} {
+        puts "No memory keep-out is set for this level, so no memory registers are placed"
+        return
+    }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     foreach inst [$block getInsts] {
