@@ -13,9 +13,16 @@ Run         Commit    Stage        WNS (ns)  TNS (ns)   Hold (ns) Overflow   DRC
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 place-1     2da872c   placement    -1.18     -549.87    --        1,115      --      120,093    69.2%          ``runs/place-1.rst``
 place-2     b571d5a   placement    +0.18     0.00       -0.68     1,193      --      123,010    66.6%          ``runs/place-2.rst``
+route-1     8272b56   sign-off     -0.371    -17.72     +0.262    0          0       128,684    --             ``runs/route-1.rst``
+route-2     63e7b3a   sign-off     -0.070    -3.41      +0.104    0          0       130,187    --             ``runs/route-2.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
 tie cells, without fill. Utilization is standard-cell area over the core area
-less the SRAMs and their keep-outs. No run has reached detailed routing, so no
-DRC count exists yet.
+less the SRAMs and their keep-outs. The placement rows are judged with ideal
+clocks and estimated wires, and their hold figure only shows what the clock
+tree must fix. The route rows are sign-off's figures at the slow corner for
+setup and the fast corner for hold, with extracted parasitics and propagated
+clocks. Overflow there is the router's violation count after detailed
+routing, and DRC is the router's own count. The kit's DRC deck has not
+finished on any layout yet.
