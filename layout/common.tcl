@@ -525,6 +525,46 @@ proc report_shift_timing {report} {
 }
 
 # Place, repair and report a level
+# Drive each SRAM clock pin from the branch above its own leaf buffer
+# The tree builder gives every SRAM a leaf of its own, which reached the clock pin about 0.6 ns after the clock of the
+# SRAM's output registers and left the read path no room. Removing that leaf makes the SRAM clock early instead.
+proc advance_memory_clocks {} {
+    set block [ord::get_db_block]
+    set advanced 0
+    set memories {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend memories $inst
+        }
+    }
+    foreach inst $memories {
+        set pin [$inst findITerm A_CLK]
+        if {$pin eq "NULL" || $pin eq ""} {
+            continue
+        }
+        set net [$pin getNet]
+        set driver ""
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr sinks
+            }
+        }
+        if {$driver eq "" || $sinks != 1 || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+            continue
+        }
+        set upstream [[$driver findITerm A] getNet]
+        $pin disconnect
+        $pin connect $upstream
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr advanced
+    }
+    puts "Moved $advanced SRAM clock pins above their leaf buffers"
+}
+
 # Put each memory output register beside the pin that it samples
 # The 512x64 memory's clock-to-output leaves about 0.6 ns of the period, so the wire to its register must stay short.
 proc place_memory_registers {} {

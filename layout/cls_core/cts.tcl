@@ -21,6 +21,7 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
 puts "Clock tree took [expr {[clock seconds] - $start}] s"
+advance_memory_clocks
 
 # Budget the ports again from the built tree
 set clock_tree_built 1
