@@ -15,6 +15,7 @@ place-1     2da872c   placement    -1.18     -549.87    --        1,115      -- 
 place-2     b571d5a   placement    +0.18     0.00       -0.68     1,193      --      123,010    66.6%          ``runs/place-2.rst``
 route-1     8272b56   sign-off     -0.371    -17.72     +0.262    0          0       128,684    --             ``runs/route-1.rst``
 route-2     63e7b3a   sign-off     -0.070    -3.41      +0.104    0          0       130,187    --             ``runs/route-2.rst``
+route-3     d136fbb   sign-off     +0.066    0.00       +0.068    0          0       --         --             ``runs/route-3.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
