@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := cls_core jbig2_cls
 
-.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps check-final clean
+.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps check-final handoff clean
 
 all: ci
 
@@ -58,10 +58,23 @@ ci:
 	$(MAKE) lint bench sim mutants check-floorplan check-final check-clamps scan-shift
 	$(MAKE) equiv early
 
-# Whole sign-off of every level
-signoff:
-	$(SIGNOFF) run signoff/cls_core.toml
-	$(SIGNOFF) run signoff/jbig2_cls.toml
+# Whole sign-off of every level from a clean checkout, then the project's own checks
+signoff: final-cls_core abstract-cls_core final-jbig2_cls
+	$(SIGNOFF) run signoff/cls_core.toml -j 8
+	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8
+	$(MAKE) check-final check-clamps scan-shift equiv
+
+# Collect the views for chip integration
+HANDOFF := build/handoff
+handoff: final-cls_core abstract-cls_core final-jbig2_cls
+	mkdir -p $(HANDOFF)
+	cp build/jbig2_cls/final.gds build/jbig2_cls/final.v build/jbig2_cls/final.spef $(HANDOFF)/
+	cp build/cls_core/final.gds $(HANDOFF)/cls_core.gds
+	cp build/cls_core/final.v $(HANDOFF)/cls_core.v
+	cp build/cls_core/final.spef $(HANDOFF)/cls_core.spef
+	cp build/cls_core/cls_core.lef build/cls_core/cls_core_slow.lib build/cls_core/cls_core_typ.lib build/cls_core/cls_core_fast.lib $(HANDOFF)/
+	cp constraints/jbig2_cls*.sdc constraints/jbig2_cls_ports.tcl power/jbig2_cls.upf $(HANDOFF)/
+	@echo "hand-off views in $(HANDOFF)"
 
 # Reduce the layout picture for the README
 doc/cls_core_placed.png: build/cls_core/layout.png
