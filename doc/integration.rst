@@ -9,17 +9,24 @@ axis east to west. This page lists what the chip must provide around it.
 Views
 -----
 
-================== ==================================================== ===================================
-View               File                                                 Made by
-================== ==================================================== ===================================
-layout             ``build/jbig2_cls/final.gds``                        ``make signoff``
-abstract           ``build/jbig2_cls/jbig2_cls.lef``                    ``make signoff``
-timing             ``build/jbig2_cls/jbig2_cls_{slow,typ,fast}.lib``    ``make signoff``
-netlist            ``build/jbig2_cls/final.v``                          ``make signoff``
-parasitics         ``build/jbig2_cls/final.spef``                       ``make signoff``
-constraints        ``constraints/jbig2_cls*.sdc``                       committed
-power intent       ``power/jbig2_cls.upf``                              committed
-================== ==================================================== ===================================
+``make handoff`` builds both levels and collects their views in
+``build/handoff/``:
+
+================================== =======================================================
+File                               Contents
+================================== =======================================================
+``final.gds``                      layout of ``jbig2_cls`` with ``cls_core`` merged in
+``final.v``, ``final.spef``        netlist and parasitics of the top
+``cls_core.{gds,v,spef}``          layout, netlist and parasitics of the hardened core
+``cls_core.lef``                   abstract of the core
+``cls_core_{slow,typ,fast}.lib``   timing views of the core, one corner each
+``jbig2_cls*.sdc``                 constraints of the top for each mode
+``jbig2_cls.upf``                  power intent of both domains
+================================== =======================================================
+
+An abstract and timing views of the whole top are not built yet. Until they
+are, you can time the block flat from the two netlists and parasitics files,
+reading the core's with ``-path u_core``.
 
 Supplies
 --------
