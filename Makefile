@@ -62,7 +62,7 @@ ci:
 signoff: final-cls_core abstract-cls_core final-jbig2_cls
 	$(SIGNOFF) run signoff/cls_core.toml -j 8
 	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8
-	$(MAKE) check-final check-clamps scan-shift equiv
+	$(MAKE) check-final check-clamps scan-shift equiv flat-timing
 
 # Collect the views for chip integration
 HANDOFF := build/handoff
@@ -87,3 +87,4 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/scan.mk
+include tools/flat.mk

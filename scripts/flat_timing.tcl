@@ -1,0 +1,38 @@
+# Flat timing across both levels
+
+set corner $::env(CORNER)
+set mode $::env(MODE)
+set report $::env(REPORT)
+array set library_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set memory_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Read the cells and memories of the corner
+read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$library_corner($corner).lib
+foreach size {512x64 256x64 512x32} {
+    read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$memory_corner($corner).lib
+}
+
+# Link the top with the core's netlist in place of its abstract
+read_verilog $::env(CORE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design jbig2_cls
+
+# Annotate both levels from their own extraction of this corner
+read_spef $::env(TOP_SPEF)
+read_spef -path u_core $::env(CORE_SPEF)
+
+# Constrain the mode as sign-off does, with the clock trees built
+set clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+# Report setup and hold
+puts "Flat timing of jbig2_cls, mode $mode, corner $corner"
+report_worst_slack -max > $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
+report_worst_slack -max
+report_worst_slack -min
