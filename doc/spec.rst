@@ -414,7 +414,7 @@ empty mask cannot be decided before the previous new symbol reaches its mask.
 Decision loop
 ~~~~~~~~~~~~~
 
-From the cycle in which the farthest lane issues its last row read to the cycle
+From the cycle in which the farthest lane starts its last row read to the cycle
 in which the packer holds the decision record's first word takes at most 12
 cycles. An assertion in the decision unit checks this bound.
 

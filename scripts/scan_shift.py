@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift helpers: chain lengths for the testbench, and a netlist with one chain broken."""
+"""Chain lengths for the scan shift testbench, and a netlist with one chain broken."""
 
 import argparse
 import re
