@@ -22,6 +22,9 @@ slack                               fail: setup -0.371 ns at the slow corner,
                                     193 endpoints, -17.72 ns in all
 electrical                          fail: 147 ports with no buffer
 structure                           fail: two unread inputs
+drc                                 front, back, wells and five of the six
+                                    extra tables clean; the sixth had not
+                                    finished after an hour
 =================================== ========================================
 
 The setup misses are reads of the slot and line-run SRAMs into their output
