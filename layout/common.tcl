@@ -798,3 +798,140 @@ proc place_diode {name net x y} {
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
 }
+
+# Count the entries of a router report, none when the router wrote no report
+proc count_report_entries {report} {
+    if {![file exists $report]} { return 0 }
+    set handle [open $report]
+    set entries [regexp -all {violation type} [read $handle]]
+    close $handle
+    return $entries
+}
+
+# Route in detail on eight threads
+# The time limit ends a route that does not converge, with its violations in the report.
+proc route_in_detail {} {
+    global build
+    set_thread_count 8
+    detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -droute_time_limit 3600
+    set_thread_count 4
+}
+
+# Route globally and count the gcell edges over capacity
+# Only gcell edges over capacity are listed in the congestion report, and the router writes no
+# report at all when nothing overflows.
+proc route_globally {report} {
+    file delete $report
+    global_route -allow_congestion -congestion_report_file $report -verbose
+    return [count_report_entries $report]
+}
+
+# Repair on extracted wires and route the changes
+# Long nets that detour around the memories come out slower and heavier once extracted than on
+# the global routes. The wires are scaled per corner as sign-off scales them, and slew, load and
+# setup keep margins on top.
+proc repair_extracted {round} {
+    global build
+    set start [clock seconds]
+    extract_wires 6_route_eco {slow fast}
+    report_stage route_extracted_$round
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.2 -repair_tns 100
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/route_congestion_eco.rpt
+    route_in_detail
+    puts "Repair on extracted wires, round $round, took [expr {[clock seconds] - $start}] s"
+}
+
+# Route a level whose antenna diodes are placed, repair it, and save the stage
+proc route_level {} {
+    global build route_adjustment
+
+    # Stop at an overflow that detailed routing is unlikely to clear
+    # On cls_core it cleared 613 overflowing gcell edges in under a minute.
+    set route_overflow_limit 1000
+    foreach {layer adjustment} $route_adjustment {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set start [clock seconds]
+    set overflow [route_globally $build/reports/route_congestion.rpt]
+    puts "Global routing took [expr {[clock seconds] - $start}] s with $overflow gcell edges over capacity"
+    if {$overflow > $route_overflow_limit} {
+        error "global routing left $overflow gcell edges over capacity, more than $route_overflow_limit"
+    }
+
+    # Repair timing on the global routes
+    set start [clock seconds]
+    estimate_parasitics -global_routing
+    report_stage global_route
+    global_route -start_incremental
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -repair_tns 100
+    repair_timing -hold -hold_margin 0.1
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
+    puts "Repair on global routes took [expr {[clock seconds] - $start}] s"
+    estimate_parasitics -global_routing
+    report_stage global_route_repaired
+
+    # Repair antennas ahead of detailed routing
+    # The margin covers the wires that detailed routing adds beyond the guides.
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    check_placement -report_file_name $build/reports/route_check_placement.rpt
+
+    set start [clock seconds]
+    route_in_detail
+    puts "Detailed routing took [expr {[clock seconds] - $start}] s"
+
+    # Repair on extracted wires twice
+    repair_extracted 1
+    repair_extracted 2
+
+    # Repair the antennas that remain, once
+    set antennas [check_antennas -report_file $build/reports/route_antenna.rpt]
+    if {$antennas > 0} {
+        puts "Repairing $antennas antenna violations"
+        repair_antennas sg13g2_antennanp
+        route_in_detail
+        set antennas [check_antennas -report_file $build/reports/route_antenna.rpt]
+    }
+
+    set violations [count_report_entries $build/reports/route_drc.rpt]
+    puts "Routing left $violations violations and $antennas antenna violations"
+    save_stage 6_route
+}
+
+# Fill the rows, check the routes once more and write the final files of a level
+proc finish_level {} {
+    global build
+
+    # Fill the rows with filler cells alone
+    # Decap cells break rule M1.b of the kit's deck, so they are left out.
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -report_file_name $build/reports/final_check_placement.rpt
+
+    # Check the routes and antennas once more
+    drt::check_drc -output_file $build/reports/final_drc.rpt
+    if {![file exists $build/reports/final_drc.rpt]} {
+        error "the router wrote no DRC report"
+    }
+    set violations [count_report_entries $build/reports/final_drc.rpt]
+    set antennas [check_antennas -report_file $build/reports/final_antenna.rpt]
+    puts "Final layout has $violations routing violations and $antennas antenna violations"
+
+    # Write the final files before extraction, which drops the router's patches
+    save_stage 7_final
+    write_def $build/final.def
+    write_verilog -remove_cells {sg13g2_fill_*} $build/final.v
+
+    # Report the slow corner on extracted wires
+    extract_wires final slow
+    report_stage final
+    set report [open $build/reports/final.rpt a]
+    puts $report "routing violations $violations"
+    puts $report "antenna violations $antennas"
+    close $report
+}
