@@ -525,19 +525,23 @@ proc report_shift_timing {report} {
 }
 
 # Place, repair and report a level
+# List the instances of memories and hard blocks
+proc block_instances {} {
+    set blocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks $inst
+        }
+    }
+    return $blocks
+}
+
 # Drive each SRAM clock pin from the branch above its own leaf buffer
 # The tree builder gives every SRAM a leaf of its own, which reached the clock pin about 0.6 ns after the clock of the
 # SRAM's output registers and left the read path no room. Removing that leaf makes the SRAM clock early instead.
 proc advance_memory_clocks {} {
-    set block [ord::get_db_block]
     set advanced 0
-    set memories {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend memories $inst
-        }
-    }
-    foreach inst $memories {
+    foreach inst [block_instances] {
         set pin [$inst findITerm A_CLK]
         if {$pin eq "NULL" || $pin eq ""} {
             continue
@@ -574,11 +578,9 @@ proc place_memory_registers {} {
     }
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            regsub {\.gen_\w+\.u_macro$} [$inst getName] "" wrapper
-            set memory($wrapper) $inst
-        }
+    foreach inst [block_instances] {
+        regsub {\.gen_\w+\.u_macro$} [$inst getName] "" wrapper
+        set memory($wrapper) $inst
     }
     set gap [expr {round(($::keepout_pin + 1.0) * $dbu)}]
     set moved 0
