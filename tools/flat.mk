@@ -2,9 +2,6 @@
 
 FLAT_MODES := func standby shift
 FLAT_CORNERS := slow fast
-SDC_func := constraints/jbig2_cls.sdc
-SDC_standby := constraints/jbig2_cls_standby.sdc
-SDC_shift := constraints/jbig2_cls_shift.sdc
 
 .PHONY: flat-timing
 
