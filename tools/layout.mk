@@ -6,6 +6,7 @@
 #   make -f tools/layout.mk abstract-cls_core    LEF and Liberty per corner of the routed block for the top
 #   make -f tools/layout.mk layout-jbig2_cls     the top, with the block as a hard macro
 #   make -f tools/layout.mk final-jbig2_cls      the top through to GDS
+#   make -f tools/layout.mk abstract-jbig2_cls   LEF and Liberty per corner of the routed top for the chip
 #
 # NETLIST_<level> and SDC_<level> point a level at another netlist or SDC, and BUILD_ROOT
 # moves the results elsewhere.
@@ -114,6 +115,13 @@ $(BUILD_ROOT)/cls_core/cls_core_%.lib: $(BUILD_ROOT)/cls_core/7_final.odb layout
 	$(call run_stage,cls_core,views,views_$*,CORNER=$* TIMING_VIEW=1)
 abstract-cls_core: $(BLOCK_VIEWS)
 
+# Views of the top for the chip, each corner in a session of its own
+TOP_VIEWS := $(BUILD_ROOT)/jbig2_cls/jbig2_cls.lef $(foreach corner,$(CORNERS),$(BUILD_ROOT)/jbig2_cls/jbig2_cls_$(corner).lib)
+$(BUILD_ROOT)/jbig2_cls/jbig2_cls.lef: $(BUILD_ROOT)/jbig2_cls/jbig2_cls_slow.lib
+$(BUILD_ROOT)/jbig2_cls/jbig2_cls_%.lib: $(BUILD_ROOT)/jbig2_cls/7_final.odb layout/jbig2_cls/views.tcl
+	$(call run_stage,jbig2_cls,views,views_$*,CORNER=$* TIMING_VIEW=1)
+abstract-jbig2_cls: $(TOP_VIEWS)
+
 # Picture of the placed block
 $(BUILD_ROOT)/cls_core/layout.png: $(BUILD_ROOT)/cls_core/4_place.def scripts/layout_picture.tcl
 	env DEF=$(abspath $<) PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
@@ -121,4 +129,4 @@ $(BUILD_ROOT)/cls_core/layout.png: $(BUILD_ROOT)/cls_core/4_place.def scripts/la
 picture-cls_core: $(BUILD_ROOT)/cls_core/layout.png
 layout-cls_core: picture-cls_core
 
-.PHONY: abstract-cls_core picture-cls_core
+.PHONY: abstract-cls_core abstract-jbig2_cls picture-cls_core
