@@ -66,9 +66,10 @@ signoff: final-cls_core abstract-cls_core final-jbig2_cls
 
 # Collect the views for chip integration
 HANDOFF := build/handoff
-handoff: final-cls_core abstract-cls_core final-jbig2_cls
+handoff: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
 	mkdir -p $(HANDOFF)
 	cp build/jbig2_cls/final.gds build/jbig2_cls/final.v build/jbig2_cls/final.spef $(HANDOFF)/
+	cp build/jbig2_cls/jbig2_cls.lef build/jbig2_cls/jbig2_cls_slow.lib build/jbig2_cls/jbig2_cls_typ.lib build/jbig2_cls/jbig2_cls_fast.lib $(HANDOFF)/
 	cp build/cls_core/final.gds $(HANDOFF)/cls_core.gds
 	cp build/cls_core/final.v $(HANDOFF)/cls_core.v
 	cp build/cls_core/final.spef $(HANDOFF)/cls_core.spef

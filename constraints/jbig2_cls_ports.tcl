@@ -23,7 +23,10 @@ set axil_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp[*] s_axil
     s_axil_rdata[*] s_axil_rresp[*] s_axil_rvalid pwr_req irq scan_out[16]}]
 
 # Drive and load every port
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# Writing the top's timing views sets timing_view, because a driving cell on a clock port would be counted into every arc.
+if {![info exists ::timing_view] || !$::timing_view} {
+    set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

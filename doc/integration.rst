@@ -18,15 +18,24 @@ File                               Contents
 ``final.gds``                      layout of ``jbig2_cls`` with ``cls_core`` merged in
 ``final.v``, ``final.spef``        netlist and parasitics of the top
 ``cls_core.{gds,v,spef}``          layout, netlist and parasitics of the hardened core
+``jbig2_cls.lef``                  abstract of the whole block
+``jbig2_cls_{slow,typ,fast}.lib``  timing views of the whole block, one corner each
 ``cls_core.lef``                   abstract of the core
 ``cls_core_{slow,typ,fast}.lib``   timing views of the core, one corner each
 ``jbig2_cls*.sdc``                 constraints of the top for each mode
 ``jbig2_cls.upf``                  power intent of both domains
 ================================== =======================================================
 
-An abstract and timing views of the whole top are not built yet. Until they
-are, you can time the block flat from the two netlists and parasitics files,
-reading the core's with ``-path u_core``.
+Each timing view was written in a session with only its own corner loaded and
+from the SDC without driving cells on the inputs, so that no driver is counted
+twice. You can also time the block flat from the two netlists and parasitics
+files, reading the core's with ``-path u_core``; ``make flat-timing`` does so in
+every mode at the slow and fast corners.
+
+The top's clock trees are balanced against the core: the tree stage reads the
+mean clock latency of the core's registers that the core's slow view session
+writes to ``cls_core_slow.latency``, and delays the top's registers of both
+clocks to that mean behind the core's clock pin.
 
 Supplies
 --------

@@ -937,3 +937,40 @@ proc finish_level {} {
     puts $report "antenna violations $antennas"
     close $report
 }
+
+# Mean late arrival of a clock at the clock pins of the level's own registers, in ns
+# Memories and hard blocks are left out. With several corners loaded it is that of the slowest.
+proc register_clock_latency {clock} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+        set master [[ord::get_db] findMaster [get_property [get_cells -of_objects $pin] ref_name]]
+        if {$master ne "NULL" && [$master isBlock]} { continue }
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+    }
+    if {$count == 0} { error "register_clock_latency: $clock reaches no register" }
+    return [expr {$sum / $count}]
+}
+
+# Delay the sinks of a clock by a chain of buffers until its registers' mean latency reaches a target
+# Each buffer goes in front of the loads that the last one drove. The chain stops once half of the last
+# step would overshoot the target, the first step taken as 0.13 ns. Returns the number of buffers.
+proc delay_clock_to {clock loads target name} {
+    set count 0
+    set step 0.13
+    set latency [register_clock_latency $clock]
+    while {$latency + $step / 2 < $target} {
+        set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads \
+            -buffer_name ${name}_$count -net_name ${name}_$count]
+        estimate_parasitics -placement
+        set later [register_clock_latency $clock]
+        set step [expr {$later - $latency}]
+        if {$step <= 0} { error "delay_clock_to: a buffer did not delay $clock" }
+        set loads [list [$buffer findITerm A]]
+        set latency $later
+        incr count
+    }
+    puts [format "%s: %d delay buffers, register latency %.3f ns against %.3f ns" $clock $count $latency $target]
+    return $count
+}

@@ -32,6 +32,7 @@ puts "Flat timing of jbig2_cls, mode $mode, corner $corner"
 report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns >> $report
+report_clock_latency >> $report
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
 report_worst_slack -max

@@ -16,6 +16,12 @@ if {$timing_view} {
     write_timing_model -library_name cls_core_$corner -cell_name cls_core $build/cls_core_$corner.lib
     puts "Wrote $build/cls_core_$corner.lib"
 
+    # Write the mean clock latency of the block's registers, against which the top balances its trees
+    set handle [open $build/cls_core_$corner.latency w]
+    puts $handle [format %.4f [register_clock_latency clk]]
+    close $handle
+    puts "Wrote $build/cls_core_$corner.latency"
+
     # Write the physical abstract once, with the slow view
     if {$corner eq "slow"} {
         write_abstract_lef -bloat_occupied_layers $build/cls_core.lef
