@@ -60,9 +60,9 @@ ci:
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
 signoff: final-cls_core abstract-cls_core final-jbig2_cls
-	$(SIGNOFF) run signoff/cls_core.toml -j 8
-	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8
-	$(MAKE) check-final check-clamps scan-shift equiv flat-timing
+	$(SIGNOFF) run signoff/cls_core.toml -j 8 --record
+	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --record
+	$(MAKE) check-final check-clamps scan-shift equiv flat-timing FLAT_SPEF=signoff
 
 # Collect the views for chip integration
 HANDOFF := build/handoff

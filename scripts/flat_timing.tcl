@@ -37,3 +37,6 @@ report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >>
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
 report_worst_slack -max
 report_worst_slack -min
+set handle [open $report a]
+puts $handle "parasitics: $::env(TOP_SPEF) for the top, $::env(CORE_SPEF) for u_core"
+close $handle
