@@ -127,6 +127,12 @@ $(BUILD_ROOT)/cls_core/layout.png: $(BUILD_ROOT)/cls_core/4_place.def scripts/la
 	env DEF=$(abspath $<) PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 		timeout 600 $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl > $(BUILD_ROOT)/cls_core/logs/picture.log 2>&1
 picture-cls_core: $(BUILD_ROOT)/cls_core/layout.png
+
+# Picture of the routed block, with its signal and clock wires
+$(BUILD_ROOT)/cls_core/final.png: $(BUILD_ROOT)/cls_core/final.def scripts/layout_picture.tcl
+	env DEF=$(abspath $<) PNG=$(abspath $@) ROUTED=1 QT_QPA_PLATFORM=offscreen \
+		timeout 1200 $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl > $(BUILD_ROOT)/cls_core/logs/final_picture.log 2>&1
+picture-final-cls_core: $(BUILD_ROOT)/cls_core/final.png
 layout-cls_core: picture-cls_core
 
-.PHONY: abstract-cls_core abstract-jbig2_cls picture-cls_core
+.PHONY: abstract-cls_core abstract-jbig2_cls picture-cls_core picture-final-cls_core
