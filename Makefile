@@ -77,8 +77,11 @@ handoff: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
 	cp constraints/jbig2_cls*.sdc constraints/jbig2_cls_ports.tcl power/jbig2_cls.upf $(HANDOFF)/
 	@echo "hand-off views in $(HANDOFF)"
 
-# Reduce the layout picture for the README
+# Reduce the layout pictures for the README
 doc/cls_core_placed.png: build/cls_core/layout.png
+	convert $< -resize 800x -colors 64 -strip PNG8:$@
+
+doc/cls_core_routed.png: build/cls_core/final.png
 	convert $< -resize 800x -colors 64 -strip PNG8:$@
 
 clean:

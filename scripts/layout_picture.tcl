@@ -1,4 +1,4 @@
-# Picture of a placed layout
+# Picture of a placed or routed layout
 
 set platform $::env(PLATFORM_DIR)
 set def_file $::env(DEF)
@@ -17,13 +17,19 @@ if {[info exists ::env(BLOCK_LEF)]} {
 }
 read_def $def_file
 
-# Draw the cells without wires, so that the channels stay readable
+# Draw a placed layout's cells without wires, so that the channels stay readable, and a routed
+# layout's signal and clock wires over its cells, without the supply grid
 set options {}
-foreach {control value} {
-    Layers/Metal1 false Layers/Metal2 false Layers/Metal3 false Layers/Metal4 false
-    Nets/Signal false Nets/Clock false Nets/Power false Nets/Ground false
-    "Heat Maps/Placement Density" true
-} {
+if {[info exists ::env(ROUTED)] && $::env(ROUTED)} {
+    set controls {Nets/Power false Nets/Ground false Layers/TopMetal1 false Layers/TopMetal2 false}
+} else {
+    set controls {
+        Layers/Metal1 false Layers/Metal2 false Layers/Metal3 false Layers/Metal4 false
+        Nets/Signal false Nets/Clock false Nets/Power false Nets/Ground false
+        "Heat Maps/Placement Density" true
+    }
+}
+foreach {control value} $controls {
     lappend options -display_option [list $control $value]
 }
 puts "Writing $::env(PNG)"
