@@ -16,6 +16,7 @@ place-2     b571d5a   placement    +0.18     0.00       -0.68     1,193      -- 
 route-1     8272b56   sign-off     -0.371    -17.72     +0.262    0          0       128,684    --             ``runs/route-1.rst``
 route-2     63e7b3a   sign-off     -0.070    -3.41      +0.104    0          0       130,187    --             ``runs/route-2.rst``
 route-3     d136fbb   sign-off     +0.066    0.00       +0.068    0          0       --         --             ``runs/route-3.rst``
+signoff-c1  3ab9dda   sign-off     +0.066    0.00       +0.068    0          0       127,636    --             ``runs/signoff-c1.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -25,5 +26,6 @@ clocks and estimated wires, and their hold figure only shows what the clock
 tree must fix. The route rows are sign-off's figures at the slow corner for
 setup and the fast corner for hold, with extracted parasitics and propagated
 clocks. Overflow there is the router's violation count after detailed
-routing, and DRC is the router's own count. The kit's DRC deck has not
-finished on any layout yet.
+routing, and DRC is the router's own count. Row ``signoff-c1`` is the
+whole sign-off run of the ``route-3`` layout, in which the kit's DRC deck,
+extra tables included, found no marker.
