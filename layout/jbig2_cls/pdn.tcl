@@ -12,7 +12,9 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VDD_CLS -pin_pattern {^VDD_CLS$} -power
 global_connect
-set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_CLS
+# The column grid carries VDD and VSS alone: no cell of this level is on VDD_CLS, whose straps there
+# would join nothing and were cut off from the block's pins.
+set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Find the block's ground pins on its west edge, in top coordinates
 set core_block {}
@@ -76,17 +78,20 @@ foreach join $ground_joins {
 puts "Joined $joined of [llength $ground_joins] ground straps to the block"
 if {$joined == 0} { error "no column ground strap lines up with the block's ground pins" }
 
-# Add pins to a supply net
+# Add pins to a supply net, each on a metal shape of the net's own
+# The tap is then drawn as metal of this level, not only as a pin over the block's own pin.
 proc supply_pin {net_name boxes layer} {
     set net [$::block findNet $net_name]
     set bterm [$net get1stBTerm]
     if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
     $bterm setSigType [$net getSigType]
     $bterm setIoType INOUT
+    set swire [odb::dbSWire_create $net ROUTED]
     foreach box $boxes {
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin $layer {*}$box
         $bpin setPlacementStatus FIRM
+        odb::dbSBox_create $swire $layer {*}$box STRIPE
     }
     puts "  [llength $boxes] pins of $net_name"
 }
