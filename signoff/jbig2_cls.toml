@@ -64,3 +64,14 @@ name = "scan_*"
 modes = ["func", "standby"]
 input_ns = [0.0, 3.1]
 output_ns = [0.0, 3.1]
+
+# Register interface bits that the specification leaves unused
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "registers sit at word-aligned addresses, so address bits 1:0 are ignored, and no register field reaches above bit 29 (THRESHOLD.REFINE ends there)"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_bresp[1]", "s_axil_rresp[0]", "s_axil_rresp[1]"]
+reason = "every AXI4-Lite response is OKAY (0), as the interface specifies"
