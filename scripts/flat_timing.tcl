@@ -5,12 +5,17 @@ set mode $::env(MODE)
 set report $::env(REPORT)
 array set library_corner {slow slow_1p08V_125C fast fast_1p32V_m40C}
 array set memory_corner {slow slow_1p08V_125C fast fast_1p32V_m55C}
-set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_lib $::env(PLATFORM_DIR)/lib
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # Read the cells and memories of the corner
-read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$library_corner($corner).lib
+# The cells come from the flow's platform, as in the layout and sign-off; the kit's own copy is a
+# later revision whose pin capacitances put about 0.2 ns on a long lane path at the slow corner.
+# A memory's platform view is taken where there is one, else the kit's.
+read_liberty $platform_lib/sg13g2_stdcell_$library_corner($corner).lib
 foreach size {512x64 256x64 512x32} {
-    read_liberty $pdk/sg13g2_sram/lib/RM_IHPSG13_1P_${size}_c2_bm_bist_$memory_corner($corner).lib
+    set view RM_IHPSG13_1P_${size}_c2_bm_bist_$memory_corner($corner).lib
+    read_liberty [expr {[file exists $platform_lib/$view] ? "$platform_lib/$view" : "$sram_lib/$view"}]
 }
 
 # Link the top with the core's netlist in place of its abstract
