@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run of the flow on ``cls_core`` at full size, judged at the
+Each row is one run of the flow on ``cls_core`` at full size (the last row on
+the top ``jbig2_cls``), judged at the
 slow corner (1.08 V, 125 C) with the SDC's derates and uncertainty and ideal
 clocks. Setup figures are for register-to-register and port paths, hold is
 read before the clock tree and only shows what the tree must fix. Overflow is
@@ -17,6 +18,7 @@ route-1     8272b56   sign-off     -0.371    -17.72     +0.262    0          0  
 route-2     63e7b3a   sign-off     -0.070    -3.41      +0.104    0          0       130,187    --             ``runs/route-2.rst``
 route-3     d136fbb   sign-off     +0.066    0.00       +0.068    0          0       --         --             ``runs/route-3.rst``
 signoff-c1  3ab9dda   sign-off     +0.066    0.00       +0.068    0          0       127,636    --             ``runs/signoff-c1.rst``
+signoff-t1  99dc013   sign-off     +0.846    0.00       +0.060    0          0       2,031      --             ``runs/signoff-t1.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -28,4 +30,9 @@ setup and the fast corner for hold, with extracted parasitics and propagated
 clocks. Overflow there is the router's violation count after detailed
 routing, and DRC is the router's own count. Row ``signoff-c1`` is the
 whole sign-off run of the ``route-3`` layout, in which the kit's DRC deck,
-extra tables included, found no marker.
+extra tables included, found no marker. Row ``signoff-t1`` is the whole
+sign-off run of the top ``jbig2_cls`` around that core, with the core timed by
+its Liberty views and its own cells left out of the cell count.
+
+``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
+figures of ``signoff-c1`` and ``signoff-t1``.
