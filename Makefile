@@ -28,9 +28,9 @@ lint:
 		$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 		-DFUNCTIONAL --timing -Wno-fatal -Wno-TIMESCALEMOD
 
-# Run the testbench under sign-off
+# Run the testbench under sign-off, with coverage since RTL freeze
 bench:
-	$(SIGNOFF) run signoff/jbig2_cls.toml --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run signoff/jbig2_cls.toml --only lock,design,bench,coverage -j 4 --out build/signoff/bench
 
 mutants:
 	$(SIGNOFF) run signoff/jbig2_cls.toml --only mutants -j 8 --out build/signoff/mutants
