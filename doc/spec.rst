@@ -560,3 +560,13 @@ resets come straight from their ports past the synchronizers, and the core
 clock gate is opened by its test enable. VDD_CLS stays on during test. Scan uses
 muxed flip-flops: 16 chains in ``cls_core`` and chain 16 in the always-on logic
 on ``axil_clk``. No chain ends on a synchronizer's first stage.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``51e92f7``, the last commit that
+changed ``rtl/``. Both levels have since been laid out to GDS and judged by
+whole sign-off runs, and flat timing across the two levels passes in every mode
+at the slow and fast corners; none of these called for an RTL change. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+named in its commit message, and repeats the whole sign-off of both levels.
