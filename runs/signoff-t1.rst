@@ -85,3 +85,10 @@ func     +0.07                +0.07
 standby  +0.07                +0.07
 shift    +20.87               +0.06
 ======== ==================== ====================
+
+The kit's antenna deck was also run by hand on the top's final GDS, with the
+core merged in, in a stricter form in which a net's antenna ratio is waived only
+by a diode of over 0.16 um2 on that net, because the stock deck passes nets
+whose driver only a higher metal joins. The top puts such diodes beside every
+pin of the core. That run took 33 minutes and reported no marker in any of its
+rules. It is not part of the make flow.
