@@ -119,6 +119,19 @@ def comb_pages(case, first, count, rows=7, top=2):
     return index
 
 
+def mask_buffers(log):
+    """Pruner mask buffer of each logged component after a core reset, None for a generic region."""
+    buffers = []
+    pruned = 0
+    for entry in log:
+        if entry["kind"] == model.KIND_GENERIC:
+            buffers.append(None)
+        else:
+            buffers.append(pruned % 2)
+            pruned += 1
+    return buffers
+
+
 # workload
 def case_workload(tolerance=model.pack_tolerance(120, 12, 9)):
     rng = np.random.default_rng(20251)
@@ -453,6 +466,20 @@ def case_screen():
             item(block)
         item(comb(index))
 
+    # comb 225 is new here too, while symbol 225 of the previous case is still in bank 1
+    item(block)
+    item(comb(225))
+
+    # stubs under both ends of a bar: weighted XOR 4, centroids 3 half pixels apart
+    bar = np.zeros((2, 10), np.uint8)
+    bar[0, :] = 1
+    left_stubs = bar.copy()
+    left_stubs[1, [0, 2]] = 1
+    right_stubs = bar.copy()
+    right_stubs[1, [7, 9]] = 1
+    item(left_stubs)
+    item(right_stubs)
+
     log = case.page(image)
     c = case.classifier
     expect(kinds(log[:2]) == [model.KIND_NEW_SYMBOL, model.KIND_INSTANCE], "bar matches the dot")
@@ -463,7 +490,14 @@ def case_screen():
     expect(log[9]["kind"] == model.KIND_INSTANCE and log[9]["best"] == (4, 2, 2), "diagonal pair")
     expect(log[10]["number"] == 7 and log[11]["kind"] == model.KIND_NEW_SYMBOL, "combs are new")
     expect(log[11]["candidates"] >= 1, "the second comb has a candidate")
-    expect([entry.get("number") for entry in log[12::2]] == [9, 11, 12, 13], "combs 292 to 295 are new")
+    expect([entry.get("number") for entry in log[12:19:2]] == [9, 11, 12, 13], "combs 292 to 295 are new")
+    expect(log[20]["kind"] == model.KIND_NEW_SYMBOL and mask_buffers(log)[20] == 0,
+           "comb 225 is new and screened into the first mask buffer")
+    weighted, _ = model.scores(model.row_words(np.pad(right_stubs, ((0, 30), (0, 22))))[None],
+                               model.row_words(np.pad(left_stubs, ((0, 30), (0, 22))))[None])
+    expect(int(weighted[0]) <= model.unpack_threshold(c.threshold)[0], "the stubs would match")
+    expect(log[-2]["kind"] == model.KIND_NEW_SYMBOL and log[-1]["kind"] == model.KIND_NEW_SYMBOL,
+           "the stubs are apart by their centroids alone")
 
     # 140 labels taken on the first line of the next page, then new components on the second line
     image = blank(40, 32)
@@ -475,24 +509,42 @@ def case_screen():
     expect(len(log) == 145 and c.generic_regions == 140 - 64 + 5 and c.flags == model.FLAG_PAGE | model.FLAG_SPILL,
            "bars and dots, most without a slot")
 
-    # combs up to past symbol 135
-    first = c.next_symbol
-    comb_pages(case, 0, 160, rows=4)
-    expect(c.next_symbol > 135, "combs past symbol 135")
-    numbered = {number: index for index, number in enumerate(range(first, c.next_symbol))}
+    # all 256 labels taken on the first line, then labels 8 to 11 freed while 12 to 15 stay in use
+    image = blank(40, 32)
+    image[0:3, 0:1024:4] = 1
+    image[1:3, 32:48:4] = 0
 
-    # copies of symbols 132 to 135, each after a block, once in each mask buffer
+    # a new component on the third line needs one of the freed labels
+    image[2, 38] = 1
+    log = case.page(image)
+    expect(len(log) == 257 and not c.flags & model.FLAG_OVERFLOW, "a freed label taken again")
+
+    # combs up to past symbol 251, leaving out comb 225, which is a symbol already
+    first = c.next_symbol
+    comb_pages(case, 0, 225, rows=4)
+    extra = 256 - c.next_symbol
+    comb_pages(case, 226, extra, rows=4)
+    expect(c.next_symbol > 251, "combs past symbol 251")
+    indices = list(range(225)) + list(range(226, 226 + extra))
+    numbered = {first + position: index for position, index in enumerate(indices)}
+
+    # copies of symbols 100, 132 to 135 and 251, each after a block, once in each mask buffer
     image = blank(40, 32)
     left = 2
-    targets = [comb(numbered[number]) for number in range(132, 136)]
+    numbers = [100, 132, 133, 134, 135, 251]
+    targets = [comb(numbered[number]) for number in numbers]
     for bitmap in [block] + [shape for target in targets for shape in (target, block)] + \
                   [shape for target in targets for shape in (block, target)]:
         item(bitmap)
     log = case.page(image)
     copies = [entry for entry in log if entry["kind"] == model.KIND_INSTANCE and entry["best"][0] == 0]
-    expect(len(log) == 17 and len(copies) == 17, "every copy matches exactly")
-    expect([entry["best"][2] for entry in log[1:8:2] + log[10::2]] == [132, 133, 134, 135] * 2,
-           "copies of 132 to 135")
+    count = 1 + 4 * len(numbers)
+    expect(len(log) == count and len(copies) == count, "every copy matches exactly")
+    placed = log[1:2 * len(numbers):2] + log[2 * len(numbers) + 2::2]
+    expect([entry["best"][2] for entry in placed] == numbers * 2, "copies of the chosen symbols")
+    buffers = mask_buffers(log)
+    placed_buffers = buffers[1:2 * len(numbers):2] + buffers[2 * len(numbers) + 2::2]
+    expect(sorted(placed_buffers) == [0] * len(numbers) + [1] * len(numbers), "each copy once in each mask buffer")
     return case
 
 
