@@ -35,4 +35,5 @@ sign-off run of the top ``jbig2_cls`` around that core, with the core timed by
 its Liberty views and its own cells left out of the cell count.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
-figures of ``signoff-c1`` and ``signoff-t1``.
+figures of ``signoff-c1`` and ``signoff-t1``. ``runs/mutants-2.rst`` records
+the tests added for the faults that survived those runs' mutation checks.
