@@ -81,3 +81,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_component_cycles"
 max = 200
+
+# Outline at 62% starting utilization, from the synthesized cell area at RTL freeze (about 4,832 x 1,381 um)
+[[goal]]
+figure = "die_area_um2"
+max = 6673000
