@@ -84,6 +84,13 @@ doc/cls_core_placed.png: build/cls_core/layout.png
 doc/cls_core_routed.png: build/cls_core/final.png
 	convert $< -resize 800x -colors 64 -strip PNG8:$@
 
+# Draw the routed top from its merged GDS, with the core inside
+build/jbig2_cls/final.png: build/jbig2_cls/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py --gds $< --png $@
+
+doc/jbig2_cls_routed.png: build/jbig2_cls/final.png
+	convert $< -resize 1200x -colors 64 -strip PNG8:$@
+
 clean:
 	rm -rf build/*
 

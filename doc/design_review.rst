@@ -28,7 +28,7 @@ log of the run named in the last column and in ``runs/``.
      - serious
      - Rows indexed by ``y mod 32`` give one glyph different rotations on two text lines. A reused slot keeps old or unknown bits.
      - The loader starts at row ``T mod 32`` and pairs rows across words for odd ``T``. Slots are cleared when freed and at initialisation.
-     - Bench run ``rotation``: one glyph at every residue of ``T mod 32`` and a small glyph in a slot freed by a 30 x 30 block. Four-state power-up run of the final netlist (not yet run).
+     - Bench run ``rotation``: one glyph at every residue of ``T mod 32`` and a small glyph in a slot freed by a 30 x 30 block. Power-cycle simulation of the final netlists (``make power-cycle``), in which the core restarts from X and a 64-line strip matches the model word for word.
    * - R3
      - serious
      - A new symbol decided after the next mask was built is missing from it, and a replaced entry can be compared half old and half new.
@@ -48,7 +48,7 @@ log of the run named in the last column and in ``runs/``.
      - serious
      - In scan shift the sequencer's flops shift and clamp the chains, reset the core and drop ``pwr_req``.
      - In test mode the clamp enable is 0, ``pwr_req`` is 1, resets come from the ports and the core clock gate is open.
-     - Bench run ``test_mode``; scan shift simulation through every chain after stitching (not yet run); mode ``shift``.
+     - Bench run ``test_mode``; scan shift simulation of every chain of the placed netlists (``make scan-shift``, in CI); sign-off mode ``shift``.
    * - R7
      - serious
      - Metal1 rails and Metal5 straps both run east to west, so most rails in a channel float.
@@ -81,9 +81,9 @@ log of the run named in the last column and in ``runs/``.
      - Bench run ``bypass``, full-dictionary part.
    * - R13
      - serious
-     - Nothing marks the end of a page, so the last line's components never close and power-down  l hangs or loses them.
-     - Register ``HEIGHT`` closes the page after its ast line. Power-down waits for the end of     l the page before closing the raster input.
-     - Bench run ``limits`` (component on the ast line) and run ``power`` (power-down requested in mid-page).
+     - Nothing marks the end of a page, so the last line's components never close and power-down hangs or loses them.
+     - Register ``HEIGHT`` closes the page after its last line. Power-down waits for the end of the page before closing the raster input.
+     - Bench run ``limits`` (component on the last line) and run ``power`` (power-down requested in mid-page).
    * - R14
      - serious
      - Either reset alone changes flops of the running domain between clock edges, so a beat can be lost or repeated.
