@@ -60,11 +60,15 @@ clock latency at the top's registers, slow         clk 2.68 ns, axil_clk 2.66 ns
 clock skew, port skew, clock slew at typical       0.032 ns, 0.020 ns, 55 ps
 power, workload run                                195.2 mW (194.4 of it in the core)
 static IR drop, worst rail                         0.03% at the top
-cells of both levels                               100,522
+logic cells of both levels, synthesized            100,522 (99,500 + 1,022)
 line and branch coverage                           98.9%, 98.4%
 mutants caught, all / control                      96.7%, 85.0%
 DRC markers, LVS                                   0, clean
 ================================================= ==================================
+
+The cell figure is sign-off's count over both levels of the synthesized
+netlists without buffers and tie cells (``all_levels_cells``), so it is below
+the synthesized counts of 105,843 and 1,084, which include them.
 
 The top's slack is timed with the core's Liberty views, so it leaves out paths
 inside the core. Those are covered by ``signoff-c1`` and by flat timing. In
