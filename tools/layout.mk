@@ -136,3 +136,23 @@ picture-final-cls_core: $(BUILD_ROOT)/cls_core/final.png
 layout-cls_core: picture-cls_core
 
 .PHONY: abstract-cls_core abstract-jbig2_cls picture-cls_core picture-final-cls_core
+
+# Read the power intent into the router with the final top netlist and write it back
+# The broken variant misspells one command in a copy, which must not be kept.
+upf_readback = mkdir -p $(BUILD_ROOT)/upf && \
+	env UPF=$(abspath $(1)) OUT=$(abspath $(BUILD_ROOT)/upf/$(2).upf) NETLIST=$(abspath $(BUILD_ROOT)/jbig2_cls/final.v) \
+	BLOCK_LEF=$(abspath $(BUILD_ROOT)/cls_core/cls_core.lef) BLOCK_LIB=$(abspath $(BUILD_ROOT)/cls_core/cls_core_slow.lib) \
+	timeout 600 $(LAYPNR) -exit -no_splash -threads 1 -log $(BUILD_ROOT)/upf/$(2).log scripts/upf_readback.tcl > /dev/null 2>&1
+
+upf-readback: $(BUILD_ROOT)/jbig2_cls/final.v $(BLOCK_VIEWS) scripts/upf_readback.tcl power/jbig2_cls.upf
+	@$(call upf_readback,power/jbig2_cls.upf,readback) || { grep -E 'NOT KEPT|UPF READBACK|rror' $(BUILD_ROOT)/upf/readback.log; exit 1; }
+	@grep -E 'commands,|UPF READBACK' $(BUILD_ROOT)/upf/readback.log
+
+upf-readback-broken: $(BUILD_ROOT)/jbig2_cls/final.v $(BLOCK_VIEWS) scripts/upf_readback.tcl power/jbig2_cls.upf
+	@mkdir -p $(BUILD_ROOT)/upf
+	@sed 's/^add_pst_state OFF/add_pst_stat OFF/' power/jbig2_cls.upf > $(BUILD_ROOT)/upf/broken_source.upf
+	@if $(call upf_readback,$(BUILD_ROOT)/upf/broken_source.upf,broken); then echo "read-back passed on a broken UPF"; exit 1; fi
+	@grep -E 'NOT KEPT|UPF READBACK' $(BUILD_ROOT)/upf/broken.log
+	@echo "read-back failed on the broken UPF, as it must"
+
+.PHONY: upf-readback upf-readback-broken
