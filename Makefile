@@ -64,19 +64,6 @@ signoff: final-cls_core abstract-cls_core final-jbig2_cls
 	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --record
 	$(MAKE) check-final check-clamps scan-shift equiv flat-timing FLAT_SPEF=signoff
 
-# Collect the views for chip integration
-HANDOFF := build/handoff
-handoff: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
-	mkdir -p $(HANDOFF)
-	cp build/jbig2_cls/final.gds build/jbig2_cls/final.v build/jbig2_cls/final.spef $(HANDOFF)/
-	cp build/jbig2_cls/jbig2_cls.lef build/jbig2_cls/jbig2_cls_slow.lib build/jbig2_cls/jbig2_cls_typ.lib build/jbig2_cls/jbig2_cls_fast.lib $(HANDOFF)/
-	cp build/cls_core/final.gds $(HANDOFF)/cls_core.gds
-	cp build/cls_core/final.v $(HANDOFF)/cls_core.v
-	cp build/cls_core/final.spef $(HANDOFF)/cls_core.spef
-	cp build/cls_core/cls_core.lef build/cls_core/cls_core_slow.lib build/cls_core/cls_core_typ.lib build/cls_core/cls_core_fast.lib $(HANDOFF)/
-	cp constraints/jbig2_cls*.sdc constraints/jbig2_cls_ports.tcl power/jbig2_cls.upf $(HANDOFF)/
-	@echo "hand-off views in $(HANDOFF)"
-
 # Reduce the layout pictures for the README
 doc/cls_core_placed.png: build/cls_core/layout.png
 	convert $< -resize 800x -colors 64 -strip PNG8:$@
@@ -99,3 +86,4 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/scan.mk
 include tools/flat.mk
+include tools/handoff.mk
