@@ -710,7 +710,10 @@ module jbig2_cls_tb;
     if (status[31:5] != 0) fail($sformatf("STATUS 0x%08h has reserved bits set", status));
     if (status[1:0] == 2'd2 && !test_mode && !(ack_fresh && pwr_ack))
       fail("STATUS reports ON without a fresh pwr_ack");
-    if (status[1:0] == 2'd0 && status[4:2] != 0) fail($sformatf("STATUS 0x%08h: core bits set while OFF", status));
+
+    // Test mode opens the clamps, so the core bits show while OFF
+    if (status[1:0] == 2'd0 && status[4:2] != 0 && !test_mode)
+      fail($sformatf("STATUS 0x%08h: core bits set while OFF", status));
   endtask
 
   task automatic wait_power_state(input logic [1:0] state, input int limit = 20000);
@@ -855,6 +858,126 @@ module jbig2_cls_tb;
     current_height = HEIGHT_RESET;
   endtask
 
+  // Test-mode rule: test_mode changes only while both resets are low, each for 4 cycles of its clock before and after
+  // Edges are counted at the clocks, because the bench changes resets and test_mode between edges.
+  int rst_low_edges = 0;
+  int axil_rst_low_edges = 0;
+  int mode_edges = 1000;
+  int mode_axil_edges = 1000;
+
+  always @(posedge clk) begin
+    rst_low_edges = (rst_n === 1'b0) ? rst_low_edges + 1 : 0;
+    if (mode_edges < 1000) mode_edges++;
+  end
+
+  always @(posedge axil_clk) begin
+    axil_rst_low_edges = (axil_rst_n === 1'b0) ? axil_rst_low_edges + 1 : 0;
+    if (mode_axil_edges < 1000) mode_axil_edges++;
+  end
+
+  // Skip the start value at time 0
+  always @(test_mode) begin
+    if ($time > 0) begin
+      rule_change: assert (rst_n === 1'b0 && axil_rst_n === 1'b0 && rst_low_edges >= 4 && axil_rst_low_edges >= 4)
+        else fail($sformatf("test-mode rule: test_mode changed with rst_n %b (%0d edges low), axil_rst_n %b (%0d)",
+                            rst_n, rst_low_edges, axil_rst_n, axil_rst_low_edges));
+      mode_edges = 0;
+      mode_axil_edges = 0;
+    end
+  end
+
+  always @(posedge rst_n)
+    rule_rst_release: assert (mode_edges >= 4)
+      else fail($sformatf("test-mode rule: rst_n released %0d clk edges after test_mode changed", mode_edges));
+
+  always @(posedge axil_rst_n)
+    rule_axil_rst_release: assert (mode_axil_edges >= 4)
+      else fail($sformatf("test-mode rule: axil_rst_n released %0d axil_clk edges after test_mode changed",
+                          mode_axil_edges));
+
+  // Control outputs known, and the raster input closed in test mode until the sequencer reaches ON
+  bit known_check = 1'b0;
+  bit raster_closed_check = 1'b0;
+  bit raster_open_watch = 1'b0;
+  longint unsigned raster_open_cycle = 0;
+  longint unsigned power_irq_cycle = 0;
+
+  initial forever begin
+    @(clk_point);
+    settle();
+    if (known_check && $isunknown({pwr_req, irq, s_axis_tready, m_axis_tvalid, s_axil_awready, s_axil_wready,
+                                   s_axil_bvalid, s_axil_arready, s_axil_rvalid}))
+      fail("control output unknown");
+    if (raster_closed_check && s_axis_tready !== 1'b0) fail("s_axis_tready high in test mode before power-up");
+    if (raster_open_watch) begin
+      if (raster_open_cycle == 0 && s_axis_tready === 1'b1) raster_open_cycle = clk_count;
+      if (power_irq_cycle == 0 && irq === 1'b1) power_irq_cycle = clk_count;
+    end
+  end
+
+  // Change test_mode by the rule: both resets held for 4 axil_clk cycles before and after the change
+  // +break_test_mode_rule=high changes it before the resets fall, =short releases them a cycle after it,
+  // and =unknown drives it unknown instead of the value.
+  task automatic change_test_mode(input bit value);
+    string broken;
+
+    broken = "";
+    void'($value$plusargs("break_test_mode_rule=%s", broken));
+    note($sformatf("test_mode %0d inside both resets", value));
+    stream_check = 1'b0;
+    @(axil_point);
+    if (broken == "high") begin
+      test_mode = value;
+      @(axil_point);
+    end
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    repeat (3) @(axil_point);
+    core_reset_window = 1'b1;
+    axil_reset_window = 1'b1;
+    @(axil_point);
+    test_mode = (broken == "unknown") ? 1'bx : value;
+    repeat ((broken == "short") ? 1 : 4) @(axil_point);
+    core_reset_window = 1'b0;
+    axil_reset_window = 1'b0;
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    current_width = WIDTH_RESET;
+    current_height = HEIGHT_RESET;
+    @(clk_point);
+    stream_check = 1'b1;
+  endtask
+
+  // Wait until the core reports init done and idle through the open clamps of test mode
+  task automatic wait_core_initialized();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      if (++polls > 20000) fail($sformatf("core not initialized in test mode, STATUS 0x%08h", status));
+    end while (!status[4] || !status[2]);
+  endtask
+
+  // Offer the first beat of a single-dot page to a ready core and check that the raster input stays closed
+  task automatic expect_raster_closed(input int cycles);
+    longint unsigned beats_before;
+
+    wait_core_initialized();
+    beats_before = beats_seen;
+    raster_closed_check = 1'b1;
+    @(clk_point);
+    s_axis_tdata  = 32'h1;
+    s_axis_tlast  = 1'b1;
+    s_axis_tuser  = 1'b1;
+    s_axis_tvalid = 1'b1;
+    repeat (cycles) @(clk_point);
+    s_axis_tvalid = 1'b0;
+    raster_closed_check = 1'b0;
+    if (beats_seen != beats_before) fail("beat taken in test mode before power-up");
+    note($sformatf("raster input closed for %0d cycles in test mode", cycles));
+  endtask
+
   task automatic wait_core_ready();
     logic [31:0] status;
     int polls;
@@ -921,6 +1044,9 @@ module jbig2_cls_tb;
       fail($sformatf("PERF_CYCLES %0d for %0d decisions in %0d cycles", perf, decisions, elapsed));
   endtask
 
+  // Measured part of a case, from its CLEAR until the core is idle again
+  bit case_measuring = 1'b0;
+
   task automatic run_loaded_case(input bit check = 1'b1);
     longint unsigned clear_cycle;
     int middle;
@@ -935,6 +1061,7 @@ module jbig2_cls_tb;
     end
     axil_write(REG_CONTROL, 32'h3);
     clear_cycle = clk_count;
+    case_measuring = 1'b1;
     read_expect(REG_CONTROL, 32'h1, "CONTROL after CLEAR");
     if (warm_beats > 0) check_counters_zero("counters after CLEAR");
 
@@ -953,6 +1080,7 @@ module jbig2_cls_tb;
       end
     join
     wait_idle();
+    case_measuring = 1'b0;
     if (check) begin
       check_counters();
       check_perf_cycles(clk_count - clear_cycle);
@@ -1061,6 +1189,11 @@ module jbig2_cls_tb;
     if (decisions == 0 || perf == 0) fail("no decisions counted for the figure");
     note($sformatf("PERF_CYCLES %0d over %0d decisions", perf, decisions));
     $display("FIGURE component_cycles %0d", rounded_quotient(perf, decisions));
+
+    // Print the sustained rate under its own name, or sign-off would take comparisons_per_cycle_x100 from this run
+    if (setup_words[13] == 0) fail("no comparisons counted for the figure");
+    note($sformatf("PERF_CYCLES %0d for %0d comparisons", perf, setup_words[13]));
+    $display("FIGURE workload_comparisons_per_cycle_x100 %0d", rounded_quotient(100 * longint'(setup_words[13]), perf));
     power_down();
   endtask
 
@@ -1289,18 +1422,70 @@ module jbig2_cls_tb;
 
   task automatic test_test_mode();
     logic [66:0] held;
+    longint unsigned beats_before;
 
+    known_check = 1'b1;
     power_up();
     expect_records(0);
     forget_dictionary();
     dot_page(0);
 
-    note("test_mode on");
-    @(axil_point);
-    test_mode = 1'b1;
-    repeat (2) @(posedge axil_clk);
+    // From ON the supply stays on, so the sequencer waits in its reset step until pwr_ack falls
+    change_test_mode(1'b1);
     if (pwr_req !== 1'b1) fail("pwr_req low in test mode");
-    dot_page(8);
+    check_reset_values("after test_mode rose from ON", 32'h3, 32'hB);
+    expect_raster_closed(200);
+    change_test_mode(1'b0);
+    wait_power_state(2'd0);
+    check_reset_values("after test_mode fell");
+    forget_dictionary();
+
+    // From OFF a slow supply lets the sequencer reach OFF, and the raster input opens only at ON
+    ack_delay_min = 40;
+    ack_delay_max = 40;
+    ack_delay = 40;
+    change_test_mode(1'b1);
+    raster_closed_check = 1'b1;
+    check_reset_values("after test_mode rose from OFF", 32'h0, 32'hB);
+    set_size(1, 2);
+    expect_dot(8);
+    local_beats[0] = {1'b1, 1'b1, 32'h1 << 8};
+    local_beats[1] = {1'b0, 1'b1, 32'h0};
+    beats_before = beats_seen;
+    fork
+      drive_local(2);
+      begin
+        wait (pwr_ack === 1'b1);
+        wait_core_initialized();
+        repeat (100) @(posedge clk);
+        if (beats_seen != beats_before) fail("beat taken in test mode before power-up");
+        note("power-up in test mode with a beat waiting");
+        axil_write(REG_IRQ_ENABLE, 32'h1);
+        raster_open_cycle = 0;
+        power_irq_cycle = 0;
+        raster_closed_check = 1'b0;
+        raster_open_watch = 1'b1;
+        axil_write(REG_CONTROL, 32'h1);
+        wait_power_state(2'd2);
+        wait (irq === 1'b1);
+        @(clk_point);
+        settle();
+        raster_open_watch = 1'b0;
+
+        // ON sets the interrupt cause, which reaches irq two axil_clk cycles later
+        if (raster_open_cycle == 0 || power_irq_cycle == 0 || raster_open_cycle + 4 < power_irq_cycle)
+          fail($sformatf("s_axis_tready rose in clk cycle %0d, irq after ON in %0d", raster_open_cycle,
+                         power_irq_cycle));
+        note($sformatf("s_axis_tready rose in clk cycle %0d, irq in %0d", raster_open_cycle, power_irq_cycle));
+        clear_power_cause();
+        axil_write(REG_IRQ_ENABLE, 32'h0);
+      end
+    join
+    wait_words(expect_count);
+    wait_idle();
+    ack_delay_min = 3;
+    ack_delay_max = 3;
+    ack_delay = 3;
 
     // rst_n acts at once, not at a clock edge
     note("rst_n between clock edges in test mode");
@@ -1344,16 +1529,18 @@ module jbig2_cls_tb;
     ready_hold = 1'b0;
     wait_words(expect_count);
 
+    // The register reset closes the raster input again, and pwr_ack stays high in test mode
+    expect_raster_closed(200);
+
     // Back to normal mode, the sequencer finishes its power-down
-    note("test_mode off");
-    @(axil_point);
-    test_mode = 1'b0;
+    change_test_mode(1'b0);
     wait_power_state(2'd0);
-    clear_power_cause();
+    check_reset_values("after test_mode fell");
     power_up();
     forget_dictionary();
     dot_page(2);
     dot_page(6);
+    known_check = 1'b0;
   endtask
 
   task automatic test_limits();
@@ -1518,13 +1705,14 @@ module jbig2_cls_tb;
     end
   endtask
 
-  task automatic check_reset_values(input string what);
+  task automatic check_reset_values(input string what, input logic [31:0] status = 32'h0,
+                                    input logic [31:0] status_mask = '1);
     logic [31:0] value;
     read_expect(REG_ID, ID_VALUE, what);
     axil_read(REG_CONFIG, value);
     if (value != 32'd16 && value != 32'd8) fail($sformatf("CONFIG 0x%08h", value));
     read_expect(REG_CONTROL, 32'h0, what);
-    read_expect(REG_STATUS, 32'h0, what);
+    read_expect(REG_STATUS, status, what, status_mask);
     read_expect(REG_WIDTH, WIDTH_RESET, what);
     read_expect(REG_HEIGHT, HEIGHT_RESET, what);
     read_expect(REG_TOLERANCE, TOLERANCE_RESET, what);
