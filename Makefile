@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := cls_core jbig2_cls
 
-.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps check-final handoff clean
+.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps check-final handoff clean current-density current-density-broken
 
 all: ci
 
@@ -63,6 +63,24 @@ signoff: final-cls_core abstract-cls_core final-jbig2_cls
 	$(SIGNOFF) run signoff/cls_core.toml -j 8 --record
 	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --record
 	$(MAKE) check-final check-clamps scan-shift equiv flat-timing FLAT_SPEF=signoff
+
+# Check the supply grids' current density at 1.25 times the workload against the kit's 105 C figures
+# The kit states no 125 C figure, so this shows the margin at 105 C and is not a 125 C check.
+DENSITY_DIR := build/density
+
+current-density:
+	$(PYTHON) scripts/check_current_density.py --report $(DENSITY_DIR)/current_density.rpt
+
+# Divide the limits by ten, which the check must fail on its ratios alone
+current-density-broken:
+	@mkdir -p $(DENSITY_DIR) && rm -f $(DENSITY_DIR)/broken.rpt
+	@echo "current density with the limits divided by ten"
+	@if $(PYTHON) scripts/check_current_density.py --limit-scale 0.1 --report $(DENSITY_DIR)/broken.rpt > $(DENSITY_DIR)/broken.log 2>&1; then \
+		echo "the check passed with the limits divided by ten"; exit 1; fi
+	@sed -n '/^Result: FAIL/,$$p' $(DENSITY_DIR)/broken.rpt | grep -q ' mA against ' || { echo "it failed for another cause"; exit 1; }
+	@! sed -n '/^Result: FAIL/,$$p' $(DENSITY_DIR)/broken.rpt | grep '^  ' | grep -v ' mA against '
+	@sed -n '/^Result: FAIL/,$$p' $(DENSITY_DIR)/broken.rpt
+	@echo "the check failed on its ratios, as it must"
 
 # Reduce the layout pictures for the README
 doc/cls_core_placed.png: build/cls_core/layout.png
