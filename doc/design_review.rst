@@ -7,7 +7,8 @@ and the corners, the clock and power plans, and the hazards of the decision
 loop. Each row below gives the failing case, its severity, the fix that the
 specification now contains, and the test or run that covers it. Rows R1 to R11
 come from the first review of the plan, rows R12 to R17 from a second reading of
-the plan and the requirements. The results of each test are in the testbench
+the plan and the requirements, and rows R18 to R21 from a reading of the
+signed-off design and its tests. The results of each test are in the testbench
 log of the run named in the last column and in ``runs/``.
 
 .. list-table::
@@ -104,3 +105,23 @@ log of the run named in the last column and in ``runs/``.
      - Equal weighted XOR scores have no stated winner, so the records depend on pacing.
      - Candidates are ordered by weighted XOR, then Hamming distance, then symbol number.
      - Bench run ``bypass``: equal scores broken by Hamming distance and by number.
+   * - R18
+     - minor
+     - The core clock left running after power-down changes nothing at the ports, so no bench run sees it, though stopping the clock is a power-down step.
+     - None in the design. The check reads the core's clock pin, which the sign-off bench may not do, so it runs in the simulator alone.
+     - Clock probe of the simulator's runs (``make sim``, ``make sim-clock-broken``) and the core clock check of the power-cycle simulation of the final netlists (``make power-cycle``).
+   * - R19
+     - minor
+     - The test-mode reset bypasses are plain multiplexers, so a change of ``test_mode`` together with a reset can glitch the internal resets.
+     - Rule for the tester: change ``test_mode`` only while both resets are held low for their minimum lengths.
+     - Bench run ``test_mode``, which follows the rule and asserts it on its own stimulus (``make sim-test_mode-broken`` shows the assertion firing).
+   * - R20
+     - minor
+     - Test mode does not open the raster input, so after ``axil_rst_n`` in test mode no beat is taken.
+     - Stated in the specification and the integration notes. The gate opens when the sequencer reaches ON, and scan capture reaches through it by loading its flop.
+     - Bench run ``test_mode``: the input stays closed after ``axil_rst_n`` until ON, then takes beats.
+   * - R21
+     - minor
+     - On the dense workload the lanes compare 0.67 candidates a cycle while rounds run, because each lane takes only its own bank's candidates and a component's rounds follow its busiest bank.
+     - None. One bank per lane is part of the specified SRAM organisation, and the workload's cycles per component stay within the limit.
+     - Round probe of the simulator's ``workload`` and ``saturation`` runs (1.00 in the rounds of the saturation case).

@@ -100,7 +100,9 @@ Offset Name                 Access Reset       Fields
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` are both
 high. ``axil_rst_n`` clears ``IRQ_STATUS``, and the sequencer reaching OFF after
-that reset does not set ``IRQ_STATUS.POWER``.
+that reset does not set ``IRQ_STATUS.POWER``. The sequencer resets into the
+last power-down step, so ``STATUS`` reads power state 3 after ``axil_rst_n``
+and moves to OFF (0) once ``pwr_ack`` is low.
 
 Registers from ``FLAGS`` onwards, and ``STATUS`` bits 4:2, live in ``cls_core``
 on VDD_CLS. They read as 0 while the core is off or in reset, and ``rst_n`` or a
