@@ -133,15 +133,23 @@ def mask_buffers(log):
 
 
 # workload
-def case_workload(tolerance=model.pack_tolerance(120, 12, 9)):
+WORKLOAD_TOLERANCE = model.pack_tolerance(120, 12, 9)
+WORKLOAD_THRESHOLD = model.pack_threshold(36, 60)
+
+
+def earlier_document(rng):
+    """The workload's earlier document, in a wide vocabulary."""
+    rare = glyphs.make_font(rng, 500)
+    return glyphs.text_document(rng, rare, 14, 1024, 37, 31, 5,
+                                lambda r: int(r.integers(len(rare))), (2, 5))
+
+
+def case_workload(tolerance=WORKLOAD_TOLERANCE):
     rng = np.random.default_rng(20251)
-    case = Case("workload", tolerance=tolerance,
-                threshold=model.pack_threshold(36, 60))
+    case = Case("workload", tolerance=tolerance, threshold=WORKLOAD_THRESHOLD)
 
     # earlier document, wide vocabulary, fills the dictionary
-    rare = glyphs.make_font(rng, 500)
-    document = glyphs.text_document(rng, rare, 14, 1024, 37, 31, 5,
-                                    lambda r: int(r.integers(len(rare))), (2, 5))
+    document = earlier_document(rng)
     for strip in range(7):
         case.page(document[64 * strip:64 * strip + 64])
 
@@ -175,6 +183,22 @@ def case_workload(tolerance=model.pack_tolerance(120, 12, 9)):
           f"({floored.mean():.1f} with pruning at 128 cycles)")
     expect(70 <= candidates.mean() <= 130, "mean candidate count out of range")
     expect(c.matches + c.refinements > c.new_symbols, "most strip components must match or refine")
+    return case
+
+
+# strip
+def case_strip():
+    case = Case("strip", tolerance=WORKLOAD_TOLERANCE, threshold=WORKLOAD_THRESHOLD)
+
+    # first page of the workload, as it meets an empty dictionary after power-up
+    document = earlier_document(np.random.default_rng(20251))
+    log = case.page(document[0:64])
+    c = case.classifier
+    expect(63 in [entry["bottom"] for entry in log], "strip must cut a text line at its bottom")
+    expect(c.generic_regions == 0, "strip must classify every component")
+    expect(c.matches + c.refinements > 0, "strip must match some components")
+    print(f"  strip: {len(log)} components, {c.matches} matches, {c.refinements} refinements, "
+          f"{c.new_symbols} new, peak {c.peak_open} in progress")
     return case
 
 
@@ -548,7 +572,7 @@ def case_screen():
     return case
 
 
-CASE_BUILDERS = [case_workload, case_pages, case_capacity, case_rotation, case_bypass,
+CASE_BUILDERS = [case_workload, case_strip, case_pages, case_capacity, case_rotation, case_bypass,
                  case_saturation, case_limits, case_screen]
 
 
