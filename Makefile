@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := cls_core jbig2_cls
 
-.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps check-final handoff clean current-density current-density-broken
+.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps check-final handoff clean current-density current-density-broken signoff-levels gate-level
 
 all: ci
 
@@ -55,14 +55,30 @@ check-clamps: build/jbig2_cls/synth.v
 # Test command of the project
 # The equivalence check runs in a second make, which then finds the final netlists
 ci:
-	$(MAKE) lint bench sim mutants check-floorplan check-final check-clamps scan-shift
-	$(MAKE) equiv early
+	$(MAKE) lint bench sim sim-probe-broken sim-test_mode-broken sim-clock-broken mutants \
+		check-floorplan check-final check-clamps scan-shift
+	$(MAKE) equiv early upf-readback upf-readback-broken
+
+# Own checks of the signed-off design, and the broken inputs that each of them must fail on
+OWN_CHECKS := sim check-final check-clamps scan-shift equiv flat-timing upf-readback current-density \
+	handoff handoff-check handoff-timing
+BROKEN_CHECKS := sim-probe-broken sim-test_mode-broken sim-clock-broken scan-shift-broken upf-readback-broken \
+	current-density-broken handoff-sdc-broken handoff-check-broken handoff-timing-broken
+GATE_LEVEL := power-cycle reset-x power-cycle-broken reset-x-broken
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
-signoff: final-cls_core abstract-cls_core final-jbig2_cls
+# The gate-level simulations of the final netlists run beside the sign-off runs, one at a time.
+signoff: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
+	$(MAKE) -j 2 signoff-levels gate-level
+	$(MAKE) $(OWN_CHECKS) FLAT_SPEF=signoff
+	$(MAKE) $(BROKEN_CHECKS)
+
+signoff-levels:
 	$(SIGNOFF) run signoff/cls_core.toml -j 8 --record
 	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --record
-	$(MAKE) check-final check-clamps scan-shift equiv flat-timing FLAT_SPEF=signoff
+
+gate-level:
+	$(MAKE) $(GATE_LEVEL)
 
 # Check the supply grids' current density at 1.25 times the workload against the kit's 105 C figures
 # The kit states no 125 C figure, so this shows the margin at 105 C and is not a 125 C check.
@@ -105,3 +121,4 @@ include tools/sim.mk
 include tools/scan.mk
 include tools/flat.mk
 include tools/handoff.mk
+include tools/gls.mk
