@@ -10,27 +10,43 @@ Views
 -----
 
 ``make handoff`` builds both levels and collects their views in
-``build/handoff/``:
+``build/handoff/``. ``make handoff-check`` then checks that they agree: the
+LEF pins, the top netlist's ports and every Liberty view's pins are the same
+set with the same directions, and the GDS top cell has the LEF's size and
+supply pins.
 
-================================== =======================================================
-File                               Contents
-================================== =======================================================
-``final.gds``                      layout of ``jbig2_cls`` with ``cls_core`` merged in
-``final.v``, ``final.spef``        netlist and parasitics of the top
-``cls_core.{gds,v,spef}``          layout, netlist and parasitics of the hardened core
-``jbig2_cls.lef``                  abstract of the whole block
-``jbig2_cls_{slow,typ,fast}.lib``  timing views of the whole block, one corner each
-``cls_core.lef``                   abstract of the core
-``cls_core_{slow,typ,fast}.lib``   timing views of the core, one corner each
-``jbig2_cls*.sdc``                 constraints of the top for each mode
-``jbig2_cls.upf``                  power intent of both domains
-================================== =======================================================
+======================================= ============== ===============================================
+File                                    Corner, mode   Contents
+======================================= ============== ===============================================
+``jbig2_cls.gds``                       all            layout of the block with ``cls_core`` merged in
+``jbig2_cls.lef``                       all            abstract, 4,816 x 1,376 um, 254 signal pins,
+                                                       supply pins ``VDD``, ``VDD_CLS`` and ``VSS``
+``jbig2_cls_{slow,typ,fast}.lib``       one each       timing views of the whole block
+``jbig2_cls.v``, ``cls_core.v``         all            final netlists of the top and the core
+``cls_core.lef``                        all            abstract of the core, to time the top netlist
+``cls_core_{slow,typ,fast}.lib``        one each       timing views of the core, to time the top netlist
+``jbig2_cls_{slow,typ,fast}.spef``,     one each       parasitics of each level, with the corner's
+``cls_core_{slow,typ,fast}.spef``                      capacitance scale (1.12, 1.0, 0.88) in ``*C_UNIT``
+``jbig2_cls_{func,standby,shift}.sdc``  one each       stand-alone constraints of each mode
+``jbig2_cls.upf``                       all            power intent of both domains
+======================================= ============== ===============================================
 
 Each timing view was written in a session with only its own corner loaded and
 from the SDC without driving cells on the inputs, so that no driver is counted
 twice. You can also time the block flat from the two netlists and parasitics
-files, reading the core's with ``-path u_core``; ``make flat-timing`` does so in
+files, reading the core's with ``-path u_core``. ``make flat-timing`` does so in
 every mode at the slow and fast corners.
+
+The SDC files are written from the final database by the timing tool, one for
+each mode, and hold only numbers and object names of the netlist. Each port
+delay counts from the clock arrival at one register of the block
+(``-reference_pin``), the register nearest the mean arrival of its clock, so
+the budgets follow the clock tree at every corner. Note that timers read a
+reference pin differently: the layout tool takes the early arrival there for
+an output delay and OpenSTA the late one, which gives up to 0.27 ns more setup
+slack at an output in OpenSTA. ``make handoff-timing`` times the hand-off
+folder alone in every mode at the slow and fast corners and holds its worst
+setup and hold slack to the flow's own final timing, within 1 ps.
 
 The top's clock trees are balanced against the core: the tree stage reads the
 mean clock latency of the core's registers that the core's slow view session
@@ -51,10 +67,90 @@ supply may go off. The chip answers on ``pwr_ack``: high once ``VDD_CLS`` is
 stable, low once it is off. The block never assumes a supply state that
 ``pwr_ack`` has not confirmed. Keep ``VDD_CLS`` on while ``test_mode`` is high.
 
-Supply pins are small TopMetal1 shapes: six ``VDD_CLS`` and six ``VSS`` taps
-along the long axis near the centre line, and four ``VDD`` taps in the
+Supply pins are 10 x 10 um TopMetal1 squares: six ``VDD_CLS`` and six ``VSS``
+taps along the long axis on the centre line, and four ``VDD`` taps in the
 always-on column. Drop TopMetal2 straps onto them. TopMetal2 is free for the
 chip over the whole block.
+
+The table gives each tap's centre, from the lower left corner of the block,
+and its current at 1.25 times the workload's power (``make current-density``
+on the currents of the whole sign-off runs). The ``VSS`` figures include the
+0.78 mA of the always-on column on every tap, which is pessimistic. The kit
+states DC current-density limits at 105 C only (SG13G2 Process Specification,
+section 2.15). Against those, the busiest tap uses 25% of its limit and the
+busiest grid segment 62% (Metal5 of the core). No check at 125 C was made.
+
+=========== ================ ============
+Supply      Centre x, y (um) Current (mA)
+=========== ================ ============
+``VDD_CLS`` 465.28, 688      33.8
+``VDD_CLS`` 1,265.28, 688    28.2
+``VDD_CLS`` 2,065.28, 688    37.3
+``VDD_CLS`` 2,865.28, 688    35.4
+``VDD_CLS`` 3,665.28, 688    35.1
+``VDD_CLS`` 4,365.28, 688    32.6
+``VSS``     515.28, 688      37.3
+``VSS``     1,315.28, 688    31.6
+``VSS``     2,015.28, 688    35.4
+``VSS``     2,815.28, 688    34.6
+``VSS``     3,615.28, 688    35.3
+``VSS``     4,415.28, 688    33.0
+``VDD``     35.28, 172       0.02
+``VDD``     35.28, 516       0.13
+``VDD``     35.28, 860       0.49
+``VDD``     35.28, 1,204     0.15
+=========== ================ ============
+
+Power-up and power-down
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The SoC drives a power cycle through the registers and the handshake:
+
+#. Release ``rst_n`` and ``axil_rst_n`` after their minimum lengths, with both
+   clocks running. ``STATUS`` reads OFF (0) and ``pwr_req`` is low.
+#. Write 1 to ``CONTROL.POWER``. The block raises ``pwr_req``.
+#. Switch ``VDD_CLS`` on and raise ``pwr_ack`` once it is stable. The block
+   starts the core clock, clears the clamps, releases the core reset and waits
+   for the core to clear its SRAMs. ``STATUS`` then reads ON (2), and
+   ``IRQ_STATUS.POWER`` is set.
+#. Write ``WIDTH``, ``HEIGHT``, ``TOLERANCE`` and ``THRESHOLD`` as needed and
+   send the raster.
+#. Write 0 to ``CONTROL.POWER``. The block finishes the current page, closes
+   the raster input, waits until every record has left, sets the clamps, stops
+   the core clock, asserts the core reset and lowers ``pwr_req``.
+#. Switch ``VDD_CLS`` off and lower ``pwr_ack`` once it is off. ``STATUS`` then
+   reads OFF and ``IRQ_STATUS.POWER`` is set.
+
+Keep ``pwr_ack`` high until ``pwr_req`` falls and low until it rises again.
+The register interface, the raster and record ports and the interrupt stay
+usable throughout. While the core is off, its registers read as 0 and ignore
+writes, the raster input takes no beat and no record is offered.
+
+Power intent
+~~~~~~~~~~~~
+
+``jbig2_cls.upf`` gives the two domains, their supplies, the supply states,
+the power-state table and the isolation strategy that describes the clamps
+already in the netlist. ``make upf-readback`` reads it into the layout tool on
+the final top netlist, writes it back and compares the two, command by
+command: all 20 intent commands are kept (``upf_version`` is read and not
+written back). The isolation signal is named by its RTL path
+(``u_sequencer/iso_enable``). In the flat netlist that signal is the output of
+the flop ``u_sequencer.iso_enable$_DFFE_PP1P_``, so a tool that applies the
+UPF to the netlist needs that name mapped. No tool on this machine simulated
+or checked the power states.
+
+Metal fill
+~~~~~~~~~~
+
+The GDS carries no fill on any layer, so the chip must fill the block to the
+kit's density rules (SG13G2 Layout Rules, sections 5.6 Activ fill, 5.9
+GatPoly fill, 5.16 to 5.18 Metal1 to Metal5 and their fill, 5.22 TopMetal1 and
+5.25 TopMetal2). The block draws no fill-exclusion shapes and needs none. The
+kit's filler fills only free space at its spacing from drawn shapes, so the
+SRAMs, whose Metal1 to Metal4 are dense, need no keep-out of their own. Leave
+TopMetal2 free where your straps land on the sixteen supply taps. The kit's
+filler and density check were not run on the block.
 
 Clocks and resets
 -----------------
@@ -69,6 +165,20 @@ between them. Both clocks must run while either reset is asserted.
 least 4 ``axil_clk`` cycles. Either can be asserted alone at any time. Both are
 sampled by two flops at the block's clocks, so their timing is that of ordinary
 inputs.
+
+The timing views carry the block's own clock insertion, so you balance the
+``clk`` and ``axil_clk`` pins with the latencies below and add no ideal
+latency of your own. The core's registers lie at the same mean latency as the
+top's, because the top's trees are delayed to the core's mean behind its clock
+pin.
+
+=============================================== ============ ============ ============
+Mean clock latency from the pin to registers    slow         typ          fast
+=============================================== ============ ============ ============
+``clk``, registers of the top                   2.68 ns      1.66 ns      1.12 ns
+``axil_clk``, registers of the top              2.66 ns      1.65 ns      1.11 ns
+``cls_core`` registers behind ``u_core/clk``    2.28 ns      1.41 ns      0.92 ns
+=============================================== ============ ============ ============
 
 Ports
 -----
@@ -86,3 +196,12 @@ Seventeen scan chains use muxed flip-flops: chains 0 to 15 in ``cls_core`` and
 chain 16 in the always-on column on ``axil_clk``. Shift runs at 25 MHz with
 ``scan_en`` and ``test_mode`` high. In test mode the clamps are open, ``pwr_req``
 is high and both resets act straight from their ports.
+
+Change ``test_mode`` only while ``rst_n`` and ``axil_rst_n`` are both low, and
+hold both low for at least 4 cycles of their clocks before and after the
+change. The reset bypasses are plain multiplexers and can glitch otherwise.
+
+Test mode does not open the raster input. After ``axil_rst_n`` the input stays
+closed until the sequencer reaches ON, as in normal operation. In scan capture
+the gate is an ordinary flop of chain 16, so a pattern reaches the core's
+raster inputs by loading it with 1.

@@ -561,6 +561,23 @@ clock gate is opened by its test enable. VDD_CLS stays on during test. Scan uses
 muxed flip-flops: 16 chains in ``cls_core`` and chain 16 in the always-on logic
 on ``axil_clk``. No chain ends on a synchronizer's first stage.
 
+The reset bypasses are plain multiplexers between the port and the
+synchronizer's last stage, so they can glitch when ``test_mode`` and a reset
+change together. The tester must therefore change ``test_mode`` only while
+``rst_n`` and ``axil_rst_n`` are both low, and hold both low for at least their
+minimum lengths (4 ``clk`` and 4 ``axil_clk`` cycles) before and after the
+change. Both inputs of each multiplexer are then 0, so the internal resets stay
+asserted across the change. The testbench asserts this rule on its own
+stimulus.
+
+Test mode does not open the raster input. The gate (``raster_open`` of the
+sequencer) is cleared by ``axil_rst_n`` and set when the sequencer reaches ON,
+so after ``axil_rst_n`` in test mode ``s_axis_tready`` is low and no beat is
+taken until ``CONTROL.POWER`` is written and ``pwr_ack`` is high. In scan
+capture the gate is a flop of chain 16 like any other, so a pattern that loads
+it with 1 reaches the core's raster inputs through it, and one that loads 0
+tests the gate closed.
+
 RTL freeze
 ----------
 
