@@ -19,6 +19,8 @@ route-2     63e7b3a   sign-off     -0.070    -3.41      +0.104    0          0  
 route-3     d136fbb   sign-off     +0.066    0.00       +0.068    0          0       --         --             ``runs/route-3.rst``
 signoff-c1  3ab9dda   sign-off     +0.066    0.00       +0.068    0          0       127,636    --             ``runs/signoff-c1.rst``
 signoff-t1  99dc013   sign-off     +0.846    0.00       +0.060    0          0       2,031      --             ``runs/signoff-t1.rst``
+signoff-c2  628e590   sign-off     +0.066    0.00       +0.068    0          0       127,636    --             ``runs/signoff-c2.rst``
+signoff-t2  628e590   sign-off     +0.846    0.00       +0.060    0          0       2,031      --             ``runs/signoff-t2.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -34,6 +36,13 @@ extra tables included, found no marker. Row ``signoff-t1`` is the whole
 sign-off run of the top ``jbig2_cls`` around that core, with the core timed by
 its Liberty views and its own cells left out of the cell count.
 
+Rows ``signoff-c2`` and ``signoff-t2`` are the release run: one ``make
+signoff`` from a fresh clone of commit ``628e590`` into an empty build
+folder, which rebuilt both layouts unchanged and passed every group at both
+levels and every own check (``runs/gate-level-1.rst`` for the gate-level
+simulations).
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
-figures of ``signoff-c1`` and ``signoff-t1``. ``runs/mutants-2.rst`` records
-the tests added for the faults that survived those runs' mutation checks.
+figures of the whole sign-off runs, the release run's last.
+``runs/mutants-2.rst`` and ``runs/mutants-3.rst`` record the tests added for
+the faults that survived the mutation checks.

@@ -1,6 +1,7 @@
 name,figure,value
 cls_core,bench_comparisons_per_cycle_x100,97
 cls_core,bench_component_cycles,192
+cls_core,bench_workload_comparisons_per_cycle_x100,53
 cls_core,cell_area_um2,2.00003e+06
 cls_core,core_area_um2,6.31423e+06
 cls_core,die_area_um2,6.3949e+06
@@ -15,6 +16,7 @@ cls_core,timed_endpoints,73408
 cls_core,wire_length_um,7.49395e+06
 jbig2_cls,bench_comparisons_per_cycle_x100,97
 jbig2_cls,bench_component_cycles,192
+jbig2_cls,bench_workload_comparisons_per_cycle_x100,53
 jbig2_cls,cell_area_um2,24953.4
 jbig2_cls,core_area_um2,112348
 jbig2_cls,die_area_um2,6.62682e+06
