@@ -66,7 +66,7 @@ $(SIM_DIR)/raster_open/jbig2_cls.v: rtl/jbig2_cls.v
 	@test "$$(grep -c 'raster_open | test_mode' $@)" -eq 2 || { echo "$<: the raster gate was not found"; exit 1; }
 
 $(SIM_DIR)/raster_open/files.f: $(SIM_DIR)/files.f $(SIM_DIR)/raster_open/jbig2_cls.v
-	@sed 's|^rtl/jbig2_cls.v$$|$(SIM_DIR)/raster_open/jbig2_cls.v|' $< > $@
+	@$(call swap_file,$@,$(SIM_DIR)/raster_open/jbig2_cls.v)
 
 # The test_mode run breaking the test-mode rule three ways, and on a top whose raster input opens in test mode
 sim-test_mode-broken: $(SIM_DIR)/files.f $(SIM_DIR)/raster_open/files.f
