@@ -44,8 +44,25 @@ proc read_physical {} {
 }
 
 # Set the wire parasitics and routing layers
+# The platform's settings give each via cut a tenth of the resistance that the kit's technology LEF
+# states (2 against 20 ohm a cut from Via1 to Via4). Sign-off extracts with the LEF's values, and the
+# flow read a long net with many vias at a third of sign-off's resistance, and its delay up to
+# 0.16 ns short. So the LEF's cut resistances are put back after the platform's settings.
 proc set_parasitics {} {
     source $::platform/setRC.tcl
+    set handle [open $::platform/lef/sg13g2_tech.lef]
+    set text [read $handle]
+    close $handle
+    set cuts 0
+    foreach block [lrange [split [string map [list "\nLAYER " \x01] $text] \x01] 1 end] {
+        set body [lindex [split [string map [list "\nEND " \x02] $block] \x02] 0]
+        if {[regexp {^(\w+)\s+TYPE\s+CUT\s*;} $body -> layer]
+            && [regexp {\n\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $body -> ohms]} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+            incr cuts
+        }
+    }
+    if {$cuts == 0} { error "set_parasitics: no cut resistance found in the technology LEF" }
     set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock $::min_route_layer-$::max_clock_layer
 }
 
