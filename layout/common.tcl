@@ -7,6 +7,7 @@ set sram_dir $::env(SRAM_DIR)
 set build $::env(BUILD)
 file mkdir $build/reports
 source $::env(LAYOUT_DIR)/settings.tcl
+source $::env(LAYOUT_DIR)/../spares.tcl
 
 # Find the memories named in the netlist
 proc used_macros {} {
@@ -645,6 +646,9 @@ proc place_level {scan_clocks first_chain chain_count} {
     global_placement -incremental -density $place_density
     puts "Incremental placement took [expr {[clock seconds] - $second}] s"
     place_memory_registers
+
+    # Spare cells beside the logic, out of the chains, legalized with the rest
+    place_spares $build/reports/spares.rpt
 
     # Repair slew, load and fanout, then legalize
     # The SDC holds scan_en by case analysis, so its ports are buffered on request to give scan_en a tree.

@@ -16,7 +16,8 @@ set max_route_layer TopMetal1
 set max_clock_layer Metal5
 
 # Flops that keep their plain cell (glob patterns on instance names)
-set scan_exempt {}
+# Spare flops are made after the chains are stitched and stay out of them.
+set scan_exempt {spare_*}
 
 # Power grid straps: width and pitch of each pair in um
 set strap_metal4 {2.0 50.0}
@@ -40,3 +41,32 @@ set place_timing_driven 1
 # TopMetal1 is held back by half, because its tracks lie 2.28 um apart while a wire and its spacing
 # take 3.28 um, so only every other track can carry a wire.
 set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
+
+# Spare cells (layout/spares.tcl), about 1.5% of the standard-cell area
+# datapath: XOR, XNOR and an AOI for compare and count logic, gates, inverters, buffers and a flop
+# control: gates, a multiplexer, AOI and OAI for next-state logic, buffers and two state flops
+# drive: strong buffers and inverters to split or drive a long net, a multiplexer and a flop
+array set spare_kits {
+    datapath {xor2_1 2 xnor2_1 1 nand2_1 2 nor2_1 2 a21oi_1 1 inv_2 2 buf_2 1 buf_8 1 dfrbp_1 1}
+    control  {nand2_1 2 nor2_1 2 inv_2 2 mux2_1 1 a21oi_1 1 o21ai_1 1 xor2_1 1 buf_2 1 buf_8 1 dfrbp_1 2}
+    drive    {buf_8 2 buf_16 1 inv_4 2 inv_8 1 mux2_1 1 dfrbp_1 1}
+}
+# Kits per group follow the group's share of the logic: the lanes hold about half of the cells,
+# the labeler a quarter, the loader a sixth and the pruner a twelfth. Each row of four lanes
+# takes its four candidate banks along.
+set spare_groups {
+    {lanes_a     datapath 12 {u_lanes.gen_lane\[[0-3]\].*} {u_lanes.gen_bank\[[0-3]\].*}}
+    {lanes_b     datapath 12 {u_lanes.gen_lane\[[4-7]\].*} {u_lanes.gen_bank\[[4-7]\].*}}
+    {lanes_c     datapath 12 {u_lanes.gen_lane\[[89]\].*} {u_lanes.gen_lane\[1[01]\].*}
+                             {u_lanes.gen_bank\[[89]\].*} {u_lanes.gen_bank\[1[01]\].*}}
+    {lanes_d     datapath 12 {u_lanes.gen_lane\[1[2-5]\].*} {u_lanes.gen_bank\[1[2-5]\].*}}
+    {broadcast_0 drive     2 {u_lanes.gen_channel\[0\].*}}
+    {broadcast_1 drive     2 {u_lanes.gen_channel\[1\].*}}
+    {reduce      datapath  2 {u_lanes.gen_tree\[*}}
+    {decision    control   2 {u_decision.*}}
+    {pruner      control   8 {u_pruner.*}}
+    {loader      control  16 {u_loader.*}}
+    {labeler     control  28 {u_labeler.*}}
+    {packer      control   2 {u_packer.*}}
+    {regs        control   2 {u_regs.*}}
+}

@@ -25,4 +25,18 @@ set place_timing_driven 1
 set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Flops that keep their plain cell (glob patterns on instance names)
-set scan_exempt {}
+# Spare flops are made after the chain is stitched and stay out of it.
+set scan_exempt {spare_*}
+
+# Spare cells (layout/spares.tcl) in the always-on column, on VDD, about 2% of its cell area
+# aon: gates, an XOR and a multiplexer for register and sequencer logic, buffers and a flop
+# clamp: NAND and NOR gates, which with an inverter make the AND and OR of a clamp, and buffers
+array set spare_kits {
+    aon   {nand2_1 2 nor2_1 2 inv_2 1 mux2_1 1 xor2_1 1 buf_2 1 buf_4 1 dfrbp_1 1}
+    clamp {nand2_1 2 nor2_1 2 inv_2 1 buf_2 1 buf_4 1}
+}
+set spare_groups {
+    {regs      aon   1 {u_axil.*}}
+    {sequencer aon   1 {u_sequencer.*}}
+    {clamps    clamp 2 {u_clamp_*}}
+}
