@@ -924,6 +924,8 @@ proc route_level {} {
     set violations [count_report_entries $build/reports/route_drc.rpt]
     puts "Routing left $violations violations and $antennas antenna violations"
     save_stage 6_route
+    # The routed layout as it stands before any ECO, which sign-off's frozen check compares with
+    write_def $build/6_route.def
 }
 
 # Fill the rows, check the routes once more and write the final files of a level

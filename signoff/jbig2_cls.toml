@@ -13,6 +13,14 @@ synth = "build/jbig2_cls/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
+# The ECO stage (layout/jbig2_cls/eco.tcl) changes the routed layout by its change list only, and
+# this release's list holds timing changes alone: sizes, buffers and delay cells. The final
+# layout keeps the routed one's ports, logic, pin shapes and pin order, and outline.
+[frozen]
+start = "$layout/6_route.def"
+keep = ["ports", "logic", "pins", "pin_order", "outline"]
+reason = "the ECO stage after routing makes timing changes only, on the routed database"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/jbig2_cls.sdc"]

@@ -2,6 +2,6 @@
 
 source $::env(LAYOUT_DIR)/../common.tcl
 
-open_clocked_stage 6_route
+open_clocked_stage 6_eco
 
 finish_level

@@ -1,0 +1,283 @@
+# ECO stage: apply a change list to a level's routed database
+#
+# The change list is a text file, one change a line, words split by blanks; '#' starts a
+# comment. Instance, pin and net names are those of the routed database.
+#
+#   resize  INSTANCE CELL        give an instance another size of the same function
+#   buffer  NAME CELL PIN...     drive the listed input pins, all on one net, through a new
+#                                buffer or delay cell eco_NAME on a new net eco_NAME_net
+#   net     NAME                 make a new, empty net, for a spare's output
+#   connect INSTANCE/PIN NET     take a pin off its net (a spare's input off its tie, say) and
+#                                connect it to another
+#   repair  hold|setup MARGIN    repair the endpoints that remain under MARGIN ns, with sizes,
+#                                buffers and delay cells only
+#
+# Every change is read and checked before any is made, so a name that the database lacks
+# stops the stage before the layout changes. The cells that existed before keep their places:
+# they are locked while new and resized cells are legalized. The nets of every new, resized,
+# moved or reconnected cell lose their wires and are routed again, incrementally; antennas are
+# repaired, and the stage saves 6_eco, which the finishing stage fills and writes out. An empty
+# list saves the routed database unchanged.
+
+# Read and check a change list; returns a list of changes, each {line command words...}
+proc eco_read_changes {file} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set handle [open $file]
+    set changes {}
+    set number 0
+    set new_nets {}
+    foreach line [split [read $handle] \n] {
+        incr number
+        regsub {#.*$} $line "" line
+        set words [regexp -all -inline {\S+} $line]
+        if {$words eq ""} { continue }
+        set command [lindex $words 0]
+        set where "$file:$number"
+        switch -- $command {
+            resize {
+                if {[llength $words] != 3} { error "$where: resize takes INSTANCE CELL" }
+                lassign $words - name cell
+                if {[$block findInst $name] eq "NULL"} { error "$where: no instance $name" }
+                if {[$db findMaster $cell] eq "NULL"} { error "$where: no cell $cell" }
+            }
+            buffer {
+                if {[llength $words] < 4} { error "$where: buffer takes NAME CELL PIN..." }
+                set cell [lindex $words 2]
+                if {[$db findMaster $cell] eq "NULL"} { error "$where: no cell $cell" }
+                set nets {}
+                foreach pin [lrange $words 3 end] {
+                    set iterm [eco_find_pin $pin $where]
+                    if {![$iterm isInputSignal]} { error "$where: $pin is not an input" }
+                    lappend nets [[$iterm getNet] getName]
+                }
+                if {[llength [lsort -unique $nets]] != 1} { error "$where: the pins of buffer are on several nets" }
+            }
+            net {
+                if {[llength $words] != 2} { error "$where: net takes NAME" }
+                set name [lindex $words 1]
+                if {[$block findNet $name] ne "NULL" || $name in $new_nets} { error "$where: net $name exists" }
+                lappend new_nets $name
+            }
+            connect {
+                if {[llength $words] != 3} { error "$where: connect takes INSTANCE/PIN NET" }
+                lassign $words - pin net
+                eco_find_pin $pin $where
+                if {[$block findNet $net] eq "NULL" && $net ni $new_nets} { error "$where: no net $net" }
+            }
+            repair {
+                if {[llength $words] != 3 || [lindex $words 1] ni {hold setup} || ![string is double [lindex $words 2]]} {
+                    error "$where: repair takes hold|setup MARGIN"
+                }
+            }
+            default {
+                error "$where: unknown change '$command'"
+            }
+        }
+        lappend changes [list $number {*}$words]
+    }
+    close $handle
+    return $changes
+}
+
+# Find an instance's pin by INSTANCE/PIN, where the instance name may itself hold '/'
+proc eco_find_pin {pin where} {
+    set split [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 $split-1]]
+    if {$split < 0 || $inst eq "NULL"} { error "$where: no instance for $pin" }
+    set iterm [$inst findITerm [string range $pin $split+1 end]]
+    if {$iterm eq "NULL"} { error "$where: no pin $pin" }
+    return $iterm
+}
+
+# Master and place of every instance, by name
+proc eco_snapshot {} {
+    set shot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set shot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $shot
+}
+
+# Count the endpoints of a corner under some slack, and give the worst
+proc eco_endpoints {side corner limit} {
+    set paths [sta::find_timing_paths -path_delay $side -corner [sta::find_corner $corner] \
+        -group_path_count 1000000 -endpoint_path_count 1 -slack_max $limit]
+    set worst ""
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return [list [llength $paths] $worst]
+}
+
+# Write the margins that the release aims at: worst setup at slow and hold at fast, and the
+# endpoints within 0.1 ns of zero
+proc eco_report_margins {file title} {
+    set handle [open $file a]
+    puts $handle $title
+    foreach {side corner} {max slow min fast} {
+        lassign [eco_endpoints $side $corner 0.1] near worst
+        lassign [eco_endpoints $side $corner 0.0] failing -
+        set check [expr {$side eq "max" ? "setup" : "hold"}]
+        set worst [expr {$worst eq "" ? "over 0.1" : [format %.3f $worst]}]
+        puts $handle [format "  %-5s %-4s worst %s ns, %d endpoints under 0.1 ns, %d under 0" \
+            $check $corner $worst $near $failing]
+    }
+    close $handle
+}
+
+# Apply the changes; returns the names of the instances that they made, resized or reconnected
+proc eco_apply {changes} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set touched {}
+    foreach change $changes {
+        set words [lassign $change number command]
+        switch -- $command {
+            resize {
+                lassign $words name cell
+                set inst [$block findInst $name]
+                unset_dont_touch [get_cells $name]
+                replace_cell [get_cells $name] [get_lib_cells $cell]
+                lappend touched $name
+                puts "ECO line $number: resized $name to $cell"
+            }
+            buffer {
+                set pins [lassign $words name cell]
+                set loads {}
+                foreach pin $pins { lappend loads [get_pins $pin] }
+                insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name eco_$name -net_name eco_${name}_net
+                lappend touched eco_$name
+                foreach pin $pins { lappend touched [string range $pin 0 [string last / $pin]-1] }
+                puts "ECO line $number: eco_$name ($cell) drives [llength $pins] pins"
+            }
+            net {
+                odb::dbNet_create $block [lindex $words 0]
+                puts "ECO line $number: made net [lindex $words 0]"
+            }
+            connect {
+                lassign $words pin name
+                set iterm [eco_find_pin $pin "line $number"]
+                set inst [$iterm getInst]
+                unset_dont_touch [get_cells [$inst getName]]
+                set net [$block findNet $name]
+                $iterm disconnect
+                $iterm connect $net
+                lappend touched [$inst getName]
+                puts "ECO line $number: connected $pin to $name"
+            }
+            repair {
+                lassign $words side margin
+                # No logic is rebuilt, no gate or register copied, no cell moved and no clock
+                # buffer changed, so the netlist keeps its logic for the frozen check.
+                set keep {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_cell_moves -skip_placing_again
+                    -skip_last_gasp -copy_registers off}
+                if {$side eq "hold"} {
+                    repair_timing -hold -hold_margin $margin {*}$keep
+                } else {
+                    repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$keep
+                }
+                puts "ECO line $number: repaired $side to a margin of $margin ns"
+            }
+        }
+    }
+    return $touched
+}
+
+# Run the stage on a level whose routed database is open
+proc eco_level {changes_file} {
+    global build
+    set block [ord::get_db_block]
+    set report $build/reports/eco.rpt
+    set start [clock seconds]
+    set changes [eco_read_changes $changes_file]
+    set handle [open $report w]
+    puts $handle "change list: $changes_file, [llength $changes] changes"
+    close $handle
+
+    if {$changes eq ""} {
+        puts "ECO: the change list is empty, so the routed database passes unchanged"
+        save_stage 6_eco
+        return
+    }
+
+    # Timing on the routed wires before the change
+    extract_wires 6_eco_before {slow fast}
+    eco_report_margins $report "before, extracted:"
+
+    set before [eco_snapshot]
+    global_route -start_incremental
+    set touched [eco_apply $changes]
+
+    # Legalize the new and resized cells around the locked rest
+    set after [eco_snapshot]
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {$name in $touched || ![dict exists $before $name]} { continue }
+        if {[lindex [dict get $before $name] 0] ne [lindex [dict get $after $name] 0]} { continue }
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement -report_file_name $build/reports/eco_check_placement.rpt
+
+    # Route again every net on a cell that is new, resized, moved or reconnected
+    set after [eco_snapshot]
+    set added 0
+    set resized 0
+    set moved 0
+    set rerouted {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [dict get $after $name]
+        if {![dict exists $before $name]} {
+            incr added
+        } elseif {[lindex [dict get $before $name] 0] ne [lindex $now 0]} {
+            incr resized
+        } elseif {[lrange [dict get $before $name] 1 2] ne [lrange $now 1 2]} {
+            incr moved
+        } elseif {$name ni $touched} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+            dict set rerouted [$net getName] $net
+        }
+    }
+    set removed [expr {[dict size $before] + $added - [dict size $after]}]
+    foreach net [dict values $rerouted] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+    route_in_detail
+
+    # Repair antennas on the new wires, up to three rounds
+    set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+    for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+        puts "ECO: repairing $antennas antenna violations, round $round"
+        repair_antennas sg13g2_antennanp
+        route_in_detail
+        set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+    }
+    set violations [count_report_entries $build/reports/route_drc.rpt]
+
+    # Timing on the new wires
+    extract_wires 6_eco_after {slow fast}
+    eco_report_margins $report "after, extracted:"
+    set handle [open $report a]
+    puts $handle "cells added $added, resized $resized, moved $moved, removed $removed"
+    puts $handle "nets rerouted [dict size $rerouted]"
+    puts $handle "routing violations $violations"
+    puts $handle "antenna violations $antennas"
+    close $handle
+    puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $rerouted] nets rerouted,\
+        $violations routing and $antennas antenna violations, [expr {[clock seconds] - $start}] s"
+    save_stage 6_eco
+}
