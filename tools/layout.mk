@@ -1,14 +1,16 @@
 # Layout stages with laypnr
 #
 #   make -f tools/layout.mk layout-cls_core      floorplan to placement of the block, its check and picture
-#   make -f tools/layout.mk final-cls_core       clock tree, routing, fill, final DEF, netlist and GDS
+#   make -f tools/layout.mk eco-cls_core         the change list of layout/cls_core/eco.changes on the routed block
+#   make -f tools/layout.mk final-cls_core       clock tree, routing, ECO, fill, final DEF, netlist and GDS
 #   make -f tools/layout.mk timing-cls_core      slow and fast timing of the final block, extracted
 #   make -f tools/layout.mk abstract-cls_core    LEF and Liberty per corner of the routed block for the top
 #   make -f tools/layout.mk layout-jbig2_cls     the top, with the block as a hard macro
 #   make -f tools/layout.mk final-jbig2_cls      the top through to GDS
 #   make -f tools/layout.mk abstract-jbig2_cls   LEF and Liberty per corner of the routed top for the chip
 #
-# NETLIST_<level> and SDC_<level> point a level at another netlist or SDC, and BUILD_ROOT
+# NETLIST_<level>, SDC_<level> and ECO_CHANGES_<level> point a level at another netlist, SDC or
+# change list, and BUILD_ROOT
 # moves the results elsewhere.
 
 LAYPNR ?= laypnr
@@ -25,6 +27,8 @@ NETLIST_cls_core ?= build/cls_core/synth.v
 NETLIST_jbig2_cls ?= build/jbig2_cls/synth.v
 SDC_cls_core ?= constraints/cls_core.sdc
 SDC_jbig2_cls ?= constraints/jbig2_cls.sdc
+ECO_CHANGES_cls_core ?= layout/cls_core/eco.changes
+ECO_CHANGES_jbig2_cls ?= layout/jbig2_cls/eco.changes
 
 CORNERS := slow typ fast
 BLOCK_LIBS := $(foreach corner,$(CORNERS),$(BUILD_ROOT)/cls_core/cls_core_$(corner).lib)
@@ -66,7 +70,7 @@ $(BUILD_ROOT)/$(1)/2_pdn.odb: $(BUILD_ROOT)/$(1)/1_floorplan.odb layout/$(1)/pdn
 $(BUILD_ROOT)/$(1)/3_scan.odb: $(BUILD_ROOT)/$(1)/2_pdn.odb layout/$(1)/scan.tcl
 	$$(call run_stage,$(1),scan,3_scan)
 
-$(BUILD_ROOT)/$(1)/4_place.odb $(BUILD_ROOT)/$(1)/4_place.def &: $(BUILD_ROOT)/$(1)/3_scan.odb layout/$(1)/place.tcl
+$(BUILD_ROOT)/$(1)/4_place.odb $(BUILD_ROOT)/$(1)/4_place.def &: $(BUILD_ROOT)/$(1)/3_scan.odb layout/$(1)/place.tcl layout/spares.tcl
 	$$(call run_stage,$(1),place,4_place)
 	grep -E -A12 'GRT-0096|GRT-9010|GRT-9011|GRT-9012' $(BUILD_ROOT)/$(1)/logs/4_place.log > $(BUILD_ROOT)/$(1)/reports/global_route.rpt || true
 
@@ -81,10 +85,15 @@ $(BUILD_ROOT)/$(1)/5_cts.odb: $(BUILD_ROOT)/$(1)/4_place.odb layout/$(1)/cts.tcl
 
 # Detailed routing takes 8 threads of its own and stops itself after an hour
 $(BUILD_ROOT)/$(1)/6_route.odb: private LAYOUT_TIMEOUT = 7200
-$(BUILD_ROOT)/$(1)/6_route.odb: $(BUILD_ROOT)/$(1)/5_cts.odb layout/$(1)/route.tcl
+$(BUILD_ROOT)/$(1)/6_route.odb $(BUILD_ROOT)/$(1)/6_route.def &: $(BUILD_ROOT)/$(1)/5_cts.odb layout/$(1)/route.tcl
 	$$(call run_stage,$(1),route,6_route)
 
-$(BUILD_ROOT)/$(1)/7_final.odb $(BUILD_ROOT)/$(1)/final.def $(BUILD_ROOT)/$(1)/final.v &: $(BUILD_ROOT)/$(1)/6_route.odb layout/$(1)/finish.tcl
+# ECO on the routed database from the level's change list; an empty list passes it unchanged
+$(BUILD_ROOT)/$(1)/6_eco.odb: private LAYOUT_TIMEOUT = 7200
+$(BUILD_ROOT)/$(1)/6_eco.odb: $(BUILD_ROOT)/$(1)/6_route.odb layout/$(1)/eco.tcl layout/eco_stage.tcl $(ECO_CHANGES_$(1))
+	$$(call run_stage,$(1),eco,6_eco,ECO_CHANGES=$(abspath $(ECO_CHANGES_$(1))))
+
+$(BUILD_ROOT)/$(1)/7_final.odb $(BUILD_ROOT)/$(1)/final.def $(BUILD_ROOT)/$(1)/final.v &: $(BUILD_ROOT)/$(1)/6_eco.odb layout/$(1)/finish.tcl
 	$$(call run_stage,$(1),finish,7_final)
 
 $(BUILD_ROOT)/$(1)/final.gds: $(BUILD_ROOT)/$(1)/final.def scripts/merge_gds.py $(GDS_DEPS_$(1))
@@ -101,9 +110,10 @@ check-$(1): $(BUILD_ROOT)/$(1)/reports/check_floorplan.txt
 layout-$(1): check-$(1)
 cts-$(1): $(BUILD_ROOT)/$(1)/5_cts.odb
 route-$(1): $(BUILD_ROOT)/$(1)/6_route.odb
+eco-$(1): $(BUILD_ROOT)/$(1)/6_eco.odb
 final-$(1): $(BUILD_ROOT)/$(1)/final.gds
 timing-$(1): $(BUILD_ROOT)/$(1)/reports/final_slow.rpt $(BUILD_ROOT)/$(1)/reports/final_fast.rpt
-.PHONY: floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) layout-$(1) cts-$(1) route-$(1) final-$(1) timing-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) layout-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) timing-$(1)
 endef
 
 $(foreach level,cls_core jbig2_cls,$(eval $(call LAYOUT_LEVEL,$(level))))
