@@ -9,8 +9,9 @@
 #   net     NAME                 make a new, empty net, for a spare's output
 #   connect INSTANCE/PIN NET     take a pin off its net (a spare's input off its tie, say) and
 #                                connect it to another
-#   repair  hold|setup MARGIN    repair the endpoints that remain under MARGIN ns, with sizes,
-#                                buffers and delay cells only
+#   repair  hold|setup MARGIN    repair the endpoints that remain under MARGIN ns: hold with
+#                                sizes and delay cells, setup also with buffers, swaps of like
+#                                pins, copied gates and moved cells
 #
 # Every change is read and checked before any is made, so a name that the database lacks
 # stops the stage before the layout changes. The cells that existed before keep their places:
@@ -138,7 +139,7 @@ proc eco_apply {changes} {
             resize {
                 lassign $words name cell
                 set inst [$block findInst $name]
-                unset_dont_touch [get_cells $name]
+                $inst setDoNotTouch 0
                 replace_cell [get_cells $name] [get_lib_cells $cell]
                 lappend touched $name
                 puts "ECO line $number: resized $name to $cell"
@@ -148,8 +149,8 @@ proc eco_apply {changes} {
                 set loads {}
                 foreach pin $pins { lappend loads [get_pins $pin] }
                 insert_buffer -buffer_cell $cell -load_pins $loads -buffer_name eco_$name -net_name eco_${name}_net
+                # The buffer's two nets are all that change: the old one and the new one
                 lappend touched eco_$name
-                foreach pin $pins { lappend touched [string range $pin 0 [string last / $pin]-1] }
                 puts "ECO line $number: eco_$name ($cell) drives [llength $pins] pins"
             }
             net {
@@ -160,8 +161,12 @@ proc eco_apply {changes} {
                 lassign $words pin name
                 set iterm [eco_find_pin $pin "line $number"]
                 set inst [$iterm getInst]
-                unset_dont_touch [get_cells [$inst getName]]
                 set net [$block findNet $name]
+                # A spare and its tie net are dont_touch, so that no repair uses them
+                $inst setDoNotTouch 0
+                set old [$iterm getNet]
+                if {$old ne "NULL"} { $old setDoNotTouch 0 }
+                $net setDoNotTouch 0
                 $iterm disconnect
                 $iterm connect $net
                 lappend touched [$inst getName]
@@ -169,12 +174,13 @@ proc eco_apply {changes} {
             }
             repair {
                 lassign $words side margin
-                # No logic is rebuilt, no gate or register copied, no cell moved and no clock
-                # buffer changed, so the netlist keeps its logic for the frozen check.
-                set keep {-skip_pin_swap -skip_gate_cloning -skip_remap -skip_cell_moves -skip_placing_again
-                    -skip_last_gasp -copy_registers off}
+                # No logic is rebuilt, no register copied, no clock buffer changed and the die
+                # is not placed again, so the netlist keeps its logic for the frozen check. Setup
+                # repair may swap like pins, copy gates and move cells along late paths; hold
+                # repair only sizes cells and adds delay cells.
+                set keep {-skip_remap -skip_last_gasp -skip_placing_again -copy_registers off}
                 if {$side eq "hold"} {
-                    repair_timing -hold -hold_margin $margin {*}$keep
+                    repair_timing -hold -hold_margin $margin -skip_pin_swap -skip_gate_cloning -skip_cell_moves {*}$keep
                 } else {
                     repair_timing -setup -setup_margin $margin -repair_tns 100 {*}$keep
                 }
