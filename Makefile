@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := cls_core jbig2_cls
 
-.PHONY: all cases model-test lint bench mutants early ci signoff check-floorplan check-clamps check-final handoff clean current-density current-density-broken signoff-levels gate-level
+.PHONY: all cases model-test lint bench mutants early ci signoff record frozen-broken check-floorplan check-clamps check-final handoff clean current-density current-density-broken signoff-levels gate-level
 
 all: ci
 
@@ -63,7 +63,7 @@ ci:
 OWN_CHECKS := sim check-final check-clamps scan-shift equiv flat-timing upf-readback current-density \
 	handoff handoff-check handoff-timing
 BROKEN_CHECKS := sim-probe-broken sim-test_mode-broken sim-clock-broken scan-shift-broken upf-readback-broken \
-	current-density-broken handoff-sdc-broken handoff-check-broken handoff-timing-broken
+	current-density-broken handoff-sdc-broken handoff-check-broken handoff-timing-broken frozen-broken
 GATE_LEVEL := power-cycle reset-x power-cycle-broken reset-x-broken
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
@@ -73,12 +73,39 @@ signoff: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
 	$(MAKE) $(OWN_CHECKS) FLAT_SPEF=signoff
 	$(MAKE) $(BROKEN_CHECKS)
 
+# Whole sign-off of each level at the release bars, its figures compared with runs/signoff.csv
 signoff-levels:
-	$(SIGNOFF) run signoff/cls_core.toml -j 8 --record
-	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --record
+	$(SIGNOFF) run signoff/cls_core.toml -j 8 --release
+	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --release
+
+# Write both levels' sign-off figures to runs/signoff.csv, after a change that moves them
+# The file is committed on its own, naming the run that wrote it.
+record: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
+	$(SIGNOFF) run signoff/cls_core.toml -j 8 --record --out build/signoff/cls_core.record
+	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --record --out build/signoff/jbig2_cls.record
 
 gate-level:
 	$(MAKE) $(GATE_LEVEL)
+
+# Run the ECO stage of the top on a copy of its routed database with a change list that alters
+# the logic (tests/eco/logic_change.changes), which sign-off's frozen check must fail
+FROZEN_BROKEN := build/frozen_broken
+frozen-broken: build/jbig2_cls/6_route.odb build/jbig2_cls/6_route.def $(BLOCK_VIEWS)
+	@rm -rf $(FROZEN_BROKEN) && mkdir -p $(FROZEN_BROKEN)/jbig2_cls $(FROZEN_BROKEN)/cls_core
+	@cp build/jbig2_cls/6_route.odb build/jbig2_cls/6_route.def $(FROZEN_BROKEN)/jbig2_cls/
+	@cp $(BLOCK_VIEWS) $(FROZEN_BROKEN)/cls_core/
+	@$(MAKE) --no-print-directory BUILD_ROOT=$(FROZEN_BROKEN) ECO_CHANGES_jbig2_cls=tests/eco/logic_change.changes \
+		-o $(FROZEN_BROKEN)/jbig2_cls/6_route.odb -o $(FROZEN_BROKEN)/jbig2_cls/6_route.def \
+		$(foreach view,$(BLOCK_VIEWS),-o $(FROZEN_BROKEN)/cls_core/$(notdir $(view))) \
+		$(FROZEN_BROKEN)/jbig2_cls/final.def > $(FROZEN_BROKEN)/layout.log 2>&1
+	@echo "frozen check on a top whose ECO changed its logic"
+	@$(SIGNOFF) run signoff/jbig2_cls.toml --only frozen -D layout=$(FROZEN_BROKEN)/jbig2_cls \
+		--out $(FROZEN_BROKEN)/signoff > $(FROZEN_BROKEN)/signoff.log 2>&1 || true
+	@grep -E '^FAIL +frozen' $(FROZEN_BROKEN)/signoff.log || { cat $(FROZEN_BROKEN)/signoff.log; echo "the frozen check passed a changed logic"; exit 1; }
+	@$(PYTHON) -c "import json, sys; items = json.load(open('$(FROZEN_BROKEN)/signoff/report.json'))['checks']['frozen']['items']; \
+		bad = [i['name'] + ': ' + i['text'] for i in items if i['status'] == 'fail']; print(*bad, sep='\\n'); \
+		sys.exit(0 if bad and all(b.startswith('logic') for b in bad) else 1)" || { echo "it failed for another cause"; exit 1; }
+	@echo "the frozen check failed, as it must"
 
 # Check the supply grids' current density at 1.25 times the workload against the kit's 105 C figures
 # The kit states no 125 C figure, so this shows the margin at 105 C and is not a 125 C check.
