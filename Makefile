@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := cls_core jbig2_cls
 
-.PHONY: all cases model-test lint bench mutants early ci signoff record frozen-broken check-floorplan check-clamps check-final handoff clean current-density current-density-broken signoff-levels gate-level
+.PHONY: all cases model-test lint bench mutants early ci signoff record record-cls_core record-jbig2_cls frozen-broken check-floorplan check-clamps check-final handoff clean current-density current-density-broken signoff-levels gate-level
 
 all: ci
 
@@ -79,10 +79,14 @@ signoff-levels:
 	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --release
 
 # Write both levels' sign-off figures to runs/signoff.csv, after a change that moves them
-# The file is committed on its own, naming the run that wrote it.
+# The file is committed on its own, naming the run that wrote it. RECORD_CHECKS limits the runs
+# to the checks that give the recorded figures, which then renew only those.
+RECORD_CHECKS ?=
 record: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
-	$(SIGNOFF) run signoff/cls_core.toml -j 8 --record --out build/signoff/cls_core.record
-	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --record --out build/signoff/jbig2_cls.record
+	$(MAKE) -j 2 record-cls_core record-jbig2_cls
+
+record-cls_core record-jbig2_cls: record-%:
+	$(SIGNOFF) run signoff/$*.toml -j 6 --record $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS)) --out build/signoff/$*.record
 
 gate-level:
 	$(MAKE) $(GATE_LEVEL)

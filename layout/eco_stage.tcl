@@ -12,10 +12,15 @@
 #   repair  hold|setup MARGIN    repair the endpoints that remain under MARGIN ns: hold with
 #                                sizes and delay cells, setup also with buffers, swaps of like
 #                                pins, copied gates and moved cells
+#   metal_only                   the change may touch metal and vias alone: resize, buffer and
+#                                repair are refused, nothing is repaired or legalized, and the
+#                                stage stops if a cell was added, resized or moved, or if an
+#                                antenna violation would need a diode
 #
 # Every change is read and checked before any is made, so a name that the database lacks
-# stops the stage before the layout changes. The cells that existed before keep their places:
-# they are locked while new and resized cells are legalized. The nets of every new, resized,
+# stops the stage before the layout changes. Slew and load are then repaired where the changes
+# broke them. The cells that existed before keep their places: they are locked while new and
+# resized cells are legalized. The nets of every new, resized,
 # moved or reconnected cell lose their wires and are routed again, incrementally; antennas are
 # repaired, and the stage saves 6_eco, which the finishing stage fills and writes out. An empty
 # list saves the routed database unchanged.
@@ -71,6 +76,9 @@ proc eco_read_changes {file} {
                     error "$where: repair takes hold|setup MARGIN"
                 }
             }
+            metal_only {
+                if {[llength $words] != 1} { error "$where: metal_only takes nothing" }
+            }
             default {
                 error "$where: unknown change '$command'"
             }
@@ -78,7 +86,22 @@ proc eco_read_changes {file} {
         lappend changes [list $number {*}$words]
     }
     close $handle
+    if {[eco_metal_only $changes]} {
+        foreach change $changes {
+            if {[lindex $change 1] in {resize buffer repair}} {
+                error "$file:[lindex $change 0]: [lindex $change 1] changes cells, which a metal-only list may not"
+            }
+        }
+    }
     return $changes
+}
+
+# Tell whether a change list is metal-only
+proc eco_metal_only {changes} {
+    foreach change $changes {
+        if {[lindex $change 1] eq "metal_only"} { return 1 }
+    }
+    return 0
 }
 
 # Find an instance's pin by INSTANCE/PIN, where the instance name may itself hold '/'
@@ -172,6 +195,9 @@ proc eco_apply {changes} {
                 lappend touched [$inst getName]
                 puts "ECO line $number: connected $pin to $name"
             }
+            metal_only {
+                puts "ECO line $number: metal and vias alone"
+            }
             repair {
                 lassign $words side margin
                 # No logic is rebuilt, no register copied, no clock buffer changed and the die
@@ -216,6 +242,13 @@ proc eco_level {changes_file} {
     global_route -start_incremental
     set touched [eco_apply $changes]
 
+    # Keep the new cells' nets within slew and load limits, with the flow's margins
+    # A delay cell that drives an SRAM pin across a row broke the slew limit at sign-off.
+    set metal_only [eco_metal_only $changes]
+    if {!$metal_only} {
+        repair_design -slew_margin 20 -cap_margin 20
+    }
+
     # Legalize the new and resized cells around the locked rest
     set after [eco_snapshot]
     set locked {}
@@ -228,7 +261,7 @@ proc eco_level {changes_file} {
             lappend locked $inst
         }
     }
-    detailed_placement
+    if {!$metal_only} { detailed_placement }
     foreach inst $locked { $inst setPlacementStatus PLACED }
     check_placement -report_file_name $build/reports/eco_check_placement.rpt
 
@@ -257,6 +290,9 @@ proc eco_level {changes_file} {
         }
     }
     set removed [expr {[dict size $before] + $added - [dict size $after]}]
+    if {$metal_only && $added + $resized + $moved + $removed > 0} {
+        error "ECO: a metal-only change added $added, resized $resized, moved $moved and removed $removed cells"
+    }
     foreach net [dict values $rerouted] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -266,6 +302,9 @@ proc eco_level {changes_file} {
 
     # Repair antennas on the new wires, up to three rounds
     set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+    if {$metal_only && $antennas > 0} {
+        error "ECO: $antennas antenna violations, which a metal-only change cannot mend with diodes"
+    }
     for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
         puts "ECO: repairing $antennas antenna violations, round $round"
         repair_antennas sg13g2_antennanp
