@@ -205,3 +205,50 @@ Test mode does not open the raster input. After ``axil_rst_n`` the input stays
 closed until the sequencer reaches ON, as in normal operation. In scan capture
 the gate is an ordinary flop of chain 16, so a pattern reaches the core's
 raster inputs by loading it with 1.
+
+Engineering changes
+-------------------
+
+Each level has an ECO stage after routing (``layout/LEVEL/eco.tcl``, ``make
+eco-LEVEL``, database ``6_eco``) that applies the change list
+``layout/LEVEL/eco.changes`` to the routed database ``6_route`` and hands the
+result to the finishing stage, which fills the rows and writes the final DEF,
+netlist and GDS. ``layout/eco_stage.tcl`` describes the commands. Sign-off's
+frozen check compares the final layout with ``6_route.def``. For release 1.1
+the lists hold timing changes only and the check keeps ports, logic, pins, pin
+order and outline.
+
+A functional fix after tape-out goes through the spare cells (Specification,
+Spare cells) and touches metal and vias alone:
+
+1. Change the RTL and synthesize it again. ``build/LEVEL/synth.v`` is then the
+   new netlist, which sign-off's equivalence check compares with the final one.
+2. Find the spares near the change by name and kind, for example
+   ``spare_labeler_*_nand2_1_*`` in ``build/LEVEL/6_route.def``, or
+   ``[ord::get_db_block] findInst`` in a session of the router; each group's
+   kits are listed in ``build/LEVEL/reports/spares.rpt`` with their clock net.
+   Prefer spares whose tie and neighbours are close to the nets to change.
+3. Write the change list with ``metal_only`` first, then ``net`` for each new
+   net and ``connect INSTANCE/PIN NET`` for each pin to move: a spare's inputs
+   off its tie onto the logic's nets, its output onto a new net, and the loads
+   to be changed onto that net. A spare flop is already on its domain's clock
+   tree; connect its ``RESET_B`` to the domain's reset net and its ``D``. The
+   stage refuses any line that changes a cell, repairs nothing, legalizes
+   nothing, reroutes only the nets of the touched pins, and stops if a cell was
+   added, resized or moved or if an antenna would need a diode.
+4. Only Metal1 to TopMetal1 and their vias change; the base layers (wells,
+   diffusion, poly, contacts) and TopMetal2, which belongs to the chip, stay as
+   they are. Fill cells return in the same places because no cell moves.
+5. In ``signoff/LEVEL.toml`` set ``[frozen] start`` to the final DEF of the
+   release that was taped out, which holds its fill, and ``keep`` to
+   ``["ports", "base_layers", "placement", "pins", "pin_order", "outline"]``:
+   logic is meant to change, the masks below Metal1 are not. Sign-off's
+   equiv check then proves the final netlist equal to the resynthesized RTL
+   register by register, its rtl check compares it with the RTL, and ``make
+   equiv`` repeats the proof with the project's own job against the new RTL.
+6. Run ``make signoff``, as for any release.
+
+``make frozen-broken`` runs such a change on a copy of the top: it puts a
+spare NOR beside the register block in place of a NAND with ``metal_only``
+set, and sign-off's frozen check, which keeps logic in release 1.1, must fail
+on that one change.

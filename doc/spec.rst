@@ -578,6 +578,78 @@ capture the gate is a flop of chain 16 like any other, so a pattern that loads
 it with 1 reaches the core's raster inputs through it, and one that loads 0
 tests the gate closed.
 
+Spare cells
+-----------
+
+Both levels carry spare cells for a later metal-only change. ``layout/spares.tcl``
+places them after the scan chains are stitched and before repair and
+legalization, from the kits and groups that each level's ``settings.tcl``
+names. A group's cells are found by their instance names; they are cut into as
+many parts as the group has kits, each part in two along its longer side, and a
+kit goes to the middle cell of each part, so the spares sit inside the logic
+that they may have to mend.
+
+======== ================================================ ====================================
+Kit      Cells                                            Beside
+======== ================================================ ====================================
+datapath 2 XOR, XNOR, 2 NAND2, 2 NOR2, AOI21, 2 inverters, the lanes, their candidate banks and
+         buffers of two strengths (x2, x8), 1 flop        the reduce trees: compare and count
+                                                          logic
+control  2 NAND2, 2 NOR2, 2 inverters, MUX2, AOI21,       decision, pruner, loader, labeler,
+         OAI21, XOR, buffers (x2, x8), 2 flops            packer and register slice: next-state
+                                                          logic and state bits
+drive    2 buffers x8, buffer x16, 2 inverters x4,        each broadcast channel's row
+         inverter x8, MUX2, 1 flop                        registers: split or drive a long net
+aon      2 NAND2, 2 NOR2, inverter, MUX2, XOR, buffers    register block and sequencer
+         (x2, x4), 1 flop
+clamp    2 NAND2, 2 NOR2, inverter, buffers (x2, x4)      clamps: with the inverter, the AND
+                                                          and OR of a clamp
+======== ================================================ ====================================
+
+The flops are ``sg13g2_dfrbp_1``, resettable. The counts follow each group's
+share of the logic:
+
+=========== ========================================== ====== ====== ==========
+Level       Groups                                     Kits   Cells  Area (um2)
+=========== ========================================== ====== ====== ==========
+cls_core    four rows of four lanes with their banks,  112    1,884  26,185
+            12 kits each; broadcast channels 2 each;
+            reduce trees 2; decision 2; pruner 8;
+            loader 16; labeler 28; packer 2; register
+            slice 2
+jbig2_cls   register block 1, sequencer 1, clamps 2    4      44     483
+=========== ========================================== ====== ====== ==========
+
+In ``cls_core`` that is 1.38% of the other standard-cell area at placement,
+about 1.3% of the routed core's; in ``jbig2_cls`` 2.7% of the always-on
+column's cells at placement and about 1.9% once repair has added its buffers.
+The figures come from ``build/LEVEL/reports/spares.rpt``, which the placement
+writes.
+
+- Every input is tied low through a tie cell of its kit (``sg13g2_tielo``, at
+  most eight pins a tie), and every output is open. A spare flop holds 0: its
+  reset pin is tied low.
+- A spare flop's clock pin is on its domain's tree: it joins, before the tree is
+  built, the clock net that most of the group's own flops use (``clk`` in
+  ``cls_core``; ``axil_clk`` beside the register block and the sequencer), so a
+  change needs no clock wiring. The clamp kits have no flop.
+- The spares are made after the chains are stitched, so no spare flop is in a
+  chain; they are exempt from scan by name (``scan_exempt``).
+- Spares in ``cls_core`` are on ``VDD_CLS`` with the rest of the core; those of
+  the top stand in the always-on column, on ``VDD``.
+- Instances are named ``spare_<group>_<kit>_<cell>_<n>`` and their ties
+  ``spare_<group>_<kit>_tie_<n>`` on nets ``spare_<group>_<kit>_lo_<n>``. The
+  combinational spares, ties and tie nets are ``dont_touch``, so that no repair
+  uses them; the flops are not, since the tree builder stops at a
+  ``dont_touch`` sink.
+
+Sign-off needs no entry for the spares. Its equivalence and RTL checks leave a
+cell that drives nothing out, the spare flops are timed as clocked registers
+with constant inputs, and the layout checks treat them as any cell. The
+project's own equivalence check lets off cells that only load a net, and the
+floorplan check counts the spare flops as exempt from scan. Integration notes,
+Engineering changes, say how a change uses them.
+
 RTL freeze
 ----------
 
