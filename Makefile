@@ -80,13 +80,15 @@ signoff-levels:
 
 # Write both levels' sign-off figures to runs/signoff.csv, after a change that moves them
 # The file is committed on its own, naming the run that wrote it. RECORD_CHECKS limits the runs
-# to the checks that give the recorded figures, which then renew only those.
+# to the checks that give the recorded figures, which then renew only those. The core goes first
+# and into its usual folder, because the top takes the core's power from its report there.
 RECORD_CHECKS ?=
 record: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
-	$(MAKE) -j 2 record-cls_core record-jbig2_cls
+	$(MAKE) record-cls_core
+	$(MAKE) record-jbig2_cls
 
 record-cls_core record-jbig2_cls: record-%:
-	$(SIGNOFF) run signoff/$*.toml -j 6 --record $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS)) --out build/signoff/$*.record
+	$(SIGNOFF) run signoff/$*.toml -j 8 --record $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS))
 
 gate-level:
 	$(MAKE) $(GATE_LEVEL)

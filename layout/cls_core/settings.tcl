@@ -31,7 +31,9 @@ set supply_tap_size 10.0
 # only TopMetal1 runs north-south, for 1,805 tracks of overflow at global route. Without timing it
 # left 171, but it put the SRAMs' read flops far from their pins, and sign-off then missed setup
 # by 0.37 ns. At 0.90 it left 613 tracks of overflow, which detailed routing clears, and
-# 0.06 ns of slow-corner setup slack once extracted.
+# 0.06 ns of slow-corner setup slack once extracted. With the spare cells in (release 1.1) the
+# global route after placement left 276 tracks and the one of the routing stage 278, which
+# detailed routing clears, so 0.90 still serves.
 set place_density 0.90
 set place_timing_driven 1
 
