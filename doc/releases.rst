@@ -1,0 +1,103 @@
+Releases
+========
+
+Each release is named by its commit; a tag may point at it as well, but
+nothing rests on one. A release's figures come from one ``make signoff`` of
+its commit from a fresh clone into an empty build folder (its release run).
+
+========= =========== ============ ======================================================= ===============================
+Release   Commit      Date         What changed                                            Runs behind its figures
+========= =========== ============ ======================================================= ===============================
+1.0       ``628e590`` 2026-12-23   first sign-off of both levels at the requirements'      ``signoff-c2``, ``signoff-t2``,
+                                   targets; README written at ``ab5465b``                  ``gate-level-1``
+1.1       @COMMIT@    2026-12-23   spare cells in both levels, an ECO stage after           ``signoff-c3``, ``signoff-t3``,
+                                   routing with sign-off's frozen check, the kit's via     ``gate-level-2``, ``eco-1``
+                                   resistance in the flow's extraction, hold and removal
+                                   margins by ECO; no RTL change
+========= =========== ============ ======================================================= ===============================
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``628e590``. Its release run synthesized and laid out
+both levels, gave ``SIGNOFF PASS`` on ``cls_core`` (run ``signoff-c2``, 28
+checks, the kit's DRC deck with its extra tables) and on ``jbig2_cls`` (run
+``signoff-t2``, 30 checks, both goals met), and passed every own script and
+every broken-input variant. Its sign-off runs wrote ``runs/signoff.csv`` with
+``--record`` instead of comparing with it, and ``signoff run --release`` was
+not run. The figures, as the README gave them at ``ab5465b``:
+
+================================================ ================= ============================ ==========================
+Target                                           Limit             Result                       Run
+================================================ ================= ============================ ==========================
+mean cycles per component, dense strip           200 at most       192                          ``signoff-t2`` (goal)
+comparisons per cycle while rounds run,          1                 1.00                         release run, ``make sim``
+saturation case (every lane busy)
+comparisons per cycle while rounds run,          1                 0.67, see below              release run, ``make sim``
+dense workload
+comparisons per cycle with decisions and         none set          0.97 saturation, 0.53        ``signoff-t2``
+new-symbol stalls (sustained)                                      workload
+decision loop, last row read to record           12 cycles         met, assertion holds         every bench run
+testbench runs, Verilator and the simulator      12 pass           12 pass in each              ``signoff-t2``, release run
+line and branch coverage                         90%               98.9%, 98.4%                 ``signoff-t2``
+mutants caught, ``cls_core`` draw                26 of 30,         27 of 30, 18 of 20           ``signoff-c2``
+                                                 14 of 20 control
+mutants caught, ``jbig2_cls`` draw               26 of 30,         29 of 30, 17 of 20           ``signoff-t2``
+                                                 14 of 20 control
+``cls_core`` cells (synthesized)                 98,000 estimate,  105,843                      ``signoff-c2``
+                                                 285,000 at most
+``jbig2_cls`` cells (synthesized)                6,000 planned     1,084                        ``signoff-t2``
+die area of ``jbig2_cls``                        6,673,000 um2     6,626,816 um2                ``signoff-t2`` (goal)
+                                                 at most           (4,816 x 1,376 um)
+``cls_core`` setup, slow corner                  0 or more         +0.066 ns                    ``signoff-c2``
+``cls_core`` hold, fast corner                   0 or more         +0.068 ns                    ``signoff-c2``
+``jbig2_cls`` setup, slow corner                 0 or more         +0.846 ns                    ``signoff-t2``
+``jbig2_cls`` hold and removal, fast corner      0 or more         +0.060 ns (shift)            ``signoff-t2``
+flat timing, 3 modes x 2 corners                 0 or more         +0.07 ns setup, +0.06 ns     release run,
+                                                                   hold                         ``make flat-timing``
+power on the workload (estimate)                 none set          195.2 mW                     ``signoff-t2``
+static IR drop, ``cls_core``, worst rail         1.4%              0.66% (VSS)                  ``signoff-c2``
+static IR drop, ``jbig2_cls``, worst rail        0.2%              0.03% (VSS)                  ``signoff-t2``
+static IR drop of both levels at 1.25 times      2% per rail       VDD_CLS 0.62%, VSS 0.87%,    ``signoff-c2`` and
+the workload's power                                               VDD 0.03%                    ``signoff-t2``, see below
+DRC deck of the kit, both levels                 clean             clean                        ``signoff-c2``, ``-t2``
+LVS, both levels                                 clean             clean                        ``signoff-c2``, ``-t2``
+whole sign-off run, both levels                  SIGNOFF PASS      SIGNOFF PASS                 ``signoff-c2``, ``-t2``
+clamp on every ``cls_core`` port                 every port        262 of 262 port bits         release run
+final netlists proved equal to the RTL           both levels       both levels                  release run
+scan shift through all 17 chains                 pass              pass, three seeds            release run
+four-state power cycle of the final netlists     pass              pass, 1,463 record words     ``gate-level-1``
+                                                                   match after OFF at X
+no control output unknown after each reset       pass              pass                         ``gate-level-1``
+from X, final netlists
+supply current density at 1.25 times the         kit's limit at    not claimed: the kit states  release run,
+workload's power                                 125 C             105 C only; 0.62 of it there ``make current-density``
+hand-off SDC timed from the hand-off folder      flow's slack      equal in 12 of 12            release run
+hand-off views agree (LEF, netlist, Liberty,     agree             agree                        release run
+GDS)
+================================================ ================= ============================ ==========================
+
+The lane array compares one candidate a cycle while every lane holds one: in
+the saturation case every bank has a candidate in every round, and the rate in
+rounds is 1.00. On the dense workload each lane compares only candidates of
+its own bank, as the specified one-bank-per-lane organisation requires, and a
+component's rounds follow its busiest bank. That bank holds 9.62 candidates on
+average against a mean of 6.42, so 33% of lane-rounds are empty and the rate
+in rounds is 0.67 (20,029 comparisons in 30,016 round cycles). The workload
+still takes 192 of its 200 cycles per component. The round figures come from a
+probe of the lane array that only the simulator loads (``tb/round_probe.sv``),
+because sign-off's bench may not read inside the design.
+
+The IR row of both levels adds each rail's worst drop at the core
+(``signoff-c2``: VDD_CLS 0.496%, VSS 0.664%) and at the top (``signoff-t2``:
+VDD_CLS 0.002%, VSS 0.028%, VDD 0.027%) and scales the sum by 1.25, since a
+static drop grows with the current. Adding the two worst points is
+pessimistic, because they lie in different places.
+
+The figures at the slow and fast corners and the IR drop rest on the kit's SRAM
+views and the flow's nominal RC rules, which sign-off scales by 1.12 and 0.88,
+so they are estimates. ``.ci/run`` passed on a fresh clone of ``628e590`` with
+an empty HOME in 19 minutes.
+
+Release 1.0 carried no spare cells and had no ECO stage: its last timing fixes
+were made inside the clock-tree and routing stages' repair.
