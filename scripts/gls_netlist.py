@@ -346,6 +346,29 @@ def flops(module, models):
             if models.get(instance.cell, {}).get("flop")]
 
 
+def held_in_reset(instance, driving):
+    """Whether a flop's reset pin is tied to its asserted level, so that it holds no state.
+
+    Spare flops are made so: their RESET_B comes from a tie-low cell and they hold 0 from
+    time 0, so they cannot start unknown and are left out of the state that must."""
+    bits = instance.pins.get("RESET_B")
+    if not bits:
+        return False
+    bit = bits[0]
+    if bit.constant is not None:
+        return bit.constant.endswith("0")
+    driver = driving.get(bit.key())
+    return driver is not None and driver.cell.endswith("_tielo")
+
+
+def state_flops(module, models):
+    """The flops of a module that hold state, and the number left out as held in reset."""
+    driving = drivers(module, models)
+    all_flops = flops(module, models)
+    kept = [instance for instance in all_flops if not held_in_reset(instance, driving)]
+    return kept, len(all_flops) - len(kept)
+
+
 def memories(module, models):
     return [instance for instance in module.instances
             if models.get(instance.cell, {}).get("memory")]
@@ -415,8 +438,9 @@ def write_lists(args):
     vector(lines, "top_outputs", [f"dut.{bit.reference()}" for bit in outputs], [bit.text() for bit in outputs])
 
     # Flops of both levels
-    top_flops = flops(top, models)
-    core_flops = flops(core, models)
+    # Flops whose reset is tied asserted (the spare flops) hold no state and are left out
+    top_flops, top_held = state_flops(top, models)
+    core_flops, core_held = state_flops(core, models)
     vector(lines, "top_flops", [f"dut.{instance.reference()}.Q" for instance in top_flops],
            [instance.text() for instance in top_flops])
     unknown_checks = [f"if ($isunknown({core_scope}.{instance.reference()}.Q)) unknown++;" for instance in core_flops]
@@ -444,6 +468,7 @@ def write_lists(args):
     print(f"gls_netlist: {len(driven)} core nets to force, {len(core_flops)} core flops, "
           f"{len(sram_checks)} SRAMs, {len(core_state)} core state statements, "
           f"{len(inputs)} core input bits, {len(outputs)} top output bits, {len(top_flops)} top flops, "
+          f"{core_held} core and {top_held} top flops held in reset by a tie left out, "
           f"{len(on_clk)} top cells on clk, clamp enable {'inverted ' if inverted else ''}from {flop.text()}")
 
 
