@@ -74,31 +74,32 @@ chip over the whole block.
 
 The table gives each tap's centre, from the lower left corner of the block,
 and its current at 1.25 times the workload's power (``make current-density``
-on the currents of the whole sign-off runs). The ``VSS`` figures include the
-0.78 mA of the always-on column on every tap, which is pessimistic. The kit
+on the currents of release 1.1's whole sign-off runs ``signoff-c3`` and
+``signoff-t3``). The ``VSS`` figures include the
+0.77 mA of the always-on column on every tap, which is pessimistic. The kit
 states DC current-density limits at 105 C only (SG13G2 Process Specification,
 section 2.15). Against those, the busiest tap uses 25% of its limit and the
-busiest grid segment 62% (Metal5 of the core). No check at 125 C was made.
+busiest grid segment 63% (Metal5 of the core). No check at 125 C was made.
 
 =========== ================ ============
 Supply      Centre x, y (um) Current (mA)
 =========== ================ ============
-``VDD_CLS`` 465.28, 688      33.8
-``VDD_CLS`` 1,265.28, 688    28.2
-``VDD_CLS`` 2,065.28, 688    37.3
-``VDD_CLS`` 2,865.28, 688    35.4
-``VDD_CLS`` 3,665.28, 688    35.1
-``VDD_CLS`` 4,365.28, 688    32.6
-``VSS``     515.28, 688      37.3
-``VSS``     1,315.28, 688    31.6
-``VSS``     2,015.28, 688    35.4
-``VSS``     2,815.28, 688    34.6
-``VSS``     3,615.28, 688    35.3
-``VSS``     4,415.28, 688    33.0
+``VDD_CLS`` 465.28, 688      34.0
+``VDD_CLS`` 1,265.28, 688    28.5
+``VDD_CLS`` 2,065.28, 688    37.6
+``VDD_CLS`` 2,865.28, 688    35.6
+``VDD_CLS`` 3,665.28, 688    35.3
+``VDD_CLS`` 4,365.28, 688    32.8
+``VSS``     515.28, 688      37.4
+``VSS``     1,315.28, 688    32.0
+``VSS``     2,015.28, 688    35.7
+``VSS``     2,815.28, 688    34.7
+``VSS``     3,615.28, 688    35.5
+``VSS``     4,415.28, 688    33.1
 ``VDD``     35.28, 172       0.02
-``VDD``     35.28, 516       0.13
+``VDD``     35.28, 516       0.12
 ``VDD``     35.28, 860       0.49
-``VDD``     35.28, 1,204     0.15
+``VDD``     35.28, 1,204     0.14
 =========== ================ ============
 
 Power-up and power-down
@@ -170,14 +171,15 @@ The timing views carry the block's own clock insertion, so you balance the
 ``clk`` and ``axil_clk`` pins with the latencies below and add no ideal
 latency of your own. The core's registers lie at the same mean latency as the
 top's, because the top's trees are delayed to the core's mean behind its clock
-pin.
+pin. The table gives release 1.1's figures: the top's from the clock check of
+``signoff-t3``, the core's from the core's views (``cls_core_CORNER.latency``).
 
 =============================================== ============ ============ ============
 Mean clock latency from the pin to registers    slow         typ          fast
 =============================================== ============ ============ ============
-``clk``, registers of the top                   2.68 ns      1.66 ns      1.12 ns
-``axil_clk``, registers of the top              2.66 ns      1.65 ns      1.11 ns
-``cls_core`` registers behind ``u_core/clk``    2.28 ns      1.41 ns      0.92 ns
+``clk``, registers of the top                   2.43 ns      1.51 ns      1.02 ns
+``axil_clk``, registers of the top              2.52 ns      1.57 ns      1.06 ns
+``cls_core`` registers behind ``u_core/clk``    2.13 ns      1.40 ns      0.98 ns
 =============================================== ============ ============ ============
 
 Ports

@@ -5,16 +5,19 @@ Each release is named by its commit; a tag may point at it as well, but
 nothing rests on one. A release's figures come from one ``make signoff`` of
 its commit from a fresh clone into an empty build folder (its release run).
 
-========= =========== ============ ======================================================= ===============================
-Release   Commit      Date         What changed                                            Runs behind its figures
-========= =========== ============ ======================================================= ===============================
-1.0       ``628e590`` 2026-12-23   first sign-off of both levels at the requirements'      ``signoff-c2``, ``signoff-t2``,
-                                   targets; README written at ``ab5465b``                  ``gate-level-1``
-1.1       @COMMIT@    2026-12-23   spare cells in both levels, an ECO stage after           ``signoff-c3``, ``signoff-t3``,
-                                   routing with sign-off's frozen check, the kit's via     ``gate-level-2``, ``eco-1``
-                                   resistance in the flow's extraction, hold and removal
-                                   margins by ECO; no RTL change
-========= =========== ============ ======================================================= ===============================
+======= =========== ========== ================================================== ==============================
+Release Commit      Date       What changed                                       Runs behind its figures
+======= =========== ========== ================================================== ==============================
+1.0     ``628e590`` 2026-12-23 first sign-off of both levels at the requirements' ``signoff-c2``,
+                               targets; README written at ``ab5465b``             ``signoff-t2``,
+                                                                                  ``gate-level-1``
+1.1     ``0e2bd18`` 2026-12-23 spare cells in both levels, an ECO stage after     ``signoff-c3``,
+                               routing with sign-off's frozen check, the kit's    ``signoff-t3``,
+                               via resistance in the flow's extraction, hold and  ``gate-level-2``, ``eco-1``
+                               removal margins by ECO, sign-off compared with the
+                               record; no RTL change. Later commits change
+                               documents only
+======= =========== ========== ================================================== ==============================
 
 Release 1.0
 -----------

@@ -589,22 +589,22 @@ many parts as the group has kits, each part in two along its longer side, and a
 kit goes to the middle cell of each part, so the spares sit inside the logic
 that they may have to mend.
 
-======== ================================================ ====================================
-Kit      Cells                                            Beside
-======== ================================================ ====================================
-datapath 2 XOR, XNOR, 2 NAND2, 2 NOR2, AOI21, 2 inverters, the lanes, their candidate banks and
-         buffers of two strengths (x2, x8), 1 flop        the reduce trees: compare and count
-                                                          logic
-control  2 NAND2, 2 NOR2, 2 inverters, MUX2, AOI21,       decision, pruner, loader, labeler,
-         OAI21, XOR, buffers (x2, x8), 2 flops            packer and register slice: next-state
-                                                          logic and state bits
-drive    2 buffers x8, buffer x16, 2 inverters x4,        each broadcast channel's row
-         inverter x8, MUX2, 1 flop                        registers: split or drive a long net
-aon      2 NAND2, 2 NOR2, inverter, MUX2, XOR, buffers    register block and sequencer
+======== ============================================== ========================================
+Kit      Cells                                          Beside
+======== ============================================== ========================================
+datapath 2 XOR, XNOR, 2 NAND2, 2 NOR2, AOI21, 2         the lanes, their candidate banks and the
+         inverters, buffers of two strengths (x2, x8),  reduce trees: compare and count logic
+         1 flop
+control  2 NAND2, 2 NOR2, 2 inverters, MUX2, AOI21,     decision, pruner, loader, labeler,
+         OAI21, XOR, buffers (x2, x8), 2 flops          packer and register slice: next-state
+                                                        logic and state bits
+drive    2 buffers x8, buffer x16, 2 inverters x4,      each broadcast channel's row registers:
+         inverter x8, MUX2, 1 flop                      split or drive a long net
+aon      2 NAND2, 2 NOR2, inverter, MUX2, XOR, buffers  register block and sequencer
          (x2, x4), 1 flop
-clamp    2 NAND2, 2 NOR2, inverter, buffers (x2, x4)      clamps: with the inverter, the AND
-                                                          and OR of a clamp
-======== ================================================ ====================================
+clamp    2 NAND2, 2 NOR2, inverter, buffers (x2, x4)    clamps: with the inverter, the AND and
+                                                        OR of a clamp
+======== ============================================== ========================================
 
 The flops are ``sg13g2_dfrbp_1``, resettable. The counts follow each group's
 share of the logic:
@@ -643,11 +643,18 @@ writes.
   uses them; the flops are not, since the tree builder stops at a
   ``dont_touch`` sink.
 
-Sign-off needs no entry for the spares. Its equivalence and RTL checks leave a
-cell that drives nothing out, the spare flops are timed as clocked registers
-with constant inputs, and the layout checks treat them as any cell. The
-project's own equivalence check lets off cells that only load a net, and the
-floorplan check counts the spare flops as exempt from scan. Integration notes,
+Sign-off needs no entry for the spares, and no check failed on them in the
+whole runs of release 1.1 (``runs/signoff-c3.rst``, ``runs/signoff-t3.rst``):
+equiv and rtl let off the cells that drive nothing, clocks counts the spare
+flops among the tree's sinks and holds them to the slew and skew limits, and
+structure, crossings, constrained, gatesim, LVS and DRC passed with them in;
+power and IR count them as any cell. Of the project's own checks, the
+equivalence proof lets off cells that only load a net, the floorplan check
+counts the spare flops as exempt from scan, scan shift flushes the chains
+without them, and the gate-level benches leave a flop whose reset a tie holds
+asserted out of the state that must start unknown: the reset check from X had
+failed on the 172 spare flops, which hold 0 from time 0, and the check's list,
+not the spares, was at fault. Integration notes,
 Engineering changes, say how a change uses them.
 
 RTL freeze

@@ -1,5 +1,5 @@
 eco-1: spare cells, the ECO stage and release 1.1's margins
-=========================================================
+===========================================================
 
 This record follows the base layers of release 1.1 from release 1.0's layout
 to the change lists of ``layout/cls_core/eco.changes`` and

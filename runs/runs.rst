@@ -21,6 +21,9 @@ signoff-c1  3ab9dda   sign-off     +0.066    0.00       +0.068    0          0  
 signoff-t1  99dc013   sign-off     +0.846    0.00       +0.060    0          0       2,031      --             ``runs/signoff-t1.rst``
 signoff-c2  628e590   sign-off     +0.066    0.00       +0.068    0          0       127,636    --             ``runs/signoff-c2.rst``
 signoff-t2  628e590   sign-off     +0.846    0.00       +0.060    0          0       2,031      --             ``runs/signoff-t2.rst``
+eco-1       5c982c0   ECO          +0.125    0.00       +0.125    0          0       130,009    81.9%          ``runs/eco-1.rst``
+signoff-c3  5c982c0   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c3.rst``
+signoff-t3  0e2bd18   sign-off     +0.734    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t3.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -42,7 +45,15 @@ folder, which rebuilt both layouts unchanged and passed every group at both
 levels and every own check (``runs/gate-level-1.rst`` for the gate-level
 simulations).
 
-``runs/signoff.csv`` is written by ``signoff run --record`` and holds the
-figures of the whole sign-off runs, the release run's last.
+Rows ``eco-1``, ``signoff-c3`` and ``signoff-t3`` are release 1.1: the
+spare cells, the ECO stage and its change lists, and the whole sign-off of
+both levels on that layout (the top with ``--release``), in the working
+build. ``eco-1``'s figures are sign-off's on the final layout; its record
+also gives those of the routed layout before the ECO.
+
+``runs/signoff.csv`` is written by ``signoff run --record`` (``make
+record``) and holds the recorded figures; release 1.1's were written by
+recording runs limited to the checks that give them, and the whole runs
+``signoff-c3`` and ``signoff-t3`` compared with them.
 ``runs/mutants-2.rst`` and ``runs/mutants-3.rst`` record the tests added for
 the faults that survived the mutation checks.
