@@ -24,6 +24,7 @@ signoff-t2  628e590   sign-off     +0.846    0.00       +0.060    0          0  
 eco-1       5c982c0   ECO          +0.125    0.00       +0.125    0          0       130,009    81.9%          ``runs/eco-1.rst``
 signoff-c3  5c982c0   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c3.rst``
 signoff-t3  0e2bd18   sign-off     +0.734    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t3.rst``
+signoff-c4  aa74089   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c4.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -45,9 +46,9 @@ folder, which rebuilt both layouts unchanged and passed every group at both
 levels and every own check (``runs/gate-level-1.rst`` for the gate-level
 simulations).
 
-Rows ``eco-1``, ``signoff-c3`` and ``signoff-t3`` are release 1.1: the
+Rows ``eco-1``, ``signoff-c3``, ``signoff-t3`` and ``signoff-c4`` are release 1.1: the
 spare cells, the ECO stage and its change lists, and the whole sign-off of
-both levels on that layout (the top with ``--release``), in the working
+both levels on that layout (``-t3`` and ``-c4`` with ``--release``), in the working
 build. ``eco-1``'s figures are sign-off's on the final layout; its record
 also gives those of the routed layout before the ECO.
 

@@ -10,7 +10,7 @@ same commit from a fresh clone gave the same final DEF, netlist, LEF and
 Liberty files byte for byte (only the GDS headers' dates differ). The run took
 105 minutes, 104 of them in the kit's DRC deck with its extra tables, and
 ended in ``SIGNOFF PASS`` with 30 checks, frozen and record among them. It
-was not run with ``--release``.
+was not run with ``--release``; ``signoff-c4`` is the same run with it.
 
 Verdicts as printed, in the order they ended (notes left out)::
 
