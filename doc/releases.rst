@@ -4,6 +4,10 @@ Releases
 Each release is named by its commit; a tag may point at it as well, but
 nothing rests on one. A release's figures come from one ``make signoff`` of
 its commit from a fresh clone into an empty build folder (its release run).
+The clone must stand where sign-off finds the project's locked files: a clone
+elsewhere has its lock group reported as not applicable, which a release run
+may not leave. Release 1.1's release run was made from commit ``1328512``,
+whose build inputs equal those of ``0e2bd18``.
 
 ======= =========== ========== ================================================== ==============================
 Release Commit      Date       What changed                                       Runs behind its figures
@@ -11,12 +15,12 @@ Release Commit      Date       What changed                                     
 1.0     ``628e590`` 2026-12-23 first sign-off of both levels at the requirements' ``signoff-c2``,
                                targets; README written at ``ab5465b``             ``signoff-t2``,
                                                                                   ``gate-level-1``
-1.1     ``0e2bd18`` 2026-12-23 spare cells in both levels, an ECO stage after     ``signoff-c3``,
-                               routing with sign-off's frozen check, the kit's    ``signoff-t3``,
-                               via resistance in the flow's extraction, hold and  ``gate-level-2``, ``eco-1``
-                               removal margins by ECO, sign-off compared with the
-                               record; no RTL change. Later commits change
-                               documents only
+1.1     ``0e2bd18`` 2026-12-23 spare cells in both levels, an ECO stage after     ``release-1.1`` (release run
+                               routing with sign-off's frozen check, the kit's    of ``1328512``: ``signoff-c5``,
+                               via resistance in the flow's extraction, hold and  ``signoff-t4``); ``eco-1``;
+                               removal margins by ECO, sign-off compared with the ``signoff-c3``, ``-c4``, ``-t3``
+                               record; no RTL change. Later commits change        and ``gate-level-2`` on the
+                               documents and the tools' notes only                working build
 ======= =========== ========== ================================================== ==============================
 
 Release 1.0

@@ -25,6 +25,8 @@ eco-1       5c982c0   ECO          +0.125    0.00       +0.125    0          0  
 signoff-c3  5c982c0   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c3.rst``
 signoff-t3  0e2bd18   sign-off     +0.734    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t3.rst``
 signoff-c4  aa74089   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c4.rst``
+signoff-c5  1328512   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c5.rst``
+signoff-t4  1328512   sign-off     +0.734    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t4.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -51,6 +53,13 @@ spare cells, the ECO stage and its change lists, and the whole sign-off of
 both levels on that layout (``-t3`` and ``-c4`` with ``--release``), in the working
 build. ``eco-1``'s figures are sign-off's on the final layout; its record
 also gives those of the routed layout before the ECO.
+
+Rows ``signoff-c5`` and ``signoff-t4`` are release 1.1's release run: one
+``make signoff`` from a fresh clone of commit ``1328512`` (the layout and
+record of ``0e2bd18``) into an empty build folder, which rebuilt both layouts,
+passed every group at both levels with ``--release`` and the record compared,
+and passed every own check and gate-level simulation
+(``runs/release-1.1.rst``).
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make
 record``) and holds the recorded figures; release 1.1's were written by
