@@ -69,7 +69,8 @@ ignores writes. Writes honour ``wstrb`` byte by byte.
 ====== ==================== ====== =========== ===================================================
 Offset Name                 Access Reset       Fields
 ====== ==================== ====== =========== ===================================================
-0x000  ``ID``               RO     0x4A420100  block identifier and version
+0x000  ``ID``               RO     0x4A420101  block identifier and version; 7:0 counts metal
+                                               revisions
 0x004  ``CONFIG``           RO     NUM_LANES   7:0 lanes
 0x008  ``CONTROL``          RW     0           0 ``POWER``: 1 wants VDD_CLS on; 1 ``CLEAR``:
                                                writing 1 clears the counters, reads 0
@@ -84,10 +85,11 @@ Offset Name                 Access Reset       Fields
 0x020  ``IRQ_ENABLE``       RW     0           one bit for each bit of ``IRQ_STATUS``
 0x024  ``IRQ_STATUS``       see    0           0 ``POWER``: ON or OFF reached, write 1 to clear;
                             fields             1 ``PAGE``: ``FLAGS.PAGE``; 2 ``ERROR``: any of
-                                               ``FLAGS`` 3:1
+                                               ``FLAGS`` 4:1
 0x028  ``FLAGS``            W1C    0           0 ``PAGE``: a page closed; 1 ``DROP``; 2 ``FRAME``;
                                                3 ``OVERFLOW``; 4 ``SPILL``: a generic region with
-                                               cause 1 was queued
+                                               cause 1 was queued; 5 ``FULL``: the dictionary
+                                               filled (``DICTIONARY.full`` became 1)
 0x030  ``COMPONENTS``       RO     0           components taken by the loader
 0x034  ``MATCHES``          RO     0           instance records
 0x038  ``REFINEMENTS``      RO     0           refinement records
@@ -107,6 +109,20 @@ and moves to OFF (0) once ``pwr_ack`` is low.
 Registers from ``FLAGS`` onwards, and ``STATUS`` bits 4:2, live in ``cls_core``
 on VDD_CLS. They read as 0 while the core is off or in reset, and ``rst_n`` or a
 power cycle clears them. The counters are 32 bits and wrap.
+
+A spill raises ``IRQ_STATUS.ERROR``, because a component that lost its slot is
+coded as a generic region and the archive software must learn of it without
+polling. ``FLAGS.FULL`` is set in the core cycle in which ``DICTIONARY.full``
+becomes 1 and raises no interrupt. The release 1.2 revision changed metal and
+vias alone and kept the core's ports, so no core output was free to carry it to
+``IRQ_STATUS``. Poll ``FLAGS`` or ``DICTIONARY`` for it. A read of ``FLAGS``
+samples bits 4:0 at the address handshake and bit 5 one ``axil_clk`` cycle later,
+and both show the value before a write to ``FLAGS`` in the same cycle.
+
+Release 1.2 changed three things against release 1.1. ``ID`` reads 0x4A420101
+instead of 0x4A420100, ``IRQ_STATUS.ERROR`` also follows ``FLAGS.SPILL``, and
+``FLAGS.FULL`` is new. Software that must serve both releases can tell them
+apart by bits 7:0 of ``ID``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

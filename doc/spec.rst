@@ -657,11 +657,60 @@ failed on the 172 spare flops, which hold 0 from time 0, and the check's list,
 not the spares, was at fault. Integration notes,
 Engineering changes, say how a change uses them.
 
+Metal revision 1
+----------------
+
+Release 1.2 changes the function of release 1.1 by metal and vias alone, through
+the spare cells, so release 1.1's masks below the first metal are reused. It
+makes three changes, which ``doc/interface.rst`` specifies at the registers:
+``ID`` reads 0x4A420101, ``IRQ_STATUS.ERROR`` follows ``FLAGS`` bits 4:1, and
+``FLAGS`` bit 5 ``FULL`` is new.
+
+The RTL carries both functions behind the parameter ``REVISION`` of
+``jbig2_cls``, ``axil_slave``, ``cls_core`` and ``core_regs``. It is 1 by
+default, and 0 builds release 1.1 exactly: synthesis at 0 writes the netlists of
+release 1.1 byte for byte. The new logic sits in ``generate`` blocks, so
+revision 0 elaborates the same design as before.
+
+``FULL`` lives in the core on VDD_CLS, beside the other flags, and needs a way
+in and out of the core through ports that a metal change cannot add. Bits 4:0
+of ``FLAGS`` and their clears use every bit of the ``flags`` and ``flag_clear``
+ports, so the two reserved bits of the ``cfg_threshold`` port carry it.
+
+============================ ==================================================
+Core input                   Use from revision 1
+============================ ==================================================
+``cfg_threshold[14]``        clear request of ``FULL``, set for one
+                             ``axil_clk`` cycle by a write of 1 to ``FLAGS``
+                             bit 5, as ``flag_clear`` does for bits 4:0
+``cfg_threshold[15]``        ``FLAGS`` read select, high while the register
+                             block's read address is ``FLAGS``
+============================ ==================================================
+
+Both pass a clamp made of a spare NOR2 of the clamp kits, so each reads 0 at the
+core while the clamps are on. ``THRESHOLD`` bits 15:14 stay reserved and read 0.
+
+In the core, ``FULL`` is set when the next state of ``DICTIONARY.full`` is 1
+while the register is 0, and cleared on the rising edge of the clear request,
+which a second spare flop delays by a cycle. The set wins when both come in one
+cycle. Both flops reset with the register slice. While the read select is high,
+bit 5 of ``reg_rdata`` carries ``FULL`` instead of the counter that the read
+address would select. A read of ``REFINEMENTS``, which shares that address, is
+not affected, because its select is low. At the top, the read of ``FLAGS``
+waits one cycle for the core, as before, and takes bit 5 from ``reg_rdata`` in
+that cycle.
+
+The change lists ``layout/cls_core/eco-2.changes`` and
+``layout/jbig2_cls/eco-2.changes`` name every spare cell used and every net cut
+and joined. The two new core flops are spare ``sg13g2_dfrbp_1`` cells outside the
+scan chains.
+
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``51e92f7``, the last commit that
-changed ``rtl/``. Both levels have since been laid out to GDS and judged by
+The RTL of both levels was frozen at commit ``51e92f7``. The freeze was
+lifted once, for the three changes of metal revision 1, which are built at
+``REVISION`` 1 and leave ``REVISION`` 0 equal to the frozen RTL. Both levels have since been laid out to GDS and judged by
 whole sign-off runs, and flat timing across the two levels passes in every mode
 at the slow and fast corners; none of these called for an RTL change. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,

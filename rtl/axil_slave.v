@@ -1,7 +1,8 @@
 // AXI4-Lite slave and register file
 
 module axil_slave #(
-    parameter NUM_LANES = 16
+    parameter NUM_LANES = 16,
+    parameter REVISION = 1
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -45,7 +46,9 @@ module axil_slave #(
     output wire [29:0] cfg_threshold,
     output reg         counter_clear,
     output reg  [4:0]  flag_clear,
-    output wire [2:0]  reg_addr
+    output wire [2:0]  reg_addr,
+    output wire        full_clear,
+    output wire        full_select
 );
 
     // Word addresses
@@ -63,7 +66,8 @@ module axil_slave #(
     localparam [9:0] COMPONENTS = 10'd12;
     localparam [9:0] DICTIONARY = 10'd18;
 
-    localparam [31:0] ID_VALUE = 32'h4A420100;
+    // The low byte of the version counts metal revisions
+    localparam [31:0] ID_VALUE = REVISION >= 1 ? 32'h4A420101 : 32'h4A420100;
     localparam [7:0]  LANES    = NUM_LANES;
 
     reg         write_ready;
@@ -90,7 +94,8 @@ module axil_slave #(
     wire       read_fire = s_axil_arready & s_axil_arvalid;
     wire       read_counter = (read_word >= COMPONENTS) & (read_word <= DICTIONARY);
     wire       read_core = read_counter | (read_word == FLAGS);
-    wire [2:0] irq_status = {|flags[3:1], flags[0], power_irq};
+    wire       flags_error = REVISION >= 1 ? |flags[4:1] : |flags[3:1];
+    wire [2:0] irq_status = {flags_error, flags[0], power_irq};
 
     assign s_axil_awready = write_ready;
     assign s_axil_wready = write_ready;
@@ -206,6 +211,9 @@ module axil_slave #(
             s_axil_rvalid <= 1'b1;
             if (read_counter) begin
                 s_axil_rdata <= reg_rdata;
+            end else if (REVISION >= 1 && read_word == FLAGS) begin
+                // FLAGS.FULL comes from the core on bit 5
+                s_axil_rdata[5] <= reg_rdata[5];
             end
         end else if (s_axil_rvalid) begin
             s_axil_rvalid <= ~s_axil_rready;
@@ -214,5 +222,27 @@ module axil_slave #(
             read_word <= s_axil_araddr[11:2];
         end
     end
+
+    // FLAGS.FULL lives in the core, whose ports are those of release 1.1
+    // The reserved THRESHOLD bits 15:14 of the core port carry its read select and clear request.
+    generate
+        if (REVISION >= 1) begin : gen_full
+            reg clear;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    clear <= 1'b0;
+                end else begin
+                    clear <= write_bits[5] & write_flags;
+                end
+            end
+
+            assign full_clear = clear;
+            assign full_select = read_word == FLAGS;
+        end else begin : gen_no_full
+            assign full_clear = 1'b0;
+            assign full_select = 1'b0;
+        end
+    endgenerate
 
 endmodule

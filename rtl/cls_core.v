@@ -1,7 +1,8 @@
 // Classifier core partition
 
 module cls_core #(
-    parameter NUM_LANES = 16
+    parameter NUM_LANES = 16,
+    parameter REVISION = 1
 ) (
     input  wire        clk,
     input  wire        rst_n,
@@ -274,6 +275,7 @@ module cls_core #(
     wire        event_generic;
     wire [8:0]  next_number;
     wire        dictionary_full;
+    wire        dictionary_fill;
     wire        decision_idle;
 
     decision u_decision (
@@ -321,6 +323,7 @@ module cls_core #(
         .event_generic(event_generic),
         .next_number(next_number),
         .dictionary_full(dictionary_full),
+        .dictionary_fill(dictionary_fill),
         .idle(decision_idle)
     );
 
@@ -344,7 +347,11 @@ module cls_core #(
     );
 
     // Counters and flags
-    core_regs u_regs (
+    // From metal revision 1, the reserved THRESHOLD bits 14 and 15 carry the FULL clear request and
+    // the FLAGS read select from the top.
+    core_regs #(
+        .REVISION(REVISION)
+    ) u_regs (
         .clk(clk),
         .rst_n(regs_rst_n),
         .counter_clear(counter_clear),
@@ -358,6 +365,9 @@ module cls_core #(
         .lane_start(lane_start),
         .next_number(next_number),
         .dictionary_full(dictionary_full),
+        .dictionary_fill(dictionary_fill),
+        .full_clear(cfg_threshold[14]),
+        .full_select(cfg_threshold[15]),
         .flags(flags),
         .reg_addr(reg_addr),
         .reg_rdata(reg_rdata)

@@ -1,6 +1,8 @@
 // Core counters and flags
 
-module core_regs (
+module core_regs #(
+    parameter REVISION = 1
+) (
     input  wire        clk,
     input  wire        rst_n,
 
@@ -16,6 +18,11 @@ module core_regs (
     input  wire        lane_start,
     input  wire [8:0]  next_number,
     input  wire        dictionary_full,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire        dictionary_fill,
+    input  wire        full_clear,
+    input  wire        full_select,
+    /* verilator lint_on UNUSEDSIGNAL */
 
     output reg  [4:0]  flags,
     input  wire [2:0]  reg_addr,
@@ -123,7 +130,36 @@ module core_regs (
                 3'd6: reg_rdata <= {22'd0, dictionary_full, next_number};
                 default: reg_rdata <= 32'd0;
             endcase
+            // FLAGS.FULL rides on bit 5 while the top reads FLAGS
+            if (REVISION >= 1 && full_select) begin
+                reg_rdata[5] <= full_flag;
+            end
         end
     end
+
+    // Dictionary-full flag of metal revision 1
+    // It is built from spare cells, so it stays outside the scan chains.
+    wire full_flag;
+
+    generate
+        if (REVISION >= 1) begin : gen_full
+            reg flag;
+            reg clear_seen;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    flag <= 1'b0;
+                    clear_seen <= 1'b0;
+                end else begin
+                    clear_seen <= full_clear;
+                    flag <= dictionary_fill | (flag & ~(full_clear & ~clear_seen));
+                end
+            end
+
+            assign full_flag = flag;
+        end else begin : gen_no_full
+            assign full_flag = 1'b0;
+        end
+    endgenerate
 
 endmodule

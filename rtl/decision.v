@@ -53,6 +53,7 @@ module decision (
     output reg         event_generic,
     output reg  [8:0]  next_number,
     output reg         dictionary_full,
+    output wire        dictionary_fill,
 
     output wire        idle
 );
@@ -278,6 +279,10 @@ module decision (
     wire [63:0] symbol_header;
 
     assign instance_header = {6'd0, record_x, record_id, feature[9:5], feature[4:0], header[24:0]};
+    // Symbol 511 is written in this cycle
+    assign dictionary_fill = (state == M_RECORD) && header_push && (record_kind == KIND_NEW) &&
+        (next_number == 9'd511) && !dictionary_full;
+
     assign symbol_header = {9'd0, dictionary_full, feature[19:10], next_number, feature[9:5], feature[4:0], header[24:0]};
 
     assign push = generic_push || header_push || word_valid;

@@ -1,7 +1,8 @@
 // JBIG2 symbol classifier top level
 
 module jbig2_cls #(
-    parameter NUM_LANES = 16
+    parameter NUM_LANES = 16,
+    parameter REVISION = 1
 ) (
     input  wire        clk,
     input  wire        axil_clk,
@@ -72,6 +73,8 @@ module jbig2_cls #(
     wire        counter_clear;
     wire [4:0]  flag_clear;
     wire [2:0]  reg_addr;
+    wire        full_clear;
+    wire        full_select;
 
     // Core side of the clamps
     wire [31:0] core_s_axis_tdata;
@@ -131,7 +134,8 @@ module jbig2_cls #(
 
     // Register file
     axil_slave #(
-        .NUM_LANES(NUM_LANES)
+        .NUM_LANES(NUM_LANES),
+        .REVISION(REVISION)
     ) u_axil (
         .clk(axil_clk),
         .rst_n(axil_rst_sync_n),
@@ -167,7 +171,9 @@ module jbig2_cls #(
         .cfg_threshold(cfg_threshold),
         .counter_clear(counter_clear),
         .flag_clear(flag_clear),
-        .reg_addr(reg_addr)
+        .reg_addr(reg_addr),
+        .full_clear(full_clear),
+        .full_select(full_select)
     );
 
     // Power sequencer
@@ -222,7 +228,8 @@ module jbig2_cls #(
     isolation_clamp #(
         .WIDTH(72)
     ) u_clamp_config (
-        .in({cfg_width, cfg_height, cfg_tolerance, cfg_threshold}),
+        .in({cfg_width, cfg_height, cfg_tolerance, cfg_threshold[29:16],
+             REVISION >= 1 ? {full_select, full_clear} : cfg_threshold[15:14], cfg_threshold[13:0]}),
         .clamp(clamp_enable),
         .out({core_cfg_width, core_cfg_height, core_cfg_tolerance, core_cfg_threshold})
     );
