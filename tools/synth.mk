@@ -17,24 +17,32 @@ RTL_jbig2_cls := $(TOP_RTL)
 
 synth: synth-cls_core synth-jbig2_cls
 
+# Synthesize a level at a revision into a folder: level, folder, revision
+# Revision 0 is release 1.1's function, the base of the metal revision; the equivalence checks
+# compare the final netlists with the current revision.
 define SYNTH_LEVEL
 # Fingerprint the inputs by content, so that a new date alone starts nothing
-build/$(1)/synth.inputs: FORCE
-	@mkdir -p build/$(1)
-	@{ echo NUM_LANES=$(NUM_LANES); sha256sum $(RTL_$(1)) $(SDC_FILES_$(1)) tools/synth.tcl; } > $$@.new
+$(2)/synth.inputs: FORCE
+	@mkdir -p $(2)
+	@{ echo NUM_LANES=$(NUM_LANES) REVISION=$(3); sha256sum $(RTL_$(1)) $(SDC_FILES_$(1)) tools/synth.tcl; } > $$@.new
 	@cmp -s $$@.new $$@ || mv $$@.new $$@
 	@rm -f $$@.new
 
-build/$(1)/synth.v build/$(1)/synth_cells.txt build/$(1)/stages/ladder.txt &: build/$(1)/synth.inputs
-	@echo "synthesizing $(1) with NUM_LANES=$(NUM_LANES)"
-	timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) build/$(1) $(NUM_LANES) $(RTL_$(1)) \
-		> build/$(1)/synth.log 2>&1 || { tail -20 build/$(1)/synth.log; exit 1; }
-	@grep -h "FLOW-040" build/$(1)/synth.log
-	@cat build/$(1)/synth_cells.txt
-
-synth-$(1): build/$(1)/synth.v
+$(2)/synth.v $(2)/synth_cells.txt $(2)/stages/ladder.txt &: $(2)/synth.inputs
+	@echo "synthesizing $(1) with NUM_LANES=$(NUM_LANES) at revision $(3)"
+	timeout $(SYNTH_TIMEOUT) $(GATESYN) tools/synth.tcl $(1) $(2) $(NUM_LANES) $(3) $(RTL_$(1)) \
+		> $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+	@grep -h "FLOW-040" $(2)/synth.log
+	@cat $(2)/synth_cells.txt
 endef
 
-$(foreach level,cls_core jbig2_cls,$(eval $(call SYNTH_LEVEL,$(level))))
+REVISION := 1
+BASE_REVISION := 0
+
+$(foreach level,cls_core jbig2_cls,$(eval $(call SYNTH_LEVEL,$(level),build/$(level),$(REVISION))))
+$(foreach level,cls_core jbig2_cls,$(eval $(call SYNTH_LEVEL,$(level),build/base/$(level),$(BASE_REVISION))))
+
+synth-cls_core: build/cls_core/synth.v build/base/cls_core/synth.v
+synth-jbig2_cls: build/jbig2_cls/synth.v build/base/jbig2_cls/synth.v
 
 include tools/eqcheck.mk

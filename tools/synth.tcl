@@ -1,7 +1,7 @@
 # Synthesis of one level
 
-lassign $argv level out_dir num_lanes
-set rtl_files [lrange $argv 3 end]
+lassign $argv level out_dir num_lanes revision
+set rtl_files [lrange $argv 4 end]
 set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out_dir
 set_thread_count 4
@@ -30,9 +30,9 @@ set_keep_hierarchy -all -across
 
 # Read the RTL, with the hardened core as a black box at the top
 if {$level eq "jbig2_cls"} {
-    read_rtl -top jbig2_cls -parameter NUM_LANES=$num_lanes -blackbox cls_core $rtl_files
+    read_rtl -top jbig2_cls -parameter NUM_LANES=$num_lanes -parameter REVISION=$revision -blackbox cls_core $rtl_files
 } else {
-    read_rtl -top cls_core -parameter NUM_LANES=$num_lanes $rtl_files
+    read_rtl -top cls_core -parameter NUM_LANES=$num_lanes -parameter REVISION=$revision $rtl_files
 }
 link_design $level
 
