@@ -8,7 +8,13 @@ loop. Each row below gives the failing case, its severity, the fix that the
 specification now contains, and the test or run that covers it. Rows R1 to R11
 come from the first review of the plan, rows R12 to R17 from a second reading of
 the plan and the requirements, and rows R18 to R21 from a reading of the
-signed-off design and its tests. The results of each test are in the testbench
+signed-off design and its tests. Rows R22 and R23 come from a reading of the
+change plan of metal revision 1 (release 1.2) against the specification, the
+RTL and release 1.1's final netlists, before the change lists were written.
+That reading also worked every changed register's next state against the RTL
+in every state, the functions and loads of the nets named, the spares' cells,
+kits, places and clocks, the clamps, and the meeting cases of the plan, and
+found them correct. The results of each test are in the testbench
 log of the run named in the last column and in ``runs/``.
 
 .. list-table::
@@ -125,3 +131,13 @@ log of the run named in the last column and in ``runs/``.
      - On the dense workload the lanes compare 0.67 candidates a cycle while rounds run, because each lane takes only its own bank's candidates and a component's rounds follow its busiest bank.
      - None. One bank per lane is part of the specified SRAM organisation, and the workload's cycles per component stay within the limit.
      - Round probe of the simulator's ``workload`` and ``saturation`` runs (1.00 in the rounds of the saturation case).
+   * - R22
+     - serious
+     - The plan put the reset pins of the two new core flops on ``net22221``, which already drives eight reset pins, so the net would break the fanout limit of 8.
+     - The change list takes ``net22197``, a branch of the same register-slice reset with four loads.
+     - Expectations in ``layout/cls_core/eco-2.changes`` (``net22197 loads 4`` before the change) and the fanout check of sign-off on the final core.
+   * - R23
+     - serious
+     - The new clear input ``cfg_threshold[14]`` reached the clear-edge flop through metal alone. Under the core's port budget, which holds inputs from the mean clock arrival, that flop's hold failed by about 0.19 ns and FULL's by 0.07 ns, where the ``flag_clear`` inputs have a delay cell.
+     - Five spares of register-slice kit 1 in series (XOR and multiplexer as buffers, AOI21 and OAI21 as inverters, a buffer) delay the request before both flops.
+     - Hold of sign-off on the final core, and the revision stage's report (``reports/7_final.rpt``, no endpoint under 0.1 ns at the fast corner).

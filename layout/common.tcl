@@ -936,6 +936,12 @@ proc finish_level {} {
     # Decap cells break rule M1.b of the kit's deck, so they are left out.
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
+    write_final_files
+}
+
+# Check the placement, routes and antennas, save 7_final and write the final files
+proc write_final_files {} {
+    global build
     check_placement -report_file_name $build/reports/final_check_placement.rpt
 
     # Check the routes and antennas once more

@@ -16,14 +16,26 @@
 #                                repair are refused, nothing is repaired or legalized, and the
 #                                stage stops if a cell was added, resized or moved, or if an
 #                                antenna violation would need a diode
+#   expect  INSTANCE cell CELL   the instance is a CELL
+#   expect  INSTANCE/PIN net NET the pin is on NET, or on no net where NET is '-'
+#   expect  NET driver INSTANCE/PIN
+#   expect  NET driver port PORT the net has that pin or port as its one driver
+#   expect  NET loads N          the net has N instance input pins
 #
-# Every change is read and checked before any is made, so a name that the database lacks
-# stops the stage before the layout changes. Slew and load are then repaired where the changes
-# broke them. The cells that existed before keep their places: they are locked while new and
-# resized cells are legalized. The nets of every new, resized,
-# moved or reconnected cell lose their wires and are routed again, incrementally; antennas are
-# repaired, and the stage saves 6_eco, which the finishing stage fills and writes out. An empty
-# list saves the routed database unchanged.
+# Synthesis numbers its cells and nets afresh on every run, so a name alone may point at
+# another object in a rebuilt database. Every instance that a change names (resize, the pins
+# of buffer and connect) must have an 'expect INSTANCE cell' line, and every net that connect
+# names must have an 'expect NET driver' line, unless the list makes that net.
+#
+# Every change and expectation is read and checked before any change is made, so a missing
+# name or a failed expectation stops the stage before the layout changes. Slew and load are
+# then repaired where the changes broke them. The cells that existed before keep their places:
+# they are locked while new and resized cells are legalized. The nets of every new, resized,
+# moved or reconnected cell lose their wires and are routed again, incrementally. A metal-only
+# list routes again only the nets whose pins it changed, the old and the new net of every
+# connected pin, so the other nets of a reconnected spare keep their wires. Antennas are then
+# repaired, and the stage saves 6_eco (or the stage that the caller names), which the
+# finishing stage fills and writes out. An empty list saves the database unchanged.
 
 # Read and check a change list; returns a list of changes, each {line command words...}
 proc eco_read_changes {file} {
@@ -33,6 +45,10 @@ proc eco_read_changes {file} {
     set changes {}
     set number 0
     set new_nets {}
+    set named_cells {}
+    set named_nets {}
+    set expected_cells {}
+    set expected_drivers {}
     foreach line [split [read $handle] \n] {
         incr number
         regsub {#.*$} $line "" line
@@ -46,6 +62,7 @@ proc eco_read_changes {file} {
                 lassign $words - name cell
                 if {[$block findInst $name] eq "NULL"} { error "$where: no instance $name" }
                 if {[$db findMaster $cell] eq "NULL"} { error "$where: no cell $cell" }
+                lappend named_cells [[$block findInst $name] getName] $where
             }
             buffer {
                 if {[llength $words] < 4} { error "$where: buffer takes NAME CELL PIN..." }
@@ -56,6 +73,7 @@ proc eco_read_changes {file} {
                     set iterm [eco_find_pin $pin $where]
                     if {![$iterm isInputSignal]} { error "$where: $pin is not an input" }
                     lappend nets [[$iterm getNet] getName]
+                    lappend named_cells [[$iterm getInst] getName] $where
                 }
                 if {[llength [lsort -unique $nets]] != 1} { error "$where: the pins of buffer are on several nets" }
             }
@@ -68,8 +86,12 @@ proc eco_read_changes {file} {
             connect {
                 if {[llength $words] != 3} { error "$where: connect takes INSTANCE/PIN NET" }
                 lassign $words - pin net
-                eco_find_pin $pin $where
-                if {[$block findNet $net] eq "NULL" && $net ni $new_nets} { error "$where: no net $net" }
+                set iterm [eco_find_pin $pin $where]
+                lappend named_cells [[$iterm getInst] getName] $where
+                if {$net ni $new_nets} {
+                    if {[$block findNet $net] eq "NULL"} { error "$where: no net $net" }
+                    lappend named_nets [[$block findNet $net] getName] $where
+                }
             }
             repair {
                 if {[llength $words] != 3 || [lindex $words 1] ni {hold setup} || ![string is double [lindex $words 2]]} {
@@ -79,6 +101,14 @@ proc eco_read_changes {file} {
             metal_only {
                 if {[llength $words] != 1} { error "$where: metal_only takes nothing" }
             }
+            expect {
+                eco_check_expectation $words $where
+                lassign $words - object kind
+                # Keep the names as the database spells them, escapes included
+                if {$kind eq "cell"} { dict set expected_cells [[$block findInst $object] getName] 1 }
+                if {$kind eq "driver"} { dict set expected_drivers [[$block findNet $object] getName] 1 }
+                continue
+            }
             default {
                 error "$where: unknown change '$command'"
             }
@@ -86,6 +116,15 @@ proc eco_read_changes {file} {
         lappend changes [list $number {*}$words]
     }
     close $handle
+
+    # Require an expectation for every instance and net that the changes name
+    foreach {name where} $named_cells {
+        if {![dict exists $expected_cells $name]} { error "$where: no 'expect $name cell' line in the list" }
+    }
+    foreach {name where} $named_nets {
+        if {![dict exists $expected_drivers $name]} { error "$where: no 'expect $name driver' line in the list" }
+    }
+
     if {[eco_metal_only $changes]} {
         foreach change $changes {
             if {[lindex $change 1] in {resize buffer repair}} {
@@ -94,6 +133,61 @@ proc eco_read_changes {file} {
         }
     }
     return $changes
+}
+
+# Check one expectation on the database as it stands
+proc eco_check_expectation {words where} {
+    set block [ord::get_db_block]
+    lassign $words - object kind value
+    set count [llength $words]
+    switch -- $kind {
+        cell {
+            if {$count != 4} { error "$where: expect takes INSTANCE cell CELL" }
+            set inst [$block findInst $object]
+            if {$inst eq "NULL"} { error "$where: no instance $object" }
+            set found [[$inst getMaster] getName]
+        }
+        net {
+            if {$count != 4} { error "$where: expect takes INSTANCE/PIN net NET" }
+            set net [[eco_find_pin $object $where] getNet]
+            set found [expr {$net eq "NULL" ? "-" : [$net getName]}]
+        }
+        driver {
+            if {$count == 5 && $value eq "port"} {
+                set value "port [lindex $words 4]"
+            } elseif {$count != 4 || $value eq "port"} {
+                error "$where: expect takes NET driver INSTANCE/PIN or NET driver port PORT"
+            }
+            set net [$block findNet $object]
+            if {$net eq "NULL"} { error "$where: no net $object" }
+            set drivers {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] in {OUTPUT INOUT}} {
+                    lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                if {[$bterm getIoType] in {INPUT INOUT}} { lappend drivers "port [$bterm getName]" }
+            }
+            set found [expr {$drivers eq "" ? "none" : [join $drivers " and "]}]
+        }
+        loads {
+            if {$count != 4 || ![string is digit -strict $value]} { error "$where: expect takes NET loads N" }
+            set net [$block findNet $object]
+            if {$net eq "NULL"} { error "$where: no net $object" }
+            scan $value %d value
+            set found 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm getIoType] eq "INPUT"} { incr found }
+            }
+        }
+        default {
+            error "$where: expect takes OBJECT cell|net|driver|loads VALUE"
+        }
+    }
+    if {$found ne $value} {
+        error "$where: expected $object $kind $value, found $found"
+    }
 }
 
 # Tell whether a change list is metal-only
@@ -151,11 +245,13 @@ proc eco_report_margins {file title} {
     close $handle
 }
 
-# Apply the changes; returns the names of the instances that they made, resized or reconnected
+# Apply the changes; returns the names of the instances that they made, resized or reconnected,
+# and the names of the nets that connect took pins from or gave pins to
 proc eco_apply {changes} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set touched {}
+    set reconnected {}
     foreach change $changes {
         set words [lassign $change number command]
         switch -- $command {
@@ -188,11 +284,15 @@ proc eco_apply {changes} {
                 # A spare and its tie net are dont_touch, so that no repair uses them
                 $inst setDoNotTouch 0
                 set old [$iterm getNet]
-                if {$old ne "NULL"} { $old setDoNotTouch 0 }
+                if {$old ne "NULL"} {
+                    $old setDoNotTouch 0
+                    lappend reconnected [$old getName]
+                }
                 $net setDoNotTouch 0
                 $iterm disconnect
                 $iterm connect $net
                 lappend touched [$inst getName]
+                lappend reconnected $name
                 puts "ECO line $number: connected $pin to $name"
             }
             metal_only {
@@ -214,14 +314,17 @@ proc eco_apply {changes} {
             }
         }
     }
-    return $touched
+    return [list $touched $reconnected]
 }
 
-# Run the stage on a level whose routed database is open
-proc eco_level {changes_file} {
+# Run the stage on a level whose database is open, and save it as the stage named
+proc eco_level {changes_file {stage 6_eco}} {
     global build
     set block [ord::get_db_block]
-    set report $build/reports/eco.rpt
+
+    # Name the reports after the stage, but keep eco.rpt and its kin for 6_eco
+    set prefix $build/reports/[expr {$stage eq "6_eco" ? "eco" : $stage}]
+    set report $prefix.rpt
     set start [clock seconds]
     set changes [eco_read_changes $changes_file]
     set handle [open $report w]
@@ -229,18 +332,18 @@ proc eco_level {changes_file} {
     close $handle
 
     if {$changes eq ""} {
-        puts "ECO: the change list is empty, so the routed database passes unchanged"
-        save_stage 6_eco
+        puts "ECO: the change list is empty, so the database passes unchanged"
+        save_stage $stage
         return
     }
 
     # Timing on the routed wires before the change
-    extract_wires 6_eco_before {slow fast}
+    extract_wires ${stage}_before {slow fast}
     eco_report_margins $report "before, extracted:"
 
     set before [eco_snapshot]
     global_route -start_incremental
-    set touched [eco_apply $changes]
+    lassign [eco_apply $changes] touched reconnected
 
     # Keep the new cells' nets within slew and load limits, with the flow's margins
     # A delay cell that drives an SRAM pin across a row broke the slew limit at sign-off.
@@ -263,9 +366,11 @@ proc eco_level {changes_file} {
     }
     if {!$metal_only} { detailed_placement }
     foreach inst $locked { $inst setPlacementStatus PLACED }
-    check_placement -report_file_name $build/reports/eco_check_placement.rpt
+    check_placement -report_file_name ${prefix}_check_placement.rpt
 
     # Route again every net on a cell that is new, resized, moved or reconnected
+    # A metal-only list routes again only the nets that connect changed, because the other nets
+    # of a reconnected spare (its clock and its other ties) keep their pins and their wires.
     set after [eco_snapshot]
     set added 0
     set resized 0
@@ -283,10 +388,18 @@ proc eco_level {changes_file} {
         } elseif {$name ni $touched} {
             continue
         }
+        if {$metal_only} { continue }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
             dict set rerouted [$net getName] $net
+        }
+    }
+    if {$metal_only} {
+        foreach name $reconnected {
+            set net [$block findNet $name]
+            if {[$net getSigType] in {POWER GROUND}} { continue }
+            dict set rerouted $name $net
         }
     }
     set removed [expr {[dict size $before] + $added - [dict size $after]}]
@@ -297,11 +410,11 @@ proc eco_level {changes_file} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-    global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+    global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
     route_in_detail
 
     # Repair antennas on the new wires, up to three rounds
-    set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+    set antennas [check_antennas -report_file ${prefix}_antenna.rpt]
     if {$metal_only && $antennas > 0} {
         error "ECO: $antennas antenna violations, which a metal-only change cannot mend with diodes"
     }
@@ -309,12 +422,12 @@ proc eco_level {changes_file} {
         puts "ECO: repairing $antennas antenna violations, round $round"
         repair_antennas sg13g2_antennanp
         route_in_detail
-        set antennas [check_antennas -report_file $build/reports/eco_antenna.rpt]
+        set antennas [check_antennas -report_file ${prefix}_antenna.rpt]
     }
     set violations [count_report_entries $build/reports/route_drc.rpt]
 
     # Timing on the new wires
-    extract_wires 6_eco_after {slow fast}
+    extract_wires ${stage}_after {slow fast}
     eco_report_margins $report "after, extracted:"
     set handle [open $report a]
     puts $handle "cells added $added, resized $resized, moved $moved, removed $removed"
@@ -324,5 +437,5 @@ proc eco_level {changes_file} {
     close $handle
     puts "ECO: $added cells added, $resized resized, $moved moved, [dict size $rerouted] nets rerouted,\
         $violations routing and $antennas antenna violations, [expr {[clock seconds] - $start}] s"
-    save_stage 6_eco
+    save_stage $stage
 }
