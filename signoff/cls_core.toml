@@ -5,19 +5,21 @@ design = "designs/cls_core.json"
 # Layout results; -D layout=FOLDER judges a saved copy
 [vars]
 layout = "build/cls_core"
+base = "build/base/cls_core"
 
 [files]
 synth = "build/cls_core/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The ECO stage (layout/cls_core/eco.tcl) changes the routed layout by its change list only, and
-# this release's list holds timing changes alone: sizes, buffers and delay cells. The final
-# layout keeps the routed one's ports, logic, pin shapes and pin order, and outline.
+# Release 1.2 is a metal revision: the revision stage (layout/cls_core/revision.tcl) changes release
+# 1.1's final layout by its metal-only change list alone. The final layout keeps the base's ports,
+# cells and places with the fill (base layers), pin shapes and pin order, and outline. Its logic
+# changes, which the equivalence checks compare with the current RTL.
 [frozen]
-start = "$layout/6_route.def"
-keep = ["ports", "logic", "pins", "pin_order", "outline"]
-reason = "the ECO stage after routing makes timing changes only, on the routed database"
+start = "$base/final.def"
+keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
+reason = "the revision changes metal and vias alone, on release 1.1's final layout"
 
 [[mode]]
 name = "func"
