@@ -14,6 +14,13 @@ FLAG_DROP = 1 << 1
 FLAG_FRAME = 1 << 2
 FLAG_OVERFLOW = 1 << 3
 FLAG_SPILL = 1 << 4
+FLAG_FULL = 1 << 5
+
+# Causes of IRQ_STATUS.ERROR, a live OR of these flags
+ERROR_FLAGS = FLAG_DROP | FLAG_FRAME | FLAG_OVERFLOW | FLAG_SPILL
+
+# The low byte of the version counts metal revisions
+ID_VALUE = 0x4A420101
 
 KIND_INSTANCE = 0
 KIND_REFINEMENT = 1
@@ -140,6 +147,19 @@ class Classifier:
     @property
     def dictionary(self):
         return self.next_symbol | (int(self.full) << 9)
+
+    # register view
+    @property
+    def error(self):
+        return bool(self.flags & ERROR_FLAGS)
+
+    @property
+    def irq_status(self):
+        """IRQ_STATUS bits 2:1; bit 0 belongs to the power sequencer."""
+        return (int(self.error) << 2) | ((self.flags & FLAG_PAGE) << 1)
+
+    def write_flags(self, value):
+        self.flags &= ~value
 
     # raster input
     def beat(self, data, last, user):
@@ -358,8 +378,9 @@ class Classifier:
             self.entries[number] = entry
             self.valid[number] = True
             self.next_symbol = (number + 1) % SYMBOLS
-            if self.next_symbol == 0:
+            if self.next_symbol == 0 and not self.full:
                 self.full = True
+                self.flags |= FLAG_FULL
             words = [header | (number << 35) | (int(entry[2]) << 44) | (replaced << 54)]
             self._emit(KIND_NEW_SYMBOL, words + bitmap_words(bitmap))
             self.new_symbols += 1

@@ -572,8 +572,54 @@ def case_screen():
     return case
 
 
+# fill
+FILL_WIDTH = 20
+FILL_HEIGHT = 408
+
+
+def rectangles(heights, dot=False):
+    """A band of solid rectangles for each height, one of each width from 1 to 32."""
+    image = blank(FILL_HEIGHT, FILL_WIDTH)
+    top = 0
+    for height in heights:
+        left = 2
+        for width in range(1, 33):
+            # a dot on the bottom line of the last band is queued just before its widest rectangle
+            if dot and height == heights[-1] and width == 32:
+                image[top + height - 1, left] = 1
+                left += 3
+            image[top:top + height, left:left + width] = 1
+            left += width + 2
+        top += height + 1
+    return image
+
+
+def case_fill():
+    # every size is a new symbol without candidates at zero tolerance, so the dictionary fills in 512 screens
+    case = Case("fill", width=FILL_WIDTH, height=FILL_HEIGHT, tolerance=model.pack_tolerance(0, 0, 0))
+    c = case.classifier
+
+    # the first page fills the dictionary, with an instance of symbol 0 between symbols 510 and 511
+    log = case.page(rectangles(range(1, 17), dot=True))
+    expect(kinds(log) == [model.KIND_NEW_SYMBOL] * (model.SYMBOLS - 1) + [model.KIND_INSTANCE, model.KIND_NEW_SYMBOL],
+           "the first page is new rectangles, with the dot before the last")
+    expect(all(entry["candidates"] == 0 for entry in log[:-2] + log[-1:]), "no candidates on the first page")
+    expect(log[-2]["best"] == (0, 0, 0), "the dot matches symbol 0")
+    expect(log[-1]["number"] == model.SYMBOLS - 1 and log[-1]["left"] == 2 + sum(range(3, 34)) + 3,
+           "the widest rectangle of the last band is symbol 511")
+    expect(c.full and c.next_symbol == 0 and c.flags == model.FLAG_PAGE | model.FLAG_FULL, "dictionary full")
+    case.end_warmup()
+
+    # the second page wraps the numbering once more
+    log = case.page(rectangles(range(17, 33)))
+    expect(kinds(log) == [model.KIND_NEW_SYMBOL] * model.SYMBOLS, "every rectangle of the second page is new")
+    expect(all(entry["candidates"] == 0 for entry in log), "no candidates on the second page")
+    expect(c.next_symbol == 0 and c.dictionary == 1 << 9, "numbering wrapped twice")
+    return case
+
+
 CASE_BUILDERS = [case_workload, case_strip, case_pages, case_capacity, case_rotation, case_bypass,
-                 case_saturation, case_limits, case_screen]
+                 case_saturation, case_limits, case_screen, case_fill]
 
 
 def main():

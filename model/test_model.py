@@ -123,6 +123,63 @@ def test_merge_and_slots():
           kinds[1] == model.KIND_GENERIC and classifier.log[1]["cause"] == 0)
 
 
+def block_page(classifier, size):
+    image = np.zeros((classifier.height, 32), dtype=np.uint8)
+    image[0:size, 0:size] = 1
+    classifier.raster(model.raster_beats(image, classifier.width))
+
+
+def test_registers():
+    print("register view: ID, ERROR and FULL")
+    check("ID of metal revision 1", model.ID_VALUE == 0x4A420101)
+
+    # every flag of bits 4:1 raises ERROR, PAGE and FULL do not
+    classifier = model.Classifier()
+    for flag in (model.FLAG_DROP, model.FLAG_FRAME, model.FLAG_OVERFLOW, model.FLAG_SPILL):
+        classifier.flags = flag
+        check(f"ERROR from flag 0x{flag:02x}", classifier.error and classifier.irq_status == 4)
+    classifier.flags = model.FLAG_PAGE | model.FLAG_FULL
+    check("no ERROR from PAGE and FULL", not classifier.error and classifier.irq_status == 2)
+
+    # a spill through the raster, and ERROR gone once SPILL is cleared
+    classifier = model.Classifier()
+    classifier.width = 32
+    classifier.height = 4
+    image = np.zeros((4, 1024), dtype=np.uint8)
+    image[0:3, 0:1024:8] = 1
+    classifier.raster(model.raster_beats(image))
+    check("65th component spills", classifier.flags == model.FLAG_PAGE | model.FLAG_SPILL and classifier.error)
+    classifier.write_flags(model.FLAG_SPILL)
+    check("ERROR follows SPILL", classifier.flags == model.FLAG_PAGE and not classifier.error)
+
+    # FULL at symbol 511, kept by writes to other bits, cleared by its own
+    classifier = model.Classifier()
+    classifier.width = 1
+    classifier.height = 4
+    classifier.tolerance = model.pack_tolerance(0, 0, 0)
+    classifier.next_symbol = model.SYMBOLS - 2
+    block_page(classifier, 1)
+    check("FULL clear before symbol 511", not classifier.flags & model.FLAG_FULL and classifier.dictionary == 511)
+    block_page(classifier, 2)
+    check("FULL set with DICTIONARY.full", classifier.flags == model.FLAG_PAGE | model.FLAG_FULL
+          and classifier.dictionary == 1 << 9)
+    classifier.write_flags(0x1F)
+    check("writes of 1 to bits 4:0 keep FULL", classifier.flags == model.FLAG_FULL)
+    classifier.write_flags(0)
+    check("a write of 0 keeps FULL", classifier.flags == model.FLAG_FULL)
+    classifier.flags |= model.FLAG_PAGE
+    classifier.write_flags(model.FLAG_FULL)
+    check("a write of 1 to bit 5 clears FULL alone", classifier.flags == model.FLAG_PAGE)
+
+    # the numbering passes symbol 511 again without setting FULL
+    classifier.next_symbol = model.SYMBOLS - 1
+    block_page(classifier, 3)
+    check("FULL set once after each reset", not classifier.flags & model.FLAG_FULL
+          and classifier.dictionary == 1 << 9 and classifier.new_symbols == 3)
+    classifier.reset()
+    check("reset clears FULL", classifier.flags == 0 and classifier.dictionary == 0)
+
+
 def read_hex(path):
     with open(path) as source:
         return [int(line, 16) for line in source if line.strip() and not line.startswith("//")]
@@ -158,6 +215,7 @@ def main():
     test_closing_order()
     test_frames()
     test_merge_and_slots()
+    test_registers()
     test_cases()
     if failures:
         print(f"{len(failures)} check(s) failed: {', '.join(failures)}")

@@ -24,7 +24,7 @@ module jbig2_cls_tb;
   localparam logic [11:0] REG_PERF_CYCLES     = 12'h044;
   localparam logic [11:0] REG_DICTIONARY      = 12'h048;
 
-  localparam logic [31:0] ID_VALUE        = 32'h4A42_0100;
+  localparam logic [31:0] ID_VALUE        = 32'h4A42_0101;
   localparam logic [31:0] WIDTH_RESET     = 32'd32;
   localparam logic [31:0] HEIGHT_RESET    = 32'd64;
   localparam logic [31:0] TOLERANCE_RESET = (32'd2 << 16) | (32'd8 << 10) | 32'd64;
@@ -37,6 +37,9 @@ module jbig2_cls_tb;
   localparam int FLAG_FRAME    = 2;
   localparam int FLAG_OVERFLOW = 3;
   localparam int FLAG_SPILL    = 4;
+  localparam int FLAG_FULL     = 5;
+
+  localparam int LAST_SYMBOL = 511;
 
   localparam int MAX_BEATS = 40000;
   localparam int MAX_WORDS = 20000;
@@ -289,6 +292,8 @@ module jbig2_cls_tb;
   bit read_outstanding = 1'b0;
   longint unsigned write_accept_cycle;
   longint unsigned read_accept_cycle;
+  longint unsigned write_accept_clk;
+  longint unsigned read_accept_clk;
 
   // The channels run in their own processes, so each call in a test stays small
   bit          write_go = 1'b0;
@@ -327,6 +332,7 @@ module jbig2_cls_tb;
       @(axil_point);
     end
     write_accept_cycle = axil_count;
+    write_accept_clk = clk_count;
     write_outstanding = 1'b1;
 
     @(axil_point);
@@ -364,6 +370,7 @@ module jbig2_cls_tb;
       @(axil_point);
     end
     read_accept_cycle = axil_count;
+    read_accept_clk = clk_count;
     read_outstanding = 1'b1;
 
     @(axil_point);
@@ -633,6 +640,21 @@ module jbig2_cls_tb;
       if (++stalled > STALL_LIMIT) fail($sformatf("captured %0d of %0d words", capture_count, count));
     end
   endtask
+
+  // Clock cycle in which the header of the new-symbol record of one symbol number leaves
+  int watched_symbol = -1;
+  longint unsigned watched_cycle = 0;
+  bit record_start = 1'b1;
+
+  always @(posedge clk) begin
+    if (core_reset_window) begin
+      record_start <= 1'b1;
+    end else if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
+      if (record_start && m_axis_tuser == 2'd2 && int'(m_axis_tdata[43:35]) == watched_symbol)
+        watched_cycle <= clk_count;
+      record_start <= m_axis_tlast;
+    end
+  end
 
   // Record back-pressure
   int ready_percent = 100;
@@ -1213,12 +1235,18 @@ module jbig2_cls_tb;
   endtask
 
   task automatic test_capacity();
+    longint unsigned last_rise;
+
     power_up();
+    last_rise = irq_rise_cycle;
     run_case("capacity");
+    spill_error(last_rise);
     core_reset();
     wait_core_ready();
     check_core_registers_zero("core registers after rst_n");
     note("capacity again with slow raster and record back-pressure");
+    axil_write(REG_IRQ_ENABLE, 32'h4);
+    last_rise = irq_rise_cycle;
     gap_percent = 60;
     gap_max = 12;
     ready_percent = 35;
@@ -1227,11 +1255,95 @@ module jbig2_cls_tb;
     gap_percent = 0;
     ready_percent = 100;
     axil_random = 1'b0;
+    if (irq_rise_cycle == last_rise || irq !== 1'b1) fail("no irq from the spill with IRQ_ENABLE bit 2 set");
+    read_expect(REG_IRQ_STATUS, 32'h6, "IRQ_STATUS after the spill with ERROR enabled");
+    axil_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // SPILL alone holds IRQ_STATUS.ERROR, which reaches irq only through IRQ_ENABLE bit 2
+  task automatic spill_error(input longint unsigned last_rise);
+    note("ERROR from a spill");
+    if (irq_rise_cycle != last_rise || irq !== 1'b0) fail("irq rose from the spill with IRQ_ENABLE 0");
+    read_expect(REG_IRQ_STATUS, 32'h6, "IRQ_STATUS after a page with a spill");
+    axil_write(REG_FLAGS, 32'h1 << FLAG_PAGE);
+    read_expect(REG_FLAGS, 32'h1 << FLAG_SPILL, "FLAGS with PAGE cleared after a spill");
+    axil_write(REG_IRQ_ENABLE, 32'h3);
+    repeat (2) @(posedge axil_clk);
+    read_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS with SPILL alone");
+    if (irq !== 1'b0) fail("irq high from SPILL with IRQ_ENABLE bit 2 clear");
+    axil_write(REG_IRQ_ENABLE, 32'h4);
+    repeat (2) @(posedge axil_clk);
+    if (irq !== 1'b1) fail("irq low from SPILL with IRQ_ENABLE bit 2 set");
+    read_expect(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS with SPILL alone and ERROR enabled");
+
+    // ERROR follows the flag, so clearing SPILL drops irq
+    axil_write(REG_FLAGS, 32'h1 << FLAG_SPILL);
+    repeat (2) @(posedge axil_clk);
+    if (irq !== 1'b0) fail("irq high after SPILL cleared");
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after SPILL cleared");
+    read_expect(REG_FLAGS, 32'h0, "FLAGS after SPILL cleared");
+    axil_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
   task automatic test_plain_case(input string name);
     power_up();
     run_case(name);
+  endtask
+
+  // The bypass case fills the dictionary, so FLAGS.FULL is set at its end
+  task automatic test_bypass();
+    longint full_seen;
+    longint unsigned words_at;
+
+    power_up();
+    load_case("bypass");
+    fork
+      run_loaded_case();
+
+      // Hold the records back with the last three words of symbol 510 queued, so that symbol 511 waits for packer
+      // room after its decision; FULL must stay 0 until DICTIONARY.full rises with the record
+      begin
+        watched_symbol = LAST_SYMBOL - 1;
+        watched_cycle = 0;
+        wait (watched_cycle != 0);
+        words_at = words_seen;
+        wait (words_seen >= words_at + 12);
+        note("records held back after the bitmap of symbol 510");
+        ready_hold = 1'b1;
+        fork
+          begin
+            repeat (1000) @(posedge clk);
+            ready_hold = 1'b0;
+          end
+          poll_full(0, full_seen);
+        join
+      end
+    join
+
+    note("FLAGS.FULL against writes that must leave it set");
+    read_expect(REG_FLAGS, 32'h21, "FLAGS after the dictionary filled");
+    axil_write(REG_FLAGS, 32'h0);
+    read_expect(REG_FLAGS, 32'h21, "FLAGS after a write of 0");
+    axil_write(REG_FLAGS, 32'h1 << FLAG_FULL, 4'b1110);
+    read_expect(REG_FLAGS, 32'h21, "FLAGS after a write of FULL with byte 0 masked");
+    axil_write(REG_IRQ_STATUS, 32'h1 << FLAG_FULL);
+    axil_write(12'h02C, 32'hFFFF_FFFF);
+    read_expect(REG_FLAGS, 32'h21, "FLAGS after writes of bit 5 to IRQ_STATUS and to an unmapped address");
+    axil_write(REG_FLAGS, ~(32'h1 << FLAG_FULL));
+    read_expect(REG_FLAGS, 32'h20, "FLAGS after a write of 1 to every bit but FULL");
+
+    // FULL is no interrupt cause
+    axil_write(REG_IRQ_ENABLE, 32'h7);
+    repeat (2) @(posedge axil_clk);
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS with FULL alone");
+    if (irq !== 1'b0) fail("irq high with FULL alone");
+    axil_write(REG_IRQ_ENABLE, 32'h0);
+
+    note("power cycle with FLAGS.FULL set");
+    power_down();
+    check_core_registers_zero("core registers while off after the dictionary filled");
+    power_up();
+    check_core_registers_zero("core registers after a power cycle");
   endtask
 
   task automatic hold_first_beat();
@@ -1556,7 +1668,7 @@ module jbig2_cls_tb;
     // IRQ_STATUS follows FLAGS and irq follows IRQ_ENABLE
     for (int bit_index = 0; bit_index < 5; bit_index++) begin
       axil_read(REG_IRQ_STATUS, value);
-      if (value !== {29'd0, |flags[3:1], flags[0], 1'b0})
+      if (value !== {29'd0, |flags[4:1], flags[0], 1'b0})
         fail($sformatf("IRQ_STATUS 0x%08h with FLAGS 0x%02h", value, flags));
       for (int enable = 1; enable < 8; enable = enable << 1) begin
         axil_write(REG_IRQ_ENABLE, enable);
@@ -1997,6 +2109,7 @@ module jbig2_cls_tb;
     ack_delay_min = 3;
     ack_delay_max = 3;
     power_cause_meets_clear();
+    full_meets_clear();
   endtask
 
   // Time a W1C of IRQ_STATUS.POWER against the ON event, both measured through irq
@@ -2050,6 +2163,199 @@ module jbig2_cls_tb;
     if (!met) fail("the W1C never met the ON event");
     clear_power_cause();
     axil_write(REG_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // Poll FLAGS and DICTIONARY in turn until both show the dictionary full, and check that FULL rose with
+  // DICTIONARY.full as far as the polls tell. Times are clk cycles after origin, and full_seen is the first poll of
+  // either that found the dictionary full.
+  task automatic poll_full(input longint unsigned origin, output longint full_seen);
+    logic [31:0] value;
+    longint unsigned started;
+    longint cycle;
+    longint flags_clear_last;
+    longint full_clear_last;
+    longint set_first;
+    longint full_set_first;
+
+    started = clk_count;
+    flags_clear_last = -1;
+    full_clear_last = -1;
+    set_first = -1;
+    full_set_first = -1;
+    while (set_first < 0 || full_set_first < 0) begin
+      axil_read(REG_FLAGS, value);
+      cycle = longint'(read_accept_clk - origin);
+      if ((value & ~32'h21) != 0) fail($sformatf("FLAGS 0x%08h while the dictionary fills", value));
+      if (value[FLAG_FULL] && set_first < 0) set_first = cycle;
+      if (!value[FLAG_FULL]) begin
+        if (set_first >= 0) fail("FLAGS.FULL fell without a write");
+        flags_clear_last = cycle;
+      end
+      axil_read(REG_DICTIONARY, value);
+      cycle = longint'(read_accept_clk - origin);
+      if (value[9] && full_set_first < 0) full_set_first = cycle;
+      if (!value[9]) full_clear_last = cycle;
+      if (clk_count - started > 400000) fail("the dictionary did not fill");
+    end
+    note($sformatf("FULL read 0 until %0d and 1 from %0d, DICTIONARY.full 0 until %0d and 1 from %0d", flags_clear_last,
+                   set_first, full_clear_last, full_set_first));
+    if (flags_clear_last < 0 || full_clear_last < 0) fail("FULL or DICTIONARY.full never read 0 before the fill");
+    if (flags_clear_last >= full_set_first || full_clear_last >= set_first)
+      fail("FLAGS.FULL and DICTIONARY.full rose at different times");
+    full_seen = (set_first < full_set_first) ? set_first : full_set_first;
+  endtask
+
+  // FLAGS.FULL on the fill case, whose first page fills the dictionary and whose second wraps the numbering again
+  // Every pass over the first page starts from rst_n, so the core repeats its cycles from the first beat on. Symbol
+  // 511 is the last record of that page, so later passes stop the raster in its blank lines once the record has left.
+  // DICTIONARY and FLAGS.FULL come from the core in the same cycle of a read, so a read of DICTIONARY taken with a
+  // write of 1 to FULL shows whether FULL was set before the write.
+  longint unsigned fill_start;
+  longint unsigned pair_latency;
+  longint fill_header;
+
+  // Reset the core and stop in the given axil_clk phase, the first beat following in the next clk cycle
+  task automatic fill_reset(input bit phase);
+    core_reset();
+    wait_core_ready();
+    check_core_registers_zero("core registers after rst_n");
+    expect_records(warm_words);
+    watched_symbol = LAST_SYMBOL;
+    watched_cycle = 0;
+    do @(clk_point); while (axil_clk !== phase);
+    fill_start = clk_count;
+  endtask
+
+  // Wait for the records of the first page and check when symbol 511 left
+  task automatic fill_finish();
+    longint header;
+
+    wait_words(warm_words);
+    if (watched_cycle <= fill_start) fail("no new-symbol record of symbol 511");
+    header = longint'(watched_cycle - fill_start);
+    if (fill_header < 0) fill_header = header;
+    if (header != fill_header)
+      fail($sformatf("symbol 511 left %0d cycles after the first beat, %0d in the first pass", header, fill_header));
+  endtask
+
+  // Wait at axil_clk edges until a register request made now would be taken in clk cycle target
+  task automatic wait_to_request(input longint unsigned target);
+    @(axil_point);
+    while (clk_count + pair_latency < target) @(axil_point);
+  endtask
+
+  // First pass: FLAGS and DICTIONARY polled in turn, then a write of 1 to FULL and the second page
+  task automatic full_first_fill(output longint full_seen);
+    logic [31:0] value;
+    longint cycle;
+
+    fill_reset(1'b0);
+    fork
+      drive_beats(0, warm_beats);
+      poll_full(fill_start, full_seen);
+    join
+    fill_finish();
+    wait_idle();
+    if (fill_header < full_seen) full_seen = fill_header;
+    read_expect(REG_DICTIONARY, 32'h200, "DICTIONARY after the dictionary filled");
+
+    // Clear FULL with a read of FLAGS taken in the same cycle, which returns the value before the write, and measure
+    // the request latency on the way
+    @(axil_point);
+    cycle = longint'(clk_count);
+    fork
+      axil_write(REG_FLAGS, 32'h1 << FLAG_FULL);
+      axil_read(REG_FLAGS, value);
+    join
+    if (read_accept_clk != write_accept_clk) fail("a read and a write requested together were taken apart");
+    pair_latency = write_accept_clk - longint'(cycle);
+    if (value != 32'h21) fail($sformatf("FLAGS 0x%08h from a read taken with a write of 1 to FULL", value));
+    read_expect(REG_FLAGS, 32'h1, "FLAGS after a write of 1 to FULL");
+
+    note("second page: the numbering passes symbol 511 again with FULL cleared");
+    expect_count = case_words;
+    drive_beats(warm_beats, case_beats - warm_beats);
+    wait_words(case_words);
+    wait_idle();
+    read_expect(REG_DICTIONARY, setup_words[12], "DICTIONARY after the numbering wrapped again");
+    read_expect(REG_FLAGS, 32'h1, "FLAGS after the numbering wrapped again");
+  endtask
+
+  // A write of 1 to FULL and a read of DICTIONARY taken in one cycle, offset clk cycles after the first beat
+  task automatic full_pair_pass(input longint offset, output bit found, output bit kept);
+    logic [31:0] value;
+    longint unsigned target;
+
+    fill_reset(offset[0]);
+    target = fill_start + offset;
+    fork
+      drive_beats(0, warm_beats);
+      begin
+        wait_to_request(target);
+        fork
+          axil_write(REG_FLAGS, 32'h1 << FLAG_FULL);
+          axil_read(REG_DICTIONARY, value);
+        join
+        if (write_accept_clk != target || read_accept_clk != target)
+          fail($sformatf("write taken in clk cycle %0d and read in %0d, wanted %0d", write_accept_clk,
+                         read_accept_clk, target));
+      end
+      begin
+        fill_finish();
+        driver_stop = 1'b1;
+      end
+    join
+    driver_stop = 1'b0;
+    found = value[9];
+    axil_read(REG_FLAGS, value);
+    kept = value[FLAG_FULL];
+    note($sformatf("write of 1 to FULL %0d cycles after the first beat: DICTIONARY.full %0d with it, FULL %0d after",
+                   offset, found, kept));
+
+    // FULL set before the write is cleared, and one set in the cycle in which the clear arrives or later stays
+    if (kept == found)
+      fail($sformatf("FLAGS.FULL %0d after a write of 1 taken with a read of DICTIONARY.full %0d", kept, found));
+    if (value[4:1] != 4'h0) fail($sformatf("FLAGS 0x%08h after a write of 1 to FULL", value));
+  endtask
+
+  task automatic full_meets_clear();
+    longint offset;
+    longint full_seen;
+    longint lowest_set;
+    longint highest_clear;
+    bit found;
+    bit kept;
+    int passes;
+
+    note("FLAGS.FULL on the fill case");
+    load_case("fill");
+    configure_case();
+    fill_header = -1;
+    full_first_fill(full_seen);
+
+    // Walk the write one cycle at a time from the first sign of the fill until the read finds the dictionary full in
+    // one cycle and not in the cycle before, where the write meets the fill
+    offset = full_seen - 1;
+    lowest_set = longint'(1) << 40;
+    highest_clear = -1;
+    passes = 0;
+    while (lowest_set - highest_clear != 1) begin
+      if (++passes > 8) fail("the write did not find the cycle in which the dictionary fills");
+      full_pair_pass(offset, found, kept);
+      if (found) begin
+        if (offset < lowest_set) lowest_set = offset;
+        offset--;
+      end else begin
+        if (offset > highest_clear) highest_clear = offset;
+        offset++;
+      end
+      if (lowest_set <= highest_clear) fail("DICTIONARY.full read 1 before a cycle in which it read 0");
+    end
+    note($sformatf("FULL set with DICTIONARY.full %0d cycles after the first beat, kept by a write that meets it",
+                   lowest_set));
+    core_reset();
+    wait_core_ready();
+    check_core_registers_zero("core registers after rst_n with FULL set");
   endtask
 
   // Dashes before the TOLERANCE write refine symbol 0, the first after it is a new symbol
@@ -2122,7 +2428,7 @@ module jbig2_cls_tb;
       "saturation":   test_saturation();
       "capacity":     test_capacity();
       "rotation":     test_plain_case("rotation");
-      "bypass":       test_plain_case("bypass");
+      "bypass":       test_bypass();
       "power":        test_power();
       "axil_reset":   test_axil_reset();
       "test_mode":    test_test_mode();
