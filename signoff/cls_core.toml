@@ -76,9 +76,3 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "sg13g2_buf_2"
 load_ff = 20
-
-# Reserved register bits
-[[allow]]
-what = "unread_input"
-names = ["cfg_threshold[14]", "cfg_threshold[15]"]
-reason = "bits 15:14 of THRESHOLD are reserved; the port carries bits 29:0 of the register whole"
