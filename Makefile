@@ -36,9 +36,9 @@ mutants:
 	$(SIGNOFF) run signoff/jbig2_cls.toml --only mutants -j 8 --out build/signoff/mutants
 
 # Check constraints of each level on its placed design
-early: build/cls_core/4_place.def build/jbig2_cls/4_place.def
-	$(SIGNOFF) run signoff/cls_core.toml --early build/cls_core/4_place.def -j 4 --out build/signoff/cls_core.early
-	$(SIGNOFF) run signoff/jbig2_cls.toml --early build/jbig2_cls/4_place.def -j 4 --out build/signoff/jbig2_cls.early
+early: build/base/cls_core/4_place.def build/base/jbig2_cls/4_place.def
+	$(SIGNOFF) run signoff/cls_core.toml --early build/base/cls_core/4_place.def -j 4 --out build/signoff/cls_core.early
+	$(SIGNOFF) run signoff/jbig2_cls.toml --early build/base/jbig2_cls/4_place.def -j 4 --out build/signoff/jbig2_cls.early
 
 # Hold the placed core to the floorplan and scan targets
 check-floorplan: layout-cls_core layout-jbig2_cls
@@ -48,22 +48,107 @@ check-final: timing-cls_core timing-jbig2_cls
 	$(PYTHON) scripts/check_final.py --level cls_core --reports build/cls_core/reports
 	$(PYTHON) scripts/check_final.py --level jbig2_cls --reports build/jbig2_cls/reports
 
-# Check that every core port passes a clamp
-check-clamps: build/jbig2_cls/synth.v
-	$(PYTHON) scripts/check_clamps.py --netlist build/jbig2_cls/synth.v
+# Check that every core port passes a clamp, in the synthesized and in the final netlist of the top
+CLAMP_NETLISTS ?= build/jbig2_cls/synth.v build/jbig2_cls/final.v
+check-clamps: $(CLAMP_NETLISTS)
+	@for netlist in $(CLAMP_NETLISTS); do $(PYTHON) scripts/check_clamps.py --netlist $$netlist || exit 1; done
+
+# Tie the enable of the first NOR clamp low in a copy of the first netlist, which the check must fail on
+CLAMPS_BROKEN := build/clamps_broken
+check-clamps-broken: $(firstword $(CLAMP_NETLISTS))
+	@rm -rf $(CLAMPS_BROKEN) && mkdir -p $(CLAMPS_BROKEN)
+	@awk -v low="1'b0" '!found && /sg13g2_nor2b_[0-9]+ +\\u_clamp_/ { found = $$2; gsub(/\\/, "", found) } \
+		found && !tied && /\.A\(/ { sub(/\.A\([^)]*\)/, ".A(" low ")"); tied = 1 } { print } \
+		END { print found > "/dev/stderr" }' $< > $(CLAMPS_BROKEN)/netlist.v 2> $(CLAMPS_BROKEN)/clamp.txt
+	@echo "clamp check with the enable of $$(cat $(CLAMPS_BROKEN)/clamp.txt) tied low"
+	@if $(PYTHON) scripts/check_clamps.py --netlist $(CLAMPS_BROKEN)/netlist.v > $(CLAMPS_BROKEN)/check.log 2>&1; then \
+		echo "the clamp check passed a clamp without its enable"; exit 1; fi
+	@grep '^FAIL: ' $(CLAMPS_BROKEN)/check.log | grep -F " $$(cat $(CLAMPS_BROKEN)/clamp.txt) " && \
+		grep -E '^FAIL: 1 of [0-9]+ core port bits' $(CLAMPS_BROKEN)/check.log || \
+		{ cat $(CLAMPS_BROKEN)/check.log; echo "it failed for another cause"; exit 1; }
+	@echo "the clamp check failed on that clamp, as it must"
+
+# Compare each level's final GDS with the base's, layer by layer, where only metal and via layers may differ
+GDS_BASE_ROOT ?= build/base
+GDS_FINAL_ROOT ?= build
+GDS_COMPARE_DIR ?= build/gds_compare
+
+gds-compare: gds-compare-cls_core gds-compare-jbig2_cls
+
+gds-compare-cls_core gds-compare-jbig2_cls: gds-compare-%: $(GDS_BASE_ROOT)/%/final.gds $(GDS_FINAL_ROOT)/%/final.gds
+	$(PYTHON_EXE) scripts/gds_compare.py --top $* --base $(GDS_BASE_ROOT)/$*/final.gds \
+		--final $(GDS_FINAL_ROOT)/$*/final.gds --report $(GDS_COMPARE_DIR)/$*.rpt
+
+# Move the first logic cell of the base core by one site in a copy of its DEF and stream that as the
+# flow does, which the comparison must fail on base layers
+GDS_BROKEN = $(GDS_COMPARE_DIR)/broken
+gds-compare-broken: $(GDS_BASE_ROOT)/cls_core/final.def $(GDS_BASE_ROOT)/cls_core/final.gds
+	@rm -rf $(GDS_BROKEN) && mkdir -p $(GDS_BROKEN)/cls_core/logs
+	@awk '/^UNITS DISTANCE MICRONS/ { site = 0.48 * $$4 } /^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && !moved && $$3 ~ /^sg13g2_/ && $$3 !~ /^sg13g2_(fill|decap|antenna)/ && / PLACED \(/ { \
+			for (field = 1; field <= NF; field++) if ($$field == "PLACED") { $$(field + 2) += site; moved = $$2 } } \
+		{ print } END { print moved > "/dev/stderr" }' $< > $(GDS_BROKEN)/cls_core/final.def 2> $(GDS_BROKEN)/moved.txt
+	@echo "streaming the base core with $$(cat $(GDS_BROKEN)/moved.txt) moved by one site"
+	@$(call merge_gds,$(GDS_BROKEN),cls_core) || { tail -5 $(GDS_BROKEN)/cls_core/logs/merge_gds.log; exit 1; }
+	@echo "comparing it with the base"
+	@if $(PYTHON_EXE) scripts/gds_compare.py --top cls_core --base $(GDS_BASE_ROOT)/cls_core/final.gds \
+		--final $(GDS_BROKEN)/cls_core/final.gds --report $(GDS_BROKEN)/cls_core.rpt > $(GDS_BROKEN)/compare.log 2>&1; then \
+		echo "the comparison passed a moved cell"; exit 1; fi
+	@grep -E '^Result: FAIL, base layers differ: .*(Activ|GatPoly)' $(GDS_BROKEN)/cls_core.rpt || \
+		{ tail -20 $(GDS_BROKEN)/compare.log; echo "it failed for another cause"; exit 1; }
+	@echo "the comparison failed on base layers, as it must"
+
+# Check that the spares of each level's metal change list are on the supply of the logic that they
+# join, and those of the top in the always-on column
+SPARES_ROOT ?= build
+SPARES_DIR ?= build/spares
+SPARE_SUPPLY_cls_core := VDD_CLS
+SPARE_SUPPLY_jbig2_cls := VDD
+SPARE_LEFS_cls_core = $(wildcard $(SRAM_DIR)/lef/RM_IHPSG13_*.lef)
+SPARE_LEFS_jbig2_cls = $(SPARES_ROOT)/cls_core/cls_core.lef
+check_spares = $(PYTHON) scripts/check_spares.py --level $(1) --def $(SPARES_ROOT)/$(1)/final.def --changes $(2) \
+	--settings layout/$(1)/settings.tcl --supply $(SPARE_SUPPLY_$(1)) $(if $(filter jbig2_cls,$(1)),--column) \
+	--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(SPARE_LEFS_$(1)),--lef $(lef)) --report $(3)
+
+check-spares: check-spares-cls_core check-spares-jbig2_cls
+
+check-spares-cls_core check-spares-jbig2_cls: check-spares-%: $(SPARES_ROOT)/%/final.def
+	@$(call check_spares,$*,$(or $(REVISION_CHANGES_$*),layout/$*/eco-2.changes),$(SPARES_DIR)/$*.rpt)
+
+# Put a spare of the top's register group on a core input, past the clamps, and then name a spare
+# that does not exist in a copy of that list: the check must fail on each for that cause alone
+check-spares-broken: $(SPARES_ROOT)/jbig2_cls/final.def
+	@mkdir -p $(SPARES_DIR)
+	@echo "spare check with a register spare on a core input"
+	@if $(call check_spares,jbig2_cls,tests/eco/spare_wrong_supply.changes,$(SPARES_DIR)/wrong_supply.rpt) \
+		> $(SPARES_DIR)/wrong_supply.log 2>&1; then echo "the check passed a spare on the wrong supply"; exit 1; fi
+	@grep -E '^FAIL: spare_regs_0_nor2_1_0: joins u_core \(cls_core\) on VDD_CLS' $(SPARES_DIR)/wrong_supply.log && \
+		test $$(grep -c '^FAIL: ' $(SPARES_DIR)/wrong_supply.log) -eq 1 || \
+		{ cat $(SPARES_DIR)/wrong_supply.log; echo "it failed for another cause"; exit 1; }
+	@sed 's/spare_regs_0_/spare_regs_7_/g' tests/eco/spare_wrong_supply.changes > $(SPARES_DIR)/missing_spare.changes
+	@echo "spare check with a spare that does not exist"
+	@if $(call check_spares,jbig2_cls,$(SPARES_DIR)/missing_spare.changes,$(SPARES_DIR)/missing_spare.rpt) \
+		> $(SPARES_DIR)/missing_spare.log 2>&1; then echo "the check passed a spare that does not exist"; exit 1; fi
+	@grep -E '^FAIL: spare_regs_7_nor2_1_0: no such spare in the DEF' $(SPARES_DIR)/missing_spare.log || \
+		{ cat $(SPARES_DIR)/missing_spare.log; echo "it failed for another cause"; exit 1; }
+	@echo "the spare check failed on both lists, as it must"
+
+.PHONY: check-clamps-broken gds-compare gds-compare-cls_core gds-compare-jbig2_cls gds-compare-broken \
+	check-spares check-spares-cls_core check-spares-jbig2_cls check-spares-broken
 
 # Test command of the project
 # The equivalence check runs in a second make, which then finds the final netlists
 ci:
 	$(MAKE) lint bench sim sim-probe-broken sim-test_mode-broken sim-clock-broken mutants \
-		check-floorplan check-final check-clamps scan-shift
+		check-floorplan check-final check-clamps check-spares scan-shift
 	$(MAKE) equiv early upf-readback upf-readback-broken
 
 # Own checks of the signed-off design, and the broken inputs that each of them must fail on
 OWN_CHECKS := sim check-final check-clamps scan-shift equiv flat-timing upf-readback current-density \
-	handoff handoff-check handoff-timing
+	handoff handoff-check handoff-timing gds-compare check-spares
 BROKEN_CHECKS := sim-probe-broken sim-test_mode-broken sim-clock-broken scan-shift-broken upf-readback-broken \
-	current-density-broken handoff-sdc-broken handoff-check-broken handoff-timing-broken frozen-broken
+	current-density-broken handoff-sdc-broken handoff-check-broken handoff-timing-broken frozen-broken \
+	check-clamps-broken gds-compare-broken check-spares-broken eco-expect-broken
 GATE_LEVEL := power-cycle reset-x power-cycle-broken reset-x-broken
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
@@ -93,24 +178,25 @@ record-cls_core record-jbig2_cls: record-%:
 gate-level:
 	$(MAKE) $(GATE_LEVEL)
 
-# Run the ECO stage of the top on a copy of its routed database with a change list that alters
-# the logic (tests/eco/logic_change.changes), which sign-off's frozen check must fail
+# Run the revision stage of the top on a copy of the base's final database with a change list that
+# resizes one delay cell (tests/eco/base_change.changes), which sign-off's frozen check must fail on
+# the base layers
 FROZEN_BROKEN := build/frozen_broken
-frozen-broken: build/jbig2_cls/6_route.odb build/jbig2_cls/6_route.def $(BLOCK_VIEWS)
-	@rm -rf $(FROZEN_BROKEN) && mkdir -p $(FROZEN_BROKEN)/jbig2_cls $(FROZEN_BROKEN)/cls_core
-	@cp build/jbig2_cls/6_route.odb build/jbig2_cls/6_route.def $(FROZEN_BROKEN)/jbig2_cls/
+frozen-broken: build/base/jbig2_cls/7_final.odb build/cls_core/cls_core.lef $(foreach corner,slow typ fast,build/cls_core/cls_core_$(corner).lib)
+	@rm -rf $(FROZEN_BROKEN) && mkdir -p $(FROZEN_BROKEN)/base/jbig2_cls $(FROZEN_BROKEN)/cls_core
+	@cp build/base/jbig2_cls/7_final.odb $(FROZEN_BROKEN)/base/jbig2_cls/
 	@cp $(BLOCK_VIEWS) $(FROZEN_BROKEN)/cls_core/
-	@$(MAKE) --no-print-directory BUILD_ROOT=$(FROZEN_BROKEN) ECO_CHANGES_jbig2_cls=tests/eco/logic_change.changes \
-		-o $(FROZEN_BROKEN)/jbig2_cls/6_route.odb -o $(FROZEN_BROKEN)/jbig2_cls/6_route.def \
+	@$(MAKE) --no-print-directory BUILD_ROOT=$(FROZEN_BROKEN) REVISION_CHANGES_jbig2_cls=tests/eco/base_change.changes \
+		-o $(FROZEN_BROKEN)/base/jbig2_cls/7_final.odb \
 		$(foreach view,$(BLOCK_VIEWS),-o $(FROZEN_BROKEN)/cls_core/$(notdir $(view))) \
 		$(FROZEN_BROKEN)/jbig2_cls/final.def > $(FROZEN_BROKEN)/layout.log 2>&1
-	@echo "frozen check on a top whose ECO changed its logic"
+	@echo "frozen check on a top whose revision resized a cell"
 	@$(SIGNOFF) run signoff/jbig2_cls.toml --only frozen -D layout=$(FROZEN_BROKEN)/jbig2_cls \
 		--out $(FROZEN_BROKEN)/signoff > $(FROZEN_BROKEN)/signoff.log 2>&1 || true
-	@grep -E '^FAIL +frozen' $(FROZEN_BROKEN)/signoff.log || { cat $(FROZEN_BROKEN)/signoff.log; echo "the frozen check passed a changed logic"; exit 1; }
+	@grep -E '^FAIL +frozen' $(FROZEN_BROKEN)/signoff.log || { cat $(FROZEN_BROKEN)/signoff.log; echo "the frozen check passed a changed cell"; exit 1; }
 	@$(PYTHON) -c "import json, sys; items = json.load(open('$(FROZEN_BROKEN)/signoff/report.json'))['checks']['frozen']['items']; \
 		bad = [i['name'] + ': ' + i['text'] for i in items if i['status'] == 'fail']; print(*bad, sep='\\n'); \
-		sys.exit(0 if bad and all(b.startswith('logic') for b in bad) else 1)" || { echo "it failed for another cause"; exit 1; }
+		sys.exit(0 if bad and all(b.startswith('base_layers') for b in bad) else 1)" || { echo "it failed for another cause"; exit 1; }
 	@echo "the frozen check failed, as it must"
 
 # Check the supply grids' current density at 1.25 times the workload against the kit's 105 C figures
@@ -132,7 +218,7 @@ current-density-broken:
 	@echo "the check failed on its ratios, as it must"
 
 # Reduce the layout pictures for the README
-doc/cls_core_placed.png: build/cls_core/layout.png
+doc/cls_core_placed.png: build/base/cls_core/layout.png
 	convert $< -resize 800x -colors 64 -strip PNG8:$@
 
 doc/cls_core_routed.png: build/cls_core/final.png
@@ -155,3 +241,30 @@ include tools/scan.mk
 include tools/flat.mk
 include tools/handoff.mk
 include tools/gls.mk
+
+# Run the base ECO stage of the top on a copy of its routed database with a change list that
+# expects the wrong cell of _453_ (tests/eco/wrong_expectation.changes), which must stop the stage
+# before it changes the layout
+# It stands below the includes, which set BUILD_ROOT, because its inputs are named from it.
+# ECO_EXPECT_LAYOUT is the folder of the routed top, and the core's views come from beside it.
+ECO_EXPECT_BROKEN := build/eco_expect_broken
+ECO_EXPECT_LAYOUT ?= $(BUILD_ROOT)/base/jbig2_cls
+ECO_EXPECT_CORE ?= $(dir $(ECO_EXPECT_LAYOUT))cls_core
+ECO_EXPECT_VIEWS = $(ECO_EXPECT_CORE)/cls_core.lef $(foreach corner,$(CORNERS),$(ECO_EXPECT_CORE)/cls_core_$(corner).lib)
+eco-expect-broken: $(ECO_EXPECT_LAYOUT)/6_route.odb $(ECO_EXPECT_VIEWS) \
+		layout/jbig2_cls/eco.tcl layout/eco_stage.tcl tests/eco/wrong_expectation.changes
+	@rm -rf $(ECO_EXPECT_BROKEN) && mkdir -p $(ECO_EXPECT_BROKEN)/base/jbig2_cls $(ECO_EXPECT_BROKEN)/base/cls_core
+	@cp $(ECO_EXPECT_LAYOUT)/6_route.odb $(ECO_EXPECT_BROKEN)/base/jbig2_cls/
+	@cp $(ECO_EXPECT_VIEWS) $(ECO_EXPECT_BROKEN)/base/cls_core/
+	@echo "ECO stage of the top with a wrong expectation of _453_"
+	@if $(MAKE) --no-print-directory BUILD_ROOT=$(ECO_EXPECT_BROKEN) BASE_ROOT=$(ECO_EXPECT_BROKEN)/base \
+		ECO_CHANGES_jbig2_cls=tests/eco/wrong_expectation.changes -o $(ECO_EXPECT_BROKEN)/base/jbig2_cls/6_route.odb \
+		$(ECO_EXPECT_BROKEN)/base/jbig2_cls/6_eco.odb > $(ECO_EXPECT_BROKEN)/layout.log 2>&1; then \
+		echo "the ECO stage passed a wrong expectation"; exit 1; fi
+	@grep -E 'wrong_expectation\.changes:[0-9]+: expected _453_ cell sg13g2_mux2_1, found sg13g2_mux2_2' \
+		$(ECO_EXPECT_BROKEN)/base/jbig2_cls/logs/6_eco.log || { tail -20 $(ECO_EXPECT_BROKEN)/layout.log; echo "it failed for another cause"; exit 1; }
+	@! grep -E '^ECO line' $(ECO_EXPECT_BROKEN)/base/jbig2_cls/logs/6_eco.log || { echo "it changed the layout before it stopped"; exit 1; }
+	@test ! -e $(ECO_EXPECT_BROKEN)/base/jbig2_cls/6_eco.odb || { echo "it saved a database"; exit 1; }
+	@echo "the ECO stage stopped on the wrong expectation, as it must"
+
+.PHONY: eco-expect-broken

@@ -215,42 +215,76 @@ Each level has an ECO stage after routing (``layout/LEVEL/eco.tcl``, ``make
 eco-LEVEL``, database ``6_eco``) that applies the change list
 ``layout/LEVEL/eco.changes`` to the routed database ``6_route`` and hands the
 result to the finishing stage, which fills the rows and writes the final DEF,
-netlist and GDS. ``layout/eco_stage.tcl`` describes the commands. Sign-off's
-frozen check compares the final layout with ``6_route.def``. For release 1.1
-the lists hold timing changes only and the check keeps ports, logic, pins, pin
-order and outline.
+netlist and GDS. ``layout/eco_stage.tcl`` describes the commands. Release 1.1
+made its hold and removal fixes there.
 
-A functional fix after tape-out goes through the spare cells (Specification,
-Spare cells) and touches metal and vias alone:
+A functional change after tape-out goes through the spare cells (Specification,
+Spare cells) and touches metal and vias alone. Release 1.2 is such a change, and
+the build keeps both layouts:
 
-1. Change the RTL and synthesize it again. ``build/LEVEL/synth.v`` is then the
-   new netlist, which sign-off's equivalence check compares with the final one.
+- The base, release 1.1's layout, is synthesized from the RTL at ``REVISION``
+  0, which writes release 1.1's netlists byte for byte, and laid out with
+  release 1.1's scripts and timing change lists into ``build/base/LEVEL``
+  (``make base-LEVEL``). Its final DEF and netlist equal those of a build of
+  release 1.1's commit byte for byte.
+- The revision stage (``layout/LEVEL/revision.tcl``, ``make revision-LEVEL``)
+  opens a copy of the base's final database, fill included, and applies the
+  metal-only change list ``layout/LEVEL/eco-2.changes``. The final files in
+  ``build/LEVEL`` come from its result.
+
+To write such a change list:
+
+1. Change the RTL behind a new value of ``REVISION`` and synthesize it again.
+   ``build/LEVEL/synth.v`` is then the new netlist, which sign-off's equivalence
+   check compares with the final one.
 2. Find the spares near the change by name and kind, for example
-   ``spare_labeler_*_nand2_1_*`` in ``build/LEVEL/6_route.def``, or
-   ``[ord::get_db_block] findInst`` in a session of the router; each group's
-   kits are listed in ``build/LEVEL/reports/spares.rpt`` with their clock net.
-   Prefer spares whose tie and neighbours are close to the nets to change.
-3. Write the change list with ``metal_only`` first, then ``net`` for each new
-   net and ``connect INSTANCE/PIN NET`` for each pin to move: a spare's inputs
-   off its tie onto the logic's nets, its output onto a new net, and the loads
-   to be changed onto that net. A spare flop is already on its domain's clock
-   tree; connect its ``RESET_B`` to the domain's reset net and its ``D``. The
-   stage refuses any line that changes a cell, repairs nothing, legalizes
-   nothing, reroutes only the nets of the touched pins, and stops if a cell was
-   added, resized or moved or if an antenna would need a diode.
-4. Only Metal1 to TopMetal1 and their vias change; the base layers (wells,
-   diffusion, poly, contacts) and TopMetal2, which belongs to the chip, stay as
-   they are. Fill cells return in the same places because no cell moves.
-5. In ``signoff/LEVEL.toml`` set ``[frozen] start`` to the final DEF of the
-   release that was taped out, which holds its fill, and ``keep`` to
-   ``["ports", "base_layers", "placement", "pins", "pin_order", "outline"]``:
-   logic is meant to change, the masks below Metal1 are not. Sign-off's
-   equiv check then proves the final netlist equal to the resynthesized RTL
-   register by register, its rtl check compares it with the RTL, and ``make
-   equiv`` repeats the proof with the project's own job against the new RTL.
-6. Run ``make signoff``, as for any release.
+   ``spare_labeler_*_nand2_1_*`` in ``build/base/LEVEL/final.def``; each
+   group's kits are listed in ``build/base/LEVEL/reports/spares.rpt`` with their
+   clock net. Prefer spares whose tie and neighbours are close to the nets to
+   change, and a kit of another group where it stands nearer.
+3. Write the change list with ``metal_only`` first. Give an ``expect`` line for
+   every instance that the list names (its cell) and every existing net (its
+   driver, and its loads where the count matters), then ``net`` for each new net
+   and ``connect INSTANCE/PIN NET`` for each pin to move. The stage checks every
+   expectation before it changes anything and stops on the first that fails, so
+   a list cannot land on another object after a rebuild that numbered the cells
+   differently. A spare flop is already on its domain's clock tree; connect its
+   ``RESET_B`` to a reset net of the logic it joins, with room under the fanout
+   limit of 8.
+4. The stage refuses any line that changes a cell, repairs nothing and
+   legalizes nothing, reroutes only the nets whose pins moved, and stops if a
+   cell was added, resized or moved or if an antenna would need a diode. Its new
+   guides stay off TopMetal1. The router may move neighbouring wires as well.
+5. Check hold at the block's ports: the port budgets hold inputs from the mean
+   clock arrival, and a spare joined straight to a port has no delay cell in
+   front of it. Spare buffers and gates in series give the delay.
+6. Sign-off's frozen check starts from the base's final DEF and keeps ports,
+   base layers, pins, pin order and outline. ``make gds-compare`` compares the
+   two final GDS files layer by layer and fails on any base layer, and ``make
+   check-spares`` checks the supply of every spare used.
+7. Run ``make signoff``, as for any release.
 
-``make frozen-broken`` runs such a change on a copy of the top: it puts a
-spare NOR beside the register block in place of a NAND with ``metal_only``
-set, and sign-off's frozen check, which keeps logic in release 1.1, must fail
-on that one change.
+``make frozen-broken`` runs the revision stage on a copy of the top with a list
+that resizes one delay cell, and the frozen check must fail on the base layers.
+``make eco-expect-broken`` runs the ECO stage with a wrong expectation, which
+must stop it before any change.
+
+Release 1.2 for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 replaces the metal and via masks of both levels and keeps every
+other mask of release 1.1. The changed masks are listed in
+``runs/eco-2.rst`` from a comparison of the two final GDS files. Pins, pin
+order, outline, supply taps and the LEF abstract's pins are those of release
+1.1. Every Liberty arc keeps its pins and its kind. The delays of release 1.2's
+views were written again from the revised layout.
+
+========================== ======================================================
+Register                   Change
+========================== ======================================================
+``ID``                     reads 0x4A420101
+``IRQ_STATUS.ERROR``       also set by ``FLAGS.SPILL``
+``FLAGS`` bit 5 ``FULL``   new, write 1 to clear, no interrupt
+========================== ======================================================
+
+Software tells the releases apart by bits 7:0 of ``ID``.

@@ -15,6 +15,8 @@ UNCLAMPED_INPUTS = {
 
 PASS_THROUGH = re.compile(r"sg13g2_(buf|dlygate)\w*")
 IGNORED = re.compile(r"sg13g2_(antennanp|fill|decap)\w*")
+SPARE_CLAMP = re.compile(r"sg13g2_nor2_\d+")
+INVERTER = re.compile(r"sg13g2_inv_\d+")
 
 
 def liberty_outputs(paths):
@@ -92,6 +94,9 @@ def main():
     outputs = liberty_outputs(libraries)
 
     # Read the netlist and the core's port directions
+    for path in (arguments.netlist, arguments.core_rtl):
+        if not os.path.isfile(path):
+            sys.exit(f"FAIL: {path} not found")
     print(f"Reading {arguments.netlist}")
     cells, assigns = parse_netlist(arguments.netlist, arguments.top)
     directions = core_ports(arguments.core_rtl)
@@ -135,12 +140,34 @@ def main():
             frontier = following
         return found
 
+    def enabled(nets):
+        return any("iso_enable" in found for net in nets for found in fan_in_names(net, 12))
+
+    def inverted(nets):
+        if len(nets) != 1:
+            return False
+        item = nets[0]
+        while item in drivers and PASS_THROUGH.fullmatch(drivers[item][0]):
+            kind, name, pins = drivers[item]
+            item = [n for pin, ns in pins.items() if pin not in outputs[kind] for n in ns][0]
+        if item not in drivers:
+            return False
+        kind, name, pins = drivers[item]
+        return INVERTER.fullmatch(kind) is not None or pins.get("Q_N") == [item]
+
     def is_clamp(cell, net):
         kind, name, pins = cell
-        if not name.startswith("u_clamp_"):
-            return False
-        others = [item for pin, nets in pins.items() if pin not in outputs[kind] for item in nets if item != net]
-        return any("iso_enable" in found for other in others for found in fan_in_names(other, 12))
+        if name.startswith("u_clamp_"):
+            return enabled([item for pin, nets in pins.items() if pin not in outputs[kind] for item in nets if item != net])
+
+        # A spare clamp is a NOR of the enable and the inverted signal, from an inverter or a flop's
+        # Q_N, which gives signal AND NOT enable
+        if name.startswith("spare_clamps_") and SPARE_CLAMP.fullmatch(kind):
+            inputs = [nets for pin, nets in pins.items() if pin not in outputs[kind]]
+            if len(inputs) != 2:
+                return False
+            return any(enabled(inputs[first]) and inverted(inputs[1 - first]) for first in (0, 1))
+        return False
 
     failures = []
     checked = 0
