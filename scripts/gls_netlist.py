@@ -5,6 +5,7 @@ import argparse
 import re
 import sys
 
+COMMENT = re.compile(r"\\\S+|/\*.*?\*/|//[^\n]*", re.S)
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 DECLARATIONS = ("input", "output", "inout", "wire")
 SEQUENTIAL_PRIMITIVES = re.compile(r"\bihp_(dff|latch)\w*\s*\(\s*\w+\s*,\s*notifier\b")
@@ -12,6 +13,7 @@ FLOP_PRIMITIVE = re.compile(r"\bihp_dff\w*\s*\(")
 MEMORY_WRAPPER = "SRAM_1P_behavioral_bm_bist"
 SRAM_SCOPE = "i_" + MEMORY_WRAPPER
 CLAMP_INSTANCE = re.compile(r"u_clamp_\w+\.")
+SPARE_INSTANCE = "spare_"
 REGISTER_NAME = re.compile(r"\$_S?DFFE?_[PN]([PN][01])?[PN]?_$")
 
 
@@ -107,6 +109,11 @@ def read_models(paths):
 def tokens(path):
     with open(path) as handle:
         text = handle.read()
+
+    # Blank out comments, keeping their line breaks so that line numbers hold
+    # Escaped names are matched first and kept, so that a slash in one is not taken for a comment.
+    text = COMMENT.sub(lambda match: match.group(0) if match.group(0).startswith("\\")
+                       else "\n" * match.group(0).count("\n"), text)
     line = 1
     position = 0
     for match in TOKEN.finditer(text):
@@ -369,6 +376,18 @@ def state_flops(module, models):
     return kept, len(all_flops) - len(kept)
 
 
+def report_spare_flops(level, kept, held):
+    """Print the spare flops whose reset is connected, which a metal revision has put to use."""
+    used = [instance for instance in kept if instance.text().startswith(SPARE_INSTANCE)]
+    for instance in used:
+        reset = instance.pins.get("RESET_B")
+        net = reset[0].text() if reset else "no reset pin"
+        print(f"gls_netlist: {level} spare flop {instance.text()} ({instance.cell}) has its reset on {net}, "
+              f"so it starts unknown")
+    print(f"gls_netlist: {level}: {len(used)} spare flops with their reset connected, "
+          f"{held} flops held in reset by a tie left out")
+
+
 def memories(module, models):
     return [instance for instance in module.instances
             if models.get(instance.cell, {}).get("memory")]
@@ -441,6 +460,8 @@ def write_lists(args):
     # Flops whose reset is tied asserted (the spare flops) hold no state and are left out
     top_flops, top_held = state_flops(top, models)
     core_flops, core_held = state_flops(core, models)
+    report_spare_flops("core", core_flops, core_held)
+    report_spare_flops("top", top_flops, top_held)
     vector(lines, "top_flops", [f"dut.{instance.reference()}.Q" for instance in top_flops],
            [instance.text() for instance in top_flops])
     unknown_checks = [f"if ($isunknown({core_scope}.{instance.reference()}.Q)) unknown++;" for instance in core_flops]

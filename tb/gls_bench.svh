@@ -24,8 +24,13 @@
   localparam logic [11:0] REG_PERF_CYCLES     = 12'h044;
   localparam logic [11:0] REG_DICTIONARY      = 12'h048;
 
-  localparam logic [31:0] ID_VALUE = 32'h4A42_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4A42_0101;
   localparam logic [31:0] STATUS_ON_IDLE = 32'h16;
+  localparam logic [31:0] FLAG_PAGE = 32'h01;
+  localparam logic [31:0] FLAG_SPILL = 32'h10;
+  localparam logic [31:0] FLAG_FULL = 32'h20;
+  localparam logic [31:0] IRQ_PAGE = 32'h2;
+  localparam logic [31:0] IRQ_ERROR = 32'h4;
   localparam logic [11:0] CORE_REGISTERS [8] = '{REG_FLAGS, REG_COMPONENTS, REG_MATCHES, REG_REFINEMENTS,
                                                   REG_NEW_SYMBOLS, REG_GENERIC_REGIONS, REG_PERF_CYCLES,
                                                   REG_DICTIONARY};
@@ -126,7 +131,7 @@
     note($sformatf("%s: no errors", step));
   endtask
 
-  longint unsigned watchdog_cycles = 100000;
+  longint unsigned watchdog_cycles = WATCHDOG_CYCLES;
 
   initial begin
     void'($value$plusargs("watchdog=%d", watchdog_cycles));

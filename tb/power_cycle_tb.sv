@@ -8,6 +8,7 @@ module power_cycle_tb;
   localparam int STALL_LIMIT = 200000;
   localparam int MAX_BEATS = 40000;
   localparam int MAX_WORDS = 20000;
+  localparam longint WATCHDOG_CYCLES = 150000;
 
   `include "gls_bench.svh"
 
@@ -74,6 +75,7 @@ module power_cycle_tb;
   int clamped_samples = 0;
   int off_samples = 0;
   int core_clock_edges = 0;
+  bit irq_allowed = 1'b0;
   logic [TOP_FLOPS_BITS-1:0] flops_known = '0;
 
   task automatic sample_checks();
@@ -89,6 +91,7 @@ module power_cycle_tb;
                             top_outputs[bit_index]));
     end
     check_control_outputs("");
+    if (irq === 1'b1 && !irq_allowed) error("irq high without an enabled cause");
     if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tuser, m_axis_tlast, m_axis_tdata}))
       error("record word unknown while m_axis_tvalid is high");
 
@@ -225,7 +228,7 @@ module power_cycle_tb;
     read_expect(REG_CONFIG, 32'd16, "CONFIG while off");
     read_expect(REG_STATUS, 32'h0, "STATUS while off");
     foreach (CORE_REGISTERS[index]) read_expect(CORE_REGISTERS[index], 32'h0, "core register while off");
-    axil_write(REG_FLAGS, 32'h1F);
+    axil_write(REG_FLAGS, 32'h3F);
     axil_write(REG_CONTROL, 32'h2);
     read_expect(REG_FLAGS, 32'h0, "FLAGS written while off");
     axil_write(REG_IRQ_ENABLE, 32'h7);
@@ -272,64 +275,138 @@ module power_cycle_tb;
     read_expect(REG_FLAGS, 32'h1, "FLAGS after the short strip");
   endtask
 
-  // Load and send the dense strip of the reference model
-  logic [31:0] setup_words [0:16];
-  logic [33:0] raster [0:MAX_BEATS-1];
-  logic [66:0] strip_words [0:MAX_WORDS-1];
+  // Load and send the pages of the reference model
+  localparam int STRIP = 0;
+  localparam int FILL = 1;
+  localparam int SPILL = 2;
+  localparam string PAGE_NAMES [3] = '{"dense strip", "fill page", "spill page"};
 
-  task automatic load_strip(input string folder);
+  logic [31:0] setup_words [3][0:16];
+  logic [33:0] raster [3][0:MAX_BEATS-1];
+  logic [66:0] page_words [3][0:MAX_WORDS-1];
+  longint unsigned page_cycles [3];
+
+  task automatic load_page(input int page, input string folder);
     int beats;
-    for (int index = 0; index <= 16; index++) setup_words[index] = 'x;
-    for (int index = 0; index < MAX_WORDS; index++) strip_words[index] = 'x;
-    $readmemh({folder, "/setup.hex"}, setup_words);
-    $readmemh({folder, "/raster.hex"}, raster);
-    $readmemh({folder, "/records.hex"}, strip_words);
-    if ($isunknown(setup_words[16])) finish_fail($sformatf("%s/setup.hex is incomplete", folder));
-    beats = int'(setup_words[4]);
-    if (beats < 1 || beats > MAX_BEATS || $isunknown(raster[beats - 1]) || setup_words[14] != 0)
+    for (int index = 0; index <= 16; index++) setup_words[page][index] = 'x;
+    for (int index = 0; index < MAX_WORDS; index++) page_words[page][index] = 'x;
+    $readmemh({folder, "/setup.hex"}, setup_words[page]);
+    $readmemh({folder, "/raster.hex"}, raster[page]);
+    $readmemh({folder, "/records.hex"}, page_words[page]);
+    if ($isunknown(setup_words[page][16])) finish_fail($sformatf("%s/setup.hex is incomplete", folder));
+    beats = int'(setup_words[page][4]);
+    if (beats < 1 || beats > MAX_BEATS || $isunknown(raster[page][beats - 1]) || setup_words[page][14] != 0)
       finish_fail($sformatf("%s/raster.hex does not hold %0d beats without warm-up", folder, beats));
-    if ($isunknown(strip_words[setup_words[5] - 1]))
-      finish_fail($sformatf("%s/records.hex does not hold %0d words", folder, setup_words[5]));
-    note($sformatf("strip %s: %0d beats, %0d record words, %0d components", folder, beats, setup_words[5],
-                   setup_words[6]));
+    if ($isunknown(page_words[page][setup_words[page][5] - 1]))
+      finish_fail($sformatf("%s/records.hex does not hold %0d words", folder, setup_words[page][5]));
+    note($sformatf("%s %s: %0d beats, %0d record words, %0d components", PAGE_NAMES[page], folder, beats,
+                   setup_words[page][5], setup_words[page][6]));
   endtask
 
-  task automatic dense_strip();
-    expect_count = int'(setup_words[5]);
+  task automatic configure(input int page);
+    axil_write(REG_WIDTH, setup_words[page][0]);
+    axil_write(REG_HEIGHT, setup_words[page][1]);
+    axil_write(REG_TOLERANCE, setup_words[page][2]);
+    axil_write(REG_THRESHOLD, setup_words[page][3]);
+  endtask
+
+  task automatic send_page(input int page);
+    string what;
+    longint unsigned start;
+    what = PAGE_NAMES[page];
+    expect_count = int'(setup_words[page][5]);
     expect_index = 0;
-    for (int word = 0; word < expect_count; word++) expected_words[word] = strip_words[word];
-    note("dense strip: raster");
+    for (int word = 0; word < expect_count; word++) expected_words[word] = page_words[page][word];
+    note($sformatf("%s: raster", what));
+    start = clk_count;
     fork
       begin
-        for (int beat = 0; beat < int'(setup_words[4]); beat++) send_beat(raster[beat]);
+        for (int beat = 0; beat < int'(setup_words[page][4]); beat++) send_beat(raster[page][beat]);
         end_beats();
-        note($sformatf("dense strip: %0d beats sent", setup_words[4]));
+        note($sformatf("%s: %0d beats sent", what, setup_words[page][4]));
       end
-      wait_words("dense strip");
+      wait_words(what);
     join
-    wait_status(STATUS_ON_IDLE, "dense strip");
-    read_expect(REG_COMPONENTS, setup_words[6], "COMPONENTS");
-    read_expect(REG_MATCHES, setup_words[7], "MATCHES");
-    read_expect(REG_REFINEMENTS, setup_words[8], "REFINEMENTS");
-    read_expect(REG_NEW_SYMBOLS, setup_words[9], "NEW_SYMBOLS");
-    read_expect(REG_GENERIC_REGIONS, setup_words[10], "GENERIC_REGIONS");
-    read_expect(REG_FLAGS, setup_words[11], "FLAGS");
-    read_expect(REG_DICTIONARY, setup_words[12], "DICTIONARY");
+    page_cycles[page] = clk_count - start;
+    wait_status(STATUS_ON_IDLE, what);
+    note($sformatf("%s: %0d clk cycles from the first beat to the last record word", what, page_cycles[page]));
+    read_expect(REG_COMPONENTS, setup_words[page][6], {"COMPONENTS after the ", what});
+    read_expect(REG_MATCHES, setup_words[page][7], {"MATCHES after the ", what});
+    read_expect(REG_REFINEMENTS, setup_words[page][8], {"REFINEMENTS after the ", what});
+    read_expect(REG_NEW_SYMBOLS, setup_words[page][9], {"NEW_SYMBOLS after the ", what});
+    read_expect(REG_GENERIC_REGIONS, setup_words[page][10], {"GENERIC_REGIONS after the ", what});
+    read_expect(REG_FLAGS, setup_words[page][11], {"FLAGS after the ", what});
+    read_expect(REG_DICTIONARY, setup_words[page][12], {"DICTIONARY after the ", what});
+  endtask
+
+  // Fill the dictionary: FULL is set, raises no interrupt and goes only on a write of 1 to it
+  task automatic fill_page();
+    axil_write(REG_FLAGS, 32'h1F);
+    axil_write(REG_CONTROL, 32'h3);
+    configure(FILL);
+    axil_write(REG_IRQ_ENABLE, IRQ_ERROR);
+    send_page(FILL);
+    read_expect(REG_IRQ_STATUS, IRQ_PAGE, "IRQ_STATUS with FULL set");
+    axil_write(REG_FLAGS, 32'h1F);
+    read_expect(REG_FLAGS, FLAG_FULL, "FLAGS after a write of 1 to bits 4:0");
+    axil_write(REG_FLAGS, FLAG_FULL);
+    read_expect(REG_FLAGS, 32'h0, "FLAGS after a write of 1 to FULL");
+    read_expect(REG_DICTIONARY, 32'h200, "DICTIONARY after FULL was cleared");
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after FULL was cleared");
+  endtask
+
+  // Leave the last dot of a line without a slot: SPILL raises the error interrupt
+  task automatic spill_page();
+    axil_write(REG_CONTROL, 32'h3);
+    configure(SPILL);
+    irq_allowed = 1'b1;
+    send_page(SPILL);
+    read_expect(REG_IRQ_STATUS, IRQ_ERROR | IRQ_PAGE, "IRQ_STATUS after the spill");
+    if (irq !== 1'b1) error($sformatf("irq is %b after the spill with IRQ_ENABLE.ERROR set", irq));
+    axil_write(REG_FLAGS, FLAG_SPILL);
+    read_expect(REG_IRQ_STATUS, IRQ_PAGE, "IRQ_STATUS after SPILL was cleared");
+    irq_allowed = 1'b0;
+    repeat (2) @(posedge axil_clk);
+    settle();
+    if (irq !== 1'b0) error($sformatf("irq is %b after SPILL was cleared", irq));
+    read_expect(REG_FLAGS, FLAG_PAGE, "FLAGS after SPILL was cleared");
+  endtask
+
+  // Pulse rst_n for its minimum length with the core on, FLAGS.PAGE and DICTIONARY.full set
+  task automatic reset_core();
+    note("rst_n asserted with VDD_CLS on");
+    @(clk_point);
+    rst_n = 1'b0;
+    repeat (RESET_CYCLES) @(posedge clk);
+    @(clk_point);
+    rst_n = 1'b1;
+    note("rst_n released");
+    wait_status(STATUS_ON_IDLE, "ON after rst_n");
+    foreach (CORE_REGISTERS[index]) read_expect(CORE_REGISTERS[index], 32'h0, "core register after rst_n");
+    read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after rst_n");
   endtask
 
   // Main sequence
   initial begin
     string folder;
+    string pages;
     int seed;
 
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
     folder = "tests/cases/strip";
+    pages = "tests/gls";
     void'($value$plusargs("strip=%s", folder));
+    void'($value$plusargs("pages=%s", pages));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
-    $display("POWER test: seed %0d, strip %s, clk period %0.4f ns", seed, folder, PERIOD_NS);
-    load_strip(folder);
+    $display("POWER test: seed %0d, strip %s, pages %s, clk period %0.4f ns", seed, folder, pages, PERIOD_NS);
+    load_page(STRIP, folder);
+    load_page(FILL, {pages, "/fill"});
+    load_page(SPILL, {pages, "/spill"});
+    if (setup_words[FILL][11] != (FLAG_FULL | FLAG_PAGE) || setup_words[FILL][12] != 32'h200 ||
+        setup_words[SPILL][11] != (FLAG_SPILL | FLAG_PAGE))
+      finish_fail($sformatf("%s: the pages do not fill the dictionary and spill a slot", pages));
 
     // Hold both resets for their minimum lengths from the start
     fork
@@ -349,7 +426,7 @@ module power_cycle_tb;
     armed = 1'b1;
     note($sformatf("checks armed: %0d output ports while the clamps are set, 9 control outputs, %0d top flops",
                    TOP_OUTPUTS_BITS, TOP_FLOPS_BITS));
-    note($sformatf("checks armed: %0d core inputs and the core clock while VDD_CLS is off, record words",
+    note($sformatf("checks armed: %0d core inputs and the core clock while VDD_CLS is off, record words, irq",
                    CORE_INPUTS_BITS));
     wait_status(32'h0, "OFF after the resets");
     read_expect(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after axil_rst_n");
@@ -366,23 +443,33 @@ module power_cycle_tb;
     if (supply_on || supply_offs != 2) error("OFF while VDD_CLS is on");
 
     // Configure the dense strip while VDD_CLS is off
-    off_period("second OFF", setup_words);
+    off_period("second OFF", setup_words[STRIP]);
     check_errors("second OFF");
 
     // Power up again and send the dense strip
     power_up("second power-up");
     if (!supply_on) error("ON while VDD_CLS is off");
     foreach (CORE_REGISTERS[index]) read_expect(CORE_REGISTERS[index], 32'h0, "core register after power-up");
-    dense_strip();
+    send_page(STRIP);
     check_errors("dense strip");
+
+    // Fill the dictionary, spill a slot and reset the core
+    fill_page();
+    check_errors("fill page");
+    spill_page();
+    check_errors("spill page");
+    reset_core();
+    check_errors("rst_n");
     power_down("last power-down");
     repeat (50) @(posedge axil_clk);
     check_errors("last OFF");
 
     note($sformatf("%0d samples with the clamps set, %0d with VDD_CLS off, %0d core clock edges while off",
                    clamped_samples, off_samples, core_clock_edges));
-    $display("POWER PASS: two power cycles, %0d and %0d record words match, %0d clk cycles",
-             dot_words, expect_count, clk_count);
+    note($sformatf("fill page %0d clk cycles, dense strip %0d, spill page %0d", page_cycles[FILL],
+                   page_cycles[STRIP], page_cycles[SPILL]));
+    $display("POWER PASS: two power cycles, %0d, %0d, %0d and %0d record words match, %0d clk cycles",
+             dot_words, setup_words[STRIP][5], setup_words[FILL][5], setup_words[SPILL][5], clk_count);
     $finish;
   end
 

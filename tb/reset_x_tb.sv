@@ -5,6 +5,7 @@
 module reset_x_tb;
 
   localparam string TAG = "RESET";
+  localparam longint WATCHDOG_CYCLES = 100000;
 
   `include "gls_bench.svh"
 
@@ -92,11 +93,15 @@ module reset_x_tb;
     note($sformatf("%s: %0d top flops and %0d core flops unknown", what, top_unknown, core_unknown));
   endtask
 
-  // Read ID, and FLAGS where the core is powered, at once after a reset
+  // Read ID, FLAGS and IRQ_STATUS at once after a reset
+  // FLAGS.FULL and IRQ_STATUS.ERROR must read 0 whether the core is powered or not.
   task automatic first_accesses(input string what, input bit core_powered);
+    string core;
+    core = core_powered ? "core on" : "core off";
     read_expect(REG_ID, ID_VALUE, $sformatf("ID, first access after %s", what));
-    if (core_powered) read_expect(REG_FLAGS, 32'h0, $sformatf("FLAGS, first core access after %s", what));
-    note($sformatf("%s: first access%s completed", what, core_powered ? "es to ID and FLAGS" : " to ID"));
+    read_expect(REG_FLAGS, 32'h0, $sformatf("FLAGS with the %s after %s", core, what));
+    read_expect(REG_IRQ_STATUS, 32'h0, $sformatf("IRQ_STATUS with the %s after %s", core, what));
+    note($sformatf("%s: ID, then FLAGS and IRQ_STATUS with the %s, read", what, core));
   endtask
 
   // Main sequence
