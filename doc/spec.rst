@@ -702,8 +702,15 @@ that cycle.
 
 The change lists ``layout/cls_core/eco-2.changes`` and
 ``layout/jbig2_cls/eco-2.changes`` name every spare cell used and every net cut
-and joined. The two new core flops are spare ``sg13g2_dfrbp_1`` cells outside the
-scan chains.
+and joined. The three new flops (``FULL`` and its clear-edge flop in the core,
+the clear register at the top) are spare ``sg13g2_dfrbp_1`` cells outside the
+scan chains, so scan can neither load nor unload them. The faults that only
+these flops observe are lost to scan test: the pins of the rise and clear
+logic, the hold delay and the flops themselves, 49 pins in the core and 12 at
+the top, about 120 stuck-at faults. That is about 0.01% of the core's faults
+and 0.25% of the top's, counted from the pins of each level's final netlist.
+Faults of the ``reg_rdata[5]`` multiplexer and of the top's other new gates
+reach scan flops and stay testable. The functional tests cover the new logic.
 
 RTL freeze
 ----------
