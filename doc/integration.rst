@@ -276,8 +276,10 @@ Release 1.2 replaces the metal and via masks of both levels and keeps every
 other mask of release 1.1. The changed masks are listed in
 ``runs/eco-2.rst`` from a comparison of the two final GDS files. Pins, pin
 order, outline, supply taps and the LEF abstract's pins are those of release
-1.1. Every Liberty arc keeps its pins and its kind. The delays of release 1.2's
-views were written again from the revised layout.
+1.1. The top's Liberty views keep every arc of release 1.1, with delays
+written again from the revised layout. The core's views gain setup and hold
+arcs on ``cfg_threshold[14]`` and ``[15]``, which the core now reads; the top
+drives both through clamps. No arc was removed.
 
 ========================== ======================================================
 Register                   Change
