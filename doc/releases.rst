@@ -108,3 +108,95 @@ an empty HOME in 19 minutes.
 
 Release 1.0 carried no spare cells and had no ECO stage: its last timing fixes
 were made inside the clock-tree and routing stages' repair.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit ``0e2bd18``. Its release run, one ``make signoff`` from
+a fresh clone of ``1328512`` (``runs/release-1.1.rst``), gave ``SIGNOFF PASS``
+with ``--release`` and the record compared on ``cls_core`` (run
+``signoff-c5``, 30 checks) and ``jbig2_cls`` (run ``signoff-t4``, 32 checks),
+passed the gate-level simulations and every own check, and saw every broken
+variant fail. The figures, as the README gave them at ``4c2b64e``:
+
+============================================ ====================== ============================== ==========================
+Target                                       Limit                  Result                         Run
+============================================ ====================== ============================== ==========================
+mean cycles per component, dense strip       200 at most            192                            ``signoff-t4`` (goal)
+comparisons per cycle in rounds, saturation  1                      1.00                           ``make sim``
+comparisons per cycle in rounds, workload    1                      0.67 (one bank per lane;       ``make sim``
+                                                                    ``doc/releases.rst``)
+comparisons per cycle, sustained             none set               0.97 saturation, 0.53 workload ``signoff-t4``
+decision loop, last row read to record       12 cycles              met, assertion holds           every bench run
+line and branch coverage                     90%                    98.9%, 98.4%                   ``signoff-t4``
+mutants caught, ``cls_core`` draw            26 of 30, 14 of 20     27 of 30, 18 of 20             ``signoff-c5``
+                                             control
+mutants caught, ``jbig2_cls`` draw           26 of 30, 14 of 20     29 of 30, 17 of 20             ``signoff-t4``
+                                             control
+``cls_core`` cells (synthesized)             98,000 estimate,       105,843                        ``signoff-c5``
+                                             285,000 at most
+``jbig2_cls`` cells (synthesized)            6,000 planned          1,084                          ``signoff-t4``
+spare cells, ``cls_core``                    1 to 2% of cell area   1,884 cells, 26,185 um2, 1.4%  placement, ``spares.rpt``
+                                             (this release)
+spare cells, ``jbig2_cls``                   1 to 2% of cell area   44 cells, 483 um2, 1.9% of the placement, ``spares.rpt``
+                                             (this release)         final cells
+die area of ``jbig2_cls``                    6,673,000 um2 at most  6,626,816 um2 (4,816 x 1,376   ``signoff-t4`` (goal)
+                                                                    um)
+``cls_core`` setup, slow corner              0 or more              +0.125 ns (recovery +0.105 ns) ``signoff-c5``
+``cls_core`` hold and removal, fast corner   0 or more              +0.125 ns                      ``signoff-c5``
+``jbig2_cls`` setup, slow corner             0 or more              +0.734 ns                      ``signoff-t4``
+``jbig2_cls`` hold and removal, fast corner  0 or more              +0.120 ns                      ``signoff-t4``
+flat timing, 3 modes x 2 corners             0 or more              +0.12 ns setup, +0.12 ns hold  ``make flat-timing``
+final layout against the routed one          ports, logic, pins,    kept at both levels            ``signoff-c5``, ``-t4``
+                                             outline kept
+power on the workload (estimate)             none set               196.3 mW                       ``signoff-t4``
+static IR drop, ``cls_core``, worst rail     1.4%                   0.66% (VSS)                    ``signoff-c5``
+static IR drop, ``jbig2_cls``, worst rail    0.2%                   0.024% (VDD)                   ``signoff-t4``
+IR drop of both levels, 1.25 x workload      2% per rail            VDD_CLS 0.62%, VSS 0.85%, VDD  ``signoff-c5`` and ``-t4``
+                                                                    0.03%
+DRC deck of the kit, both levels             clean                  clean                          ``signoff-c5``, ``-t4``
+LVS, both levels                             clean                  clean                          ``signoff-c5``, ``-t4``
+whole sign-off run, ``cls_core``             SIGNOFF PASS           SIGNOFF PASS with              ``signoff-c5``
+                                             release bars           ``--release``, record
+                                                                    compared
+whole sign-off run, ``jbig2_cls``            SIGNOFF PASS, release  SIGNOFF PASS with              ``signoff-t4``
+                                             bars                   ``--release``, record compared
+clamp on every ``cls_core`` port             every port             262 of 262 port bits           ``make check-clamps``
+final netlists proved equal to the RTL       both levels            both levels                    ``make equiv``
+scan shift through all 17 chains             pass                   pass, three seeds              ``make scan-shift``
+four-state power cycle, final netlists       pass                   pass, 1,463 record words match ``make power-cycle``
+no control output unknown after resets       pass                   pass                           ``make reset-x``
+supply current density, 1.25 x workload      kit's limit at 125 C   not claimed: the kit states    ``make current-density``
+                                                                    105 C only; 0.63 of it there
+hand-off SDC timed from the hand-off folder  flow's slack           equal in 12 of 12              ``make handoff-timing``
+hand-off views agree                         agree                  agree                          ``make handoff-check``
+============================================ ====================== ============================== ==========================
+
+Release 1.1's own aims for margin, which are not the specification's, against
+sign-off's figures:
+
+==================================================== ========== ==================== ================
+Aim                                                  Aim        Result               Run
+==================================================== ========== ==================== ================
+``cls_core`` setup, func, slow corner                +0.15 ns   +0.125 ns: missed    ``signoff-c5``
+``cls_core`` hold and removal, fast, func and shift  +0.10 ns   +0.125 ns: met       ``signoff-c5``
+``jbig2_cls`` hold and removal, fast, every mode     +0.10 ns   +0.120 ns: met       ``signoff-t4``
+==================================================== ========== ==================== ================
+
+The setup aim is missed. At sign-off the worst path is the labeler's
+next-state logic (``u_labeler.run_right[0]`` to ``u_labeler.state[3]``), and
+in the flow's timing the row broadcast to the lanes, which repair built as
+chains of small cells; sizing the broadcast's weakest cells by ECO helped one
+path and hurt its neighbours. Reaching +0.15 ns would take a buffer tree of
+its own for the broadcast in the base flow, or a second broadcast register
+per lane row in the RTL. Endpoints within 0.1 ns of zero in the flow's timing
+of the core went from 15 to 13 for setup and from 3 to 0 for hold
+(``runs/eco-1.rst``).
+
+The IR row of both levels adds each rail's worst drop at the core and at the
+top and scales the sum by 1.25, since a static drop grows with the current;
+adding the two worst points is pessimistic, because they lie in different
+places. The figures at the slow and fast corners and the IR drop rest on the
+kit's SRAM views and the flow's RC rules, which sign-off scales by 1.12 and
+0.88, so they are estimates. ``.ci/run`` passed on a fresh clone of
+``9b0fbde`` with an empty HOME in 23 minutes (exit 0).

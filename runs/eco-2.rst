@@ -61,8 +61,9 @@ through the clamp kit's NOR2 cells.
 The revision stage of the core rerouted 30 nets and that of the top 36, with
 no cell added, removed, resized or moved, no routing and no antenna violation.
 The router also moved the wires of a few neighbouring nets: the final DEF of
-the core differs from the base's in 35 nets, among them the clock net
-``clknet_leaf_768_clk`` on Metal2 and Metal3, and that of the top in 42.
+the core differs from the base's in 36 nets, among them the clock net
+``clknet_leaf_768_clk`` on Metal2 and Metal3, and that of the top in 42. The
+names are listed at the end of this record.
 
 Masks
 -----
@@ -74,12 +75,23 @@ layer over the whole hierarchy:
 Level      Changed mask layers                                             Base layers
 ========== =============================================================== ===============
 cls_core   Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4           all equal
-jbig2_cls  see ``build/gds_compare/jbig2_cls.rpt`` (below)                 all equal
+jbig2_cls  Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4           all equal
 ========== =============================================================== ===============
 
+The top's GDS holds the core's, so its comparison covers both levels at once.
 Metal1 is equal in area although the router split some of its shapes, and
-TopMetal1, TopVia1 and TopMetal2 are untouched. The first revision of the core
-routed the long clear-request net from the west edge on TopMetal1. Lowering the
+TopMetal1, TopVia1 and TopMetal2 are untouched. The core needs its Metal4 and
+Metal5 for the long nets: the clear request runs 700 um from the west edge,
+and the rise of ``DICTIONARY.full`` 1 mm across the core. Lines from the report
+of the core (``build/gds_compare/cls_core.rpt``)::
+
+    Metal2.drawing          10/0 metal      9318604      9318681      124.540          644         0  differs
+    Metal5.drawing          67/0 metal       110837       110921      563.660          117         0  differs
+    TopMetal1.drawing      126/0 metal         9542         9542        0.000            0         0  equal
+    Changed mask layers: Metal2.drawing 10/0, Via1.drawing 19/0, Via2.drawing 29/0, Metal3.drawing 30/0, ...
+    Result: PASS, every base layer is equal (36 layers compared)
+
+The first revision of the core routed the long clear-request net from the west edge on TopMetal1. Lowering the
 router's top layer to Metal5 then made the detailed router route again all 644
 nets with a TopMetal1 wire (DRT-9675), so the stage instead takes TopMetal1's
 global-routing capacity away, which keeps the new guides below it and leaves
@@ -120,3 +132,47 @@ IR and LVS (12 of 12), and failed two:
   ``57dd843``), and the revised core times as before in the flow.
 
 The whole sign-off of the final layouts is in the release run.
+
+Names
+-----
+
+Spares used in ``cls_core``: ``spare_labeler_6_buf_8_0``,
+``spare_labeler_6_inv_2_0``, ``spare_labeler_6_nor2_1_0``,
+``spare_regs_0_a21oi_1_0``, ``spare_regs_0_buf_2_0``,
+``spare_regs_0_dfrbp_1_0`` (``FULL``), ``spare_regs_0_dfrbp_1_1`` (its
+clear-edge flop), ``spare_regs_0_inv_2_0``, ``spare_regs_0_mux2_1_0``,
+``spare_regs_0_nand2_1_0``, ``spare_regs_1_a21oi_1_0``,
+``spare_regs_1_buf_2_0``, ``spare_regs_1_mux2_1_0``,
+``spare_regs_1_o21ai_1_0``, ``spare_regs_1_xor2_1_0``.
+
+Spares used in ``jbig2_cls``: ``spare_clamps_1_inv_2_0``,
+``spare_clamps_1_nor2_1_0``, ``spare_clamps_1_nor2_1_1``,
+``spare_regs_0_dfrbp_1_0`` (the clear register), ``spare_regs_0_inv_2_0``,
+``spare_regs_0_mux2_1_0``, ``spare_regs_0_nand2_1_0``,
+``spare_regs_0_nor2_1_0``, ``spare_regs_0_nor2_1_1``,
+``spare_sequencer_0_inv_2_0``, ``spare_sequencer_0_mux2_1_0``,
+``spare_sequencer_0_nor2_1_0``, ``spare_sequencer_0_nor2_1_1``.
+
+Nets whose wiring differs from the base in ``cls_core`` (36): ``_1333_``,
+``cfg_threshold[14]``, ``cfg_threshold[15]``, ``clknet_leaf_768_clk``,
+``eco_clear_delay_1`` to ``_4``, ``eco_clear_n``, ``eco_clear_request``,
+``eco_clear_seen_n``, ``eco_full``, ``eco_full_hold_n``, ``eco_full_next``,
+``eco_full_next_n``, ``eco_full_rise``, ``eco_full_rise_local``,
+``eco_full_select``, ``eco_rdata5_next``, ``net10228``, ``net22197``,
+``net9657``, the tie nets ``spare_labeler_6_lo_0`` to ``_2``,
+``spare_regs_0_lo_0`` to ``_3``, ``spare_regs_1_lo_1`` and ``_2``,
+``u_decision._0451_``, ``u_pruner.write_entry[4]``, ``u_regs._0250_``,
+``u_regs._0346_`` and ``u_regs._0372_``.
+
+Nets whose wiring differs from the base in ``jbig2_cls`` (42): ``_048_``,
+``_067_``, ``_391_``, ``_394_``, ``eco_core_full_clear``,
+``eco_core_full_select``, ``eco_error``, ``eco_error_n``,
+``eco_flags_select_n``, ``eco_flags_wait``, ``eco_flags_wait_n``,
+``eco_flags_write``, ``eco_full_clear_n``, ``eco_full_clear_next``,
+``eco_rdata5_next``, ``eco_read_bit0``, ``eco_read_bit0_n``, ``net184``,
+``net25``, ``net30``, ``net316``, ``net33``, ``net441``, ``net445``,
+``net446``, ``net58``, ``net73``, the tie nets ``spare_clamps_1_lo_0`` and
+``_1``, ``spare_regs_0_lo_0`` to ``_2``, ``spare_sequencer_0_lo_0`` and
+``_1``, ``u_axil._0019_``, ``u_axil._0058_``, ``u_axil._0062_``,
+``u_axil._0073_``, ``u_axil._0111_``, ``u_axil._0135_``, ``u_axil._0490_``
+and ``u_axil.read_wait``.
