@@ -45,24 +45,25 @@ cls_core     ``spare_regs_1``: buffer, XOR, MUX2, AOI21, OAI21        buffer and
                                                                       clear request
 jbig2_cls    ``spare_regs_0``: flop, NAND2, 2 NOR2, inverter, MUX2    clear register, ``ID`` bit 0,
                                                                       ``FLAGS`` bit 5 read
-jbig2_cls    ``spare_sequencer_0``: 2 NOR2, inverter, MUX2            ``ERROR`` with ``SPILL``,
-                                                                      clear request's data
+jbig2_cls    ``spare_sequencer_0``: 2 NOR2, inverter, MUX2, buffer,   ``ERROR`` with ``SPILL``,
+             XOR                                                      clear request's data and
+                                                                      its hold delay
 jbig2_cls    ``spare_clamps_1``: inverter, 2 NOR2                     clamps of the two reused
                                                                       core inputs
 ============ ======================================================== ===========================
 
-That is 15 spares in the core, all on VDD_CLS, and 13 at the top, all on VDD
+That is 15 spares in the core, all on VDD_CLS, and 15 at the top, all on VDD
 in the always-on column (``make check-spares``). Labeler kit 6 stands 47 um
 from ``u_decision.dictionary_full``, where both decision kits stand 330 um and
 more away, so it makes the rise. ``make check-clamps`` passes 262 of 262 port
 bits on the synthesized and on the final top netlist, the reused inputs
 through the clamp kit's NOR2 cells.
 
-The revision stage of the core rerouted 30 nets and that of the top 36, with
+The revision stage of the core rerouted 30 nets and that of the top 38, with
 no cell added, removed, resized or moved, no routing and no antenna violation.
 The router also moved the wires of a few neighbouring nets: the final DEF of
 the core differs from the base's in 36 nets, among them the clock net
-``clknet_leaf_768_clk`` on Metal2 and Metal3, and that of the top in 42. The
+``clknet_leaf_768_clk`` on Metal2 and Metal3, and that of the top in 41. The
 names are listed at the end of this record.
 
 Masks
@@ -111,6 +112,16 @@ Figure, flow                             Before       After        Note
 ``jbig2_cls`` setup and hold             over 0.1 ns  over 0.1 ns  none under 0.1 ns
 ======================================== ============ ============ ============================
 
+At the top, the first revision left the new clear register's data pin at
++0.10 ns of hold at the fast corner (``s_axil_wdata[5]`` through its input
+buffers and the spare multiplexer), the top's worst endpoint, against +0.12 ns
+in release 1.1; a spare buffer and an XOR of the sequencer kit in front of it
+took it to +0.20 ns (commit ``62509ac``), and the top's worst hold is again
+``u_reset_sync.stage1`` at +0.12 ns. Sign-off's slack and routing on that
+layout in the working build (``signoff run ... --only routing,placement,slack``)
+read setup +0.724 ns (release 1.1: +0.734), hold +0.120 ns (+0.120) and 96,432
+um of wire (94,654).
+
 On the revised core at the fast corner the new endpoints hold by +0.19 ns
 (``FULL``), +0.29 ns (its clear-edge flop) and +0.19 ns (``reg_rdata[5]``),
 and at the slow corner meet setup by +1.75, +2.77 and +1.23 ns. The dictionary
@@ -150,8 +161,9 @@ Spares used in ``jbig2_cls``: ``spare_clamps_1_inv_2_0``,
 ``spare_regs_0_dfrbp_1_0`` (the clear register), ``spare_regs_0_inv_2_0``,
 ``spare_regs_0_mux2_1_0``, ``spare_regs_0_nand2_1_0``,
 ``spare_regs_0_nor2_1_0``, ``spare_regs_0_nor2_1_1``,
-``spare_sequencer_0_inv_2_0``, ``spare_sequencer_0_mux2_1_0``,
-``spare_sequencer_0_nor2_1_0``, ``spare_sequencer_0_nor2_1_1``.
+``spare_sequencer_0_buf_2_0``, ``spare_sequencer_0_inv_2_0``,
+``spare_sequencer_0_mux2_1_0``, ``spare_sequencer_0_nor2_1_0``,
+``spare_sequencer_0_nor2_1_1``, ``spare_sequencer_0_xor2_1_0``.
 
 Nets whose wiring differs from the base in ``cls_core`` (36): ``_1333_``,
 ``cfg_threshold[14]``, ``cfg_threshold[15]``, ``clknet_leaf_768_clk``,
@@ -164,15 +176,15 @@ Nets whose wiring differs from the base in ``cls_core`` (36): ``_1333_``,
 ``u_decision._0451_``, ``u_pruner.write_entry[4]``, ``u_regs._0250_``,
 ``u_regs._0346_`` and ``u_regs._0372_``.
 
-Nets whose wiring differs from the base in ``jbig2_cls`` (42): ``_048_``,
-``_067_``, ``_391_``, ``_394_``, ``eco_core_full_clear``,
+Nets whose wiring differs from the base in ``jbig2_cls`` (41): ``_048_``,
+``_088_``, ``_391_``, ``_394_``, ``eco_core_full_clear``,
 ``eco_core_full_select``, ``eco_error``, ``eco_error_n``,
 ``eco_flags_select_n``, ``eco_flags_wait``, ``eco_flags_wait_n``,
 ``eco_flags_write``, ``eco_full_clear_n``, ``eco_full_clear_next``,
-``eco_rdata5_next``, ``eco_read_bit0``, ``eco_read_bit0_n``, ``net184``,
-``net25``, ``net30``, ``net316``, ``net33``, ``net441``, ``net445``,
-``net446``, ``net58``, ``net73``, the tie nets ``spare_clamps_1_lo_0`` and
-``_1``, ``spare_regs_0_lo_0`` to ``_2``, ``spare_sequencer_0_lo_0`` and
-``_1``, ``u_axil._0019_``, ``u_axil._0058_``, ``u_axil._0062_``,
+``eco_rdata5_next``, ``eco_read_bit0``, ``eco_read_bit0_n``,
+``eco_wdata5_delay_1``, ``eco_wdata5_delay_2``, ``net184``, ``net25``,
+``net30``, ``net316``, ``net33``, ``net445``, ``net446``, ``net58``, the tie
+nets ``spare_clamps_1_lo_0`` and ``_1``, ``spare_regs_0_lo_0`` to ``_2``,
+``spare_sequencer_0_lo_0`` and ``_1``, ``u_axil._0019_``, ``u_axil._0058_``,
 ``u_axil._0073_``, ``u_axil._0111_``, ``u_axil._0135_``, ``u_axil._0490_``
 and ``u_axil.read_wait``.
