@@ -153,7 +153,8 @@ GATE_LEVEL := power-cycle reset-x power-cycle-broken reset-x-broken
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
 # The gate-level simulations of the final netlists run beside the sign-off runs, one at a time.
-signoff: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
+# Sign-off's equivalence, size and gate-level checks read the netlists of the current RTL as well
+signoff: build/cls_core/synth.v build/jbig2_cls/synth.v final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
 	$(MAKE) -j 2 signoff-levels gate-level
 	$(MAKE) $(OWN_CHECKS) FLAT_SPEF=signoff
 	$(MAKE) $(BROKEN_CHECKS)
@@ -168,7 +169,7 @@ signoff-levels:
 # to the checks that give the recorded figures, which then renew only those. The core goes first
 # and into its usual folder, because the top takes the core's power from its report there.
 RECORD_CHECKS ?=
-record: final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
+record: build/cls_core/synth.v build/jbig2_cls/synth.v final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
 	$(MAKE) record-cls_core
 	$(MAKE) record-jbig2_cls
 
