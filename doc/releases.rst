@@ -21,6 +21,10 @@ Release Commit      Date       What changed                                     
                                removal margins by ECO, sign-off compared with the ``signoff-c3``, ``-c4``, ``-t3``
                                record; no RTL change. Later commits change        and ``gate-level-2`` on the
                                documents and the tools' notes only                working build
+1.2     layout of   2026-12-24 metal revision 1 of release 1.1: ``ID``            ``release-1.2`` (release run
+        ``aedebb0``            0x4A420101, ``IRQ_STATUS.ERROR`` with ``SPILL``,   of ``aedebb0``, running);
+                               ``FLAGS.FULL``, by metal-only change lists on      ``eco-2``
+                               release 1.1's base layers; not yet signed off
 ======= =========== ========== ================================================== ==============================
 
 Release 1.0

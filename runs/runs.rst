@@ -27,6 +27,8 @@ signoff-t3  0e2bd18   sign-off     +0.734    0.00       +0.120    0          0  
 signoff-c4  aa74089   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c4.rst``
 signoff-c5  1328512   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c5.rst``
 signoff-t4  1328512   sign-off     +0.734    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t4.rst``
+eco-2       62509ac   ECO          +0.078    0.00       +0.13     0          0       130,009    81.9%          ``runs/eco-2.rst``
+release-1.2 aedebb0   sign-off     --        --         --        --         --      --         --             ``runs/release-1.2.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
