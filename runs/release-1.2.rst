@@ -51,7 +51,25 @@ show the new flops in the state that starts unknown::
     gls_netlist: top spare flop spare_regs_0_dfrbp_1_0 (sg13g2_dfrbp_1) has its reset on net33, so it starts unknown
     gls_netlist: top: 1 spare flops with their reset connected, 1 flops held in reset by a tie left out
 
-Third run, commit ``aedebb0``
------------------------------
+Third run, commit ``aedebb0``, ended by the OOM killer
+------------------------------------------------------
 
-Started at 07:11 UTC.
+Started at 07:11 UTC. The layout of both levels rebuilt as before, and the
+core's sign-off passed every group that ended::
+
+    PASS  lock, design, size (2 of 2), placement, bench (15 of 15), antenna,
+          structure (6 of 6), crossings, grid, macros, parasitics,
+          electrical (19 of 19), equiv (6 of 6), corners, slack (42 of 42),
+          coverage, exceptions, constrained, clocks, sdc, frozen (5 of 5)
+
+About 75 minutes in, with the kit's DRC, LVS, the RTL check, gatesim and the
+mutants still running at 22 GB beside the gate-level power cycle (about 17 GB
+at raised priority), the machine's 48 GB ran out and the kernel's OOM killer
+ended the sign-off process, so ``make signoff`` failed in ``signoff-levels``.
+Beside it, the reset-from-X simulation of the final netlists passed (2,004 clk
+cycles), both broken gate-level variants failed as they must, and the power
+cycle had passed both power cycles and the dense strip and matched 5,583 of
+the fill page's 7,446 record words when the run was stopped at 08:47. The next
+release run must keep the two apart: the fill page made the power cycle about
+three times as long as release 1.1's, so it now overlaps the memory-heavy end
+of the core's sign-off, which release 1.1's did not.
