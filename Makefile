@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := cls_core jbig2_cls
 
-.PHONY: all cases model-test lint bench mutants early ci signoff record record-cls_core record-jbig2_cls frozen-broken check-floorplan check-clamps check-final handoff clean current-density current-density-broken signoff-levels gate-level
+.PHONY: all cases model-test lint bench mutants early ci signoff record record-cls_core record-jbig2_cls frozen-broken check-floorplan check-clamps check-final handoff clean current-density current-density-broken signoff-levels gate-level \
+	signoff-checks signoff-level-cls_core signoff-level-jbig2_cls
 
 all: ci
 
@@ -152,17 +153,26 @@ BROKEN_CHECKS := sim-probe-broken sim-test_mode-broken sim-clock-broken scan-shi
 GATE_LEVEL := power-cycle reset-x power-cycle-broken reset-x-broken
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
-# The gate-level simulations of the final netlists run beside the sign-off runs, one at a time.
+# The core's run goes alone: its DRC, LVS and mutants at the end take about 22 GB, and the gate-level
+# power cycle about 17 GB more. The gate-level simulations of the final netlists then run, one at a
+# time, beside the top's run, the own checks and the broken variants.
 # Sign-off's equivalence, size and gate-level checks read the netlists of the current RTL as well
 signoff: build/cls_core/synth.v build/jbig2_cls/synth.v final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
-	$(MAKE) -j 2 signoff-levels gate-level
+	$(MAKE) signoff-level-cls_core
+	$(MAKE) -j 2 gate-level signoff-checks
+
+signoff-checks:
+	$(MAKE) signoff-level-jbig2_cls
 	$(MAKE) $(OWN_CHECKS) FLAT_SPEF=signoff
 	$(MAKE) $(BROKEN_CHECKS)
 
 # Whole sign-off of each level at the release bars, its figures compared with runs/signoff.csv
 signoff-levels:
-	$(SIGNOFF) run signoff/cls_core.toml -j 8 --release
-	$(SIGNOFF) run signoff/jbig2_cls.toml -j 8 --release
+	$(MAKE) signoff-level-cls_core
+	$(MAKE) signoff-level-jbig2_cls
+
+signoff-level-cls_core signoff-level-jbig2_cls: signoff-level-%:
+	$(SIGNOFF) run signoff/$*.toml -j 8 --release
 
 # Write both levels' sign-off figures to runs/signoff.csv, after a change that moves them
 # The file is committed on its own, naming the run that wrote it. RECORD_CHECKS limits the runs
