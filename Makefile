@@ -176,15 +176,18 @@ signoff-level-cls_core signoff-level-jbig2_cls: signoff-level-%:
 
 # Write both levels' sign-off figures to runs/signoff.csv, after a change that moves them
 # The file is committed on its own, naming the run that wrote it. RECORD_CHECKS limits the runs
-# to the checks that give the recorded figures, which then renew only those. The core goes first
-# and into its usual folder, because the top takes the core's power from its report there.
+# to the checks that give the recorded figures, which then renew only those. The core goes first.
+# The top counts the core's power only from a whole run of the core that passed in the core's usual
+# folder, on the same GDS and RTL: a whole run goes there, and a limited one into a folder of its
+# own (LEVEL.record), so that it keeps the whole runs and reports of a make signoff before it.
 RECORD_CHECKS ?=
 record: build/cls_core/synth.v build/jbig2_cls/synth.v final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
 	$(MAKE) record-cls_core
 	$(MAKE) record-jbig2_cls
 
 record-cls_core record-jbig2_cls: record-%:
-	$(SIGNOFF) run signoff/$*.toml -j 8 --record $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS))
+	$(SIGNOFF) run signoff/$*.toml -j 8 --record \
+		$(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out build/signoff/$*.record)
 
 gate-level:
 	$(MAKE) $(GATE_LEVEL)
