@@ -7,7 +7,10 @@ its commit from a fresh clone into an empty build folder (its release run).
 The clone must stand where sign-off finds the project's locked files: a clone
 elsewhere has its lock group reported as not applicable, which a release run
 may not leave. Release 1.1's release run was made from commit ``1328512``,
-whose build inputs equal those of ``0e2bd18``.
+whose build inputs equal those of ``0e2bd18``. Release 1.2's release run was
+made from ``192c393`` and compared with release 1.1's record; release 1.2's
+own figures were recorded afterwards from the same build, in a commit of their
+own.
 
 ======= =========== ========== ================================================== ==============================
 Release Commit      Date       What changed                                       Runs behind its figures
@@ -21,10 +24,12 @@ Release Commit      Date       What changed                                     
                                removal margins by ECO, sign-off compared with the ``signoff-c3``, ``-c4``, ``-t3``
                                record; no RTL change. Later commits change        and ``gate-level-2`` on the
                                documents and the tools' notes only                working build
-1.2     layout of   2026-12-24 metal revision 1 of release 1.1: ``ID``            ``release-1.2`` (release run
-        ``aedebb0``            0x4A420101, ``IRQ_STATUS.ERROR`` with ``SPILL``,   of ``aedebb0``, running);
-                               ``FLAGS.FULL``, by metal-only change lists on      ``eco-2``
-                               release 1.1's base layers; not yet signed off
+1.2     ``192c393`` 2026-12-24 metal revision 1 of release 1.1: ``ID``            ``release-1.2`` (fourth release
+                               0x4A420101, ``IRQ_STATUS.ERROR`` with ``SPILL``,   run, of ``192c393``:
+                               ``FLAGS.FULL``, by metal-only change lists on      ``signoff-c6``, ``signoff-t5``,
+                               release 1.1's base layers (layout of               ``gate-level-3``); ``eco-2``
+                               ``aedebb0``); core sign-off alone in ``make
+                               signoff``
 ======= =========== ========== ================================================== ==============================
 
 Release 1.0
@@ -204,3 +209,24 @@ places. The figures at the slow and fast corners and the IR drop rest on the
 kit's SRAM views and the flow's RC rules, which sign-off scales by 1.12 and
 0.88, so they are estimates. ``.ci/run`` passed on a fresh clone of
 ``9b0fbde`` with an empty HOME in 23 minutes (exit 0).
+
+Release 1.2
+-----------
+
+Release 1.2 is commit ``192c393``, a metal revision of release 1.1 whose
+layout is that of ``aedebb0``. Its release run, one ``make signoff`` from a
+fresh clone of ``192c393`` (``runs/release-1.2.rst``, fourth run), gave
+``SIGNOFF PASS`` with ``--release`` and the record compared on ``cls_core``
+(run ``signoff-c6``, 30 checks) and ``jbig2_cls`` (run ``signoff-t5``, 32
+checks), passed the gate-level simulations (``runs/gate-level-3.rst``) and
+every own check, and saw every broken variant fail. The README gives its
+figures beside release 1.1's. The record that the release run compared with
+was release 1.1's, so every recorded figure of release 1.2 lies within 2% of
+release 1.1's; the closest is the top's wire length, 1.9% longer for the 41
+rerouted nets.
+
+Release 1.2's own aims, which are not the specification's, are release 1.1's:
+the ``cls_core`` setup aim of +0.15 ns stays missed at +0.125 ns, since a metal
+revision cannot reach it, and hold and removal keep +0.125 ns at the core and
++0.120 ns at the top, above the +0.10 ns aim.
+

@@ -28,7 +28,8 @@ signoff-c4  aa74089   sign-off     +0.105    0.00       +0.125    0          0  
 signoff-c5  1328512   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c5.rst``
 signoff-t4  1328512   sign-off     +0.734    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t4.rst``
 eco-2       62509ac   ECO          +0.078    0.00       +0.13     0          0       130,009    81.9%          ``runs/eco-2.rst``
-release-1.2 aedebb0   sign-off     --        --         --        --         --      --         --             ``runs/release-1.2.rst``
+signoff-c6  192c393   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c6.rst``
+signoff-t5  192c393   sign-off     +0.724    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t5.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -63,9 +64,19 @@ passed every group at both levels with ``--release`` and the record compared,
 and passed every own check and gate-level simulation
 (``runs/release-1.1.rst``).
 
+Rows ``signoff-c6`` and ``signoff-t5`` are release 1.2's release run: one
+``make signoff`` from a fresh clone of commit ``192c393`` into an empty build
+folder, which built release 1.1's layouts as the base and the metal revision
+on them, passed every group at both levels with ``--release`` and release
+1.1's record compared, and passed every own check and gate-level simulation
+(``runs/release-1.2.rst``, ``runs/gate-level-3.rst``). Their WNS column is
+sign-off's worst of setup and recovery; the core's setup alone is +0.125 ns.
+
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make
 record``) and holds the recorded figures; release 1.1's were written by
 recording runs limited to the checks that give them, and the whole runs
-``signoff-c3`` and ``signoff-t3`` compared with them.
+``signoff-c3`` and ``signoff-t3`` compared with them. Release 1.2's were
+written by such runs (``record-2``) on the build of release 1.2's release run,
+after it, and replace release 1.1's, which stay in the history of that file.
 ``runs/mutants-2.rst`` and ``runs/mutants-3.rst`` record the tests added for
 the faults that survived the mutation checks.
