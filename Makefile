@@ -153,9 +153,10 @@ BROKEN_CHECKS := sim-probe-broken sim-test_mode-broken sim-clock-broken scan-shi
 GATE_LEVEL := power-cycle reset-x power-cycle-broken reset-x-broken
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
-# The core's run goes alone: its DRC, LVS and mutants at the end take about 22 GB, and the gate-level
-# power cycle about 17 GB more. The gate-level simulations of the final netlists then run, one at a
-# time, beside the top's run, the own checks and the broken variants.
+# The core's run goes alone: at its end, with DRC, LVS and mutants, it took about 37 GB with its
+# tools, and the gate-level power cycle takes about 17 GB more. The gate-level simulations of the
+# final netlists then run beside the top's run, the own checks and the broken variants; once those
+# end, the second job slot lets the shorter simulations run beside the power cycle.
 # Sign-off's equivalence, size and gate-level checks read the netlists of the current RTL as well
 signoff: build/cls_core/synth.v build/jbig2_cls/synth.v final-cls_core abstract-cls_core final-jbig2_cls abstract-jbig2_cls
 	$(MAKE) signoff-level-cls_core

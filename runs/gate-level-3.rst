@@ -6,7 +6,9 @@ final.v`` and ``build/jbig2_cls/final.v``) simulated in four states with the
 kit's cell and SRAM models and no timing, in release 1.2's release run
 (``runs/release-1.2.rst``, fourth run, commit ``192c393``): ``make
 power-cycle``, ``make reset-x``, ``make power-cycle-broken`` and ``make
-reset-x-broken``, beside the top's sign-off and the own checks. The benches
+reset-x-broken``. The power cycle ran beside the top's sign-off, the own
+checks and the broken variants; once those had ended, the other three ran
+beside the power cycle in the second job slot of ``make -j 2``. The benches
 read the three changes back: ``ID`` at 0x4A420101, ``IRQ_STATUS.ERROR`` and
 the interrupt after a spill with ``IRQ_ENABLE.ERROR`` set, and ``FLAGS.FULL``
 set when the dictionary fills, cleared by a write of 1, and 0 while the core
