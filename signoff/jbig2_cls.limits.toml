@@ -86,3 +86,8 @@ max = 200
 [[goal]]
 figure = "die_area_um2"
 max = 6673000
+
+# Power of the whole block on the workload run, 10% below release 1.2's 196.3 mW
+[[goal]]
+figure = "power_mw"
+max = 176.0
