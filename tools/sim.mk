@@ -114,3 +114,22 @@ sim-clock-broken: $(SIM_DIR)/clock_open/files.f $(SIM_DIR)/clock_kept/files.f $(
 	@$(call expect_failure,clock_stopped,+test=power,$(SIM_DIR)/clock_stopped/files.f,clock probe: core clock stopped while the sequencer is ON)
 	@grep -h "^clock probe: " $(SIM_DIR)/clock_open.log $(SIM_DIR)/clock_kept.log $(SIM_DIR)/clock_stopped.log
 	@echo "the clock probe failed on every broken core clock, as it must"
+
+# Run the workload with the clock enable probes of tests/power bound into the RTL
+ENABLE_PROBES ?= $(sort $(wildcard tests/power/*.sv))
+
+$(SIM_DIR)/enable_probe/files.f: $(SIM_DIR)/files.f $(ENABLE_PROBES)
+	@mkdir -p $(dir $@)
+	@{ cat $(SIM_DIR)/files.f; for file in $(ENABLE_PROBES); do echo $$file; done; } > $@
+
+enable-probe: $(SIM_DIR)/enable_probe/files.f
+	@echo "simulator run workload with the enable probes"
+	@$(POPPY) sim -f $(SIM_DIR)/enable_probe/files.f --top jbig2_cls_tb --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+		--cache $(SIM_DIR)/cache +test=workload +period_ns=7.8125 > $(SIM_DIR)/enable_probe.log 2>&1 || \
+		{ tail -20 $(SIM_DIR)/enable_probe.log; exit 1; }
+	@grep -v "^clock probe: \|^enable probe: " $(SIM_DIR)/enable_probe.log | tail -1 | grep -q "BENCH PASS" || \
+		{ tail -20 $(SIM_DIR)/enable_probe.log; exit 1; }
+	@grep -q "^enable probe: " $(SIM_DIR)/enable_probe.log || { echo "no enable probe printed"; exit 1; }
+	@grep -h "^enable probe: " $(SIM_DIR)/enable_probe.log
+
+.PHONY: enable-probe
