@@ -232,6 +232,40 @@ current-density-broken:
 	@sed -n '/^Result: FAIL/,$$p' $(DENSITY_DIR)/broken.rpt
 	@echo "the check failed on its ratios, as it must"
 
+# Break one level's sign-off power down by class, unit and register group
+# The top finds the core's run in the folder beside its own.
+POWER_RUN ?= build/signoff/cls_core
+POWER_DIR ?= build/power
+POWER_LEVEL = $(notdir $(patsubst %/,%,$(POWER_RUN)))
+
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_RUN) --report $(POWER_DIR)/$(POWER_LEVEL).rpt
+
+# Drop the clock tree's leaf buffers from a copy of the run's instances, which must fail on the
+# clock class and on no other class, and then garble one row, which must fail on that row
+POWER_BROKEN = $(POWER_DIR)/broken
+power_broken = $(PYTHON) scripts/power_breakdown.py --run $(POWER_BROKEN)/$(POWER_LEVEL) \
+	--block cls_core=$(dir $(patsubst %/,%,$(POWER_RUN)))cls_core --report $(POWER_BROKEN)/$(1).rpt > $(POWER_BROKEN)/$(1).log 2>&1
+
+power-breakdown-broken: $(POWER_RUN)/report.json $(POWER_RUN)/power/instances.tsv
+	@rm -rf $(POWER_BROKEN) && mkdir -p $(POWER_BROKEN)/$(POWER_LEVEL)/power
+	@cp $(POWER_RUN)/report.json $(POWER_BROKEN)/$(POWER_LEVEL)/
+	@echo "power breakdown of $(POWER_LEVEL) without its clock tree's leaf buffers"
+	@grep -v '^clkbuf_leaf_' $(POWER_RUN)/power/instances.tsv > $(POWER_BROKEN)/$(POWER_LEVEL)/power/instances.tsv
+	@if $(call power_broken,no_leaves); then echo "the breakdown passed without the leaf buffers"; exit 1; fi
+	@grep -E '^FAIL: clock class sums to' $(POWER_BROKEN)/no_leaves.log && \
+		! grep -E '^FAIL: (sequential|combinational|macro) class' $(POWER_BROKEN)/no_leaves.log || \
+		{ cat $(POWER_BROKEN)/no_leaves.log; echo "it failed for another cause"; exit 1; }
+	@echo "power breakdown of $(POWER_LEVEL) with line 1000 of its instances garbled"
+	@awk -F '\t' -v OFS='\t' 'NR == 1000 { $$5 = "n/a" } { print }' $(POWER_RUN)/power/instances.tsv \
+		> $(POWER_BROKEN)/$(POWER_LEVEL)/power/instances.tsv
+	@if $(call power_broken,garbled); then echo "the breakdown passed a garbled row"; exit 1; fi
+	@grep -E '^FAIL: .*instances\.tsv line 1000: cannot parse' $(POWER_BROKEN)/garbled.log || \
+		{ cat $(POWER_BROKEN)/garbled.log; echo "it failed for another cause"; exit 1; }
+	@echo "the breakdown failed on the clock class and on the garbled row, as it must"
+
+.PHONY: power-breakdown power-breakdown-broken
+
 # Reduce the layout pictures for the README
 doc/cls_core_placed.png: build/base/cls_core/layout.png
 	convert $< -resize 800x -colors 64 -strip PNG8:$@
