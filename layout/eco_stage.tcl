@@ -33,9 +33,10 @@
 # they are locked while new and resized cells are legalized. The nets of every new, resized,
 # moved or reconnected cell lose their wires and are routed again, incrementally. A metal-only
 # list routes again only the nets whose pins it changed, the old and the new net of every
-# connected pin, so the other nets of a reconnected spare keep their wires. Antennas are then
-# repaired, and the stage saves 6_eco (or the stage that the caller names), which the
-# finishing stage fills and writes out. An empty list saves the database unchanged.
+# connected pin, and holds the wires of every other net, clock nets included, so that the
+# detailed router cannot move them to make way. Antennas are then repaired, and the stage saves
+# 6_eco (or the stage that the caller names), which the finishing stage fills and writes out. An
+# empty list saves the database unchanged.
 
 # Read and check a change list; returns a list of changes, each {line command words...}
 proc eco_read_changes {file} {
@@ -317,6 +318,148 @@ proc eco_apply {changes} {
     return [list $touched $reconnected]
 }
 
+# Hold the wires of some nets where the detailed router cannot move them
+# The router loads the wires of every regular net and moves them to make way for new ones, with
+# dont_touch or a FIXED wire type alike. The wires of a special net are fixed obstacles to it,
+# and it neither routes nor writes such a net, so each held net is made special for the route.
+proc eco_hold_nets {nets} {
+    foreach net $nets { $net setSpecial }
+}
+
+# Make held nets regular again, with the wires that they had
+proc eco_release_nets {nets} {
+    foreach net $nets { $net clearSpecial }
+}
+
+# Widest-spaced non-default rule among some nets, or NULL
+# The rule must have each layer's own width, so that a net that borrows it for the route keeps
+# wires of the usual width once the rule is taken off again.
+proc eco_spacing_rule {nets} {
+    set best NULL
+    set widest -1
+    set seen {}
+    foreach net $nets {
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [dict exists $seen $rule]} { continue }
+        dict set seen $rule 1
+        set spacing 0
+        set usable 1
+        foreach layer_rule [$rule getLayerRules] {
+            if {[$layer_rule getWidth] != [[$layer_rule getLayer] getWidth]} { set usable 0 }
+            incr spacing [$layer_rule getSpacing]
+        }
+        if {$usable && $spacing > $widest} {
+            set best $rule
+            set widest $spacing
+        }
+    }
+    return $best
+}
+
+# Write a net's wire again without the rule of its paths
+# A rule taken off a routed net stays on its wire as a taper rule, and the router's check then
+# keeps the rule's spacing around it. The wire is read out whole, made anew and filled in the
+# same order, with the junctions renumbered.
+proc eco_drop_wire_rule {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return }
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin $wire
+    set ops {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        switch -- $op \
+            $odb::dbWireDecoder_PATH { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_JUNCTION { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_SHORT { lappend ops [list short [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_VWIRE { lappend ops [list virtual [$decoder getJunctionValue] [$decoder getLayer] [$decoder getWireType]] } \
+            $odb::dbWireDecoder_POINT { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint]] } \
+            $odb::dbWireDecoder_POINT_EXT { lappend ops [list point [$decoder getJunctionId] {*}[$decoder getPoint_ext]] } \
+            $odb::dbWireDecoder_VIA { lappend ops [list via [$decoder getJunctionId] [$decoder getVia]] } \
+            $odb::dbWireDecoder_TECH_VIA { lappend ops [list techvia [$decoder getJunctionId] [$decoder getTechVia]] } \
+            $odb::dbWireDecoder_RECT { lappend ops [list rect {*}[$decoder getRect]] } \
+            $odb::dbWireDecoder_ITERM { lappend ops [list iterm [$decoder getITerm]] } \
+            $odb::dbWireDecoder_BTERM { lappend ops [list bterm [$decoder getBTerm]] } \
+            $odb::dbWireDecoder_RULE {} \
+            default { error "eco_drop_wire_rule: [$net getName] has wire opcode $op" }
+    }
+    odb::delete_dbWireDecoder $decoder
+    odb::dbWire_destroy $wire
+
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    set ids {}
+    foreach entry $ops {
+        set arguments [lassign $entry kind]
+        switch -- $kind {
+            path { $encoder newPath {*}$arguments }
+            junction { $encoder newPath [dict get $ids [lindex $arguments 0]] [lindex $arguments 1] }
+            short { $encoder newPathShort [dict get $ids [lindex $arguments 0]] {*}[lrange $arguments 1 end] }
+            virtual { $encoder newPathVirtualWire [dict get $ids [lindex $arguments 0]] {*}[lrange $arguments 1 end] }
+            point { dict set ids [lindex $arguments 0] [$encoder addPoint {*}[lrange $arguments 1 end]] }
+            via { dict set ids [lindex $arguments 0] [$encoder addVia [lindex $arguments 1]] }
+            techvia { dict set ids [lindex $arguments 0] [$encoder addTechVia [lindex $arguments 1]] }
+            rect { $encoder addRect {*}$arguments }
+            iterm { $encoder addITerm {*}$arguments }
+            bterm { $encoder addBTerm {*}$arguments }
+        }
+    }
+    $encoder end
+    odb::delete_dbWireEncoder $encoder
+}
+
+# Held nets with wire on Metal1, Via1 or Metal2 over some pins
+proc eco_nets_over_pins {nets iterms} {
+    set boxes {}
+    foreach iterm $iterms {
+        set box [$iterm getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set iterator [odb::new_dbWireShapeItr]
+    set shape [odb::new_dbShape]
+    set found {}
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire eq "NULL"} { continue }
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL" || ![string match Via1* [$via getName]]} { continue }
+            } elseif {[[$shape getTechLayer] getName] ni {Metal1 Metal2}} {
+                continue
+            }
+            set x0 [$shape xMin]
+            set y0 [$shape yMin]
+            set x1 [$shape xMax]
+            set y1 [$shape yMax]
+            set over 0
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {$x0 < $right && $left < $x1 && $y0 < $top && $bottom < $y1} { set over 1; break }
+            }
+            if {$over} {
+                lappend found $net
+                break
+            }
+        }
+    }
+    odb::delete_dbWireShapeItr $iterator
+    odb::delete_dbShape $shape
+    return $found
+}
+
+# Check that rerouted nets are wired to every pin and the wiring has no open
+proc eco_check_connected {nets} {
+    foreach net $nets {
+        set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+        if {$pins > 1 && [$net getWire] eq "NULL"} {
+            error "ECO: net [$net getName] has $pins pins and no wire"
+        }
+    }
+    set faults [check_wiring]
+    if {$faults > 0} { error "ECO: check_wiring found $faults faults after the route" }
+}
+
 # Run the stage on a level whose database is open, and save it as the stage named
 proc eco_level {changes_file {stage 6_eco}} {
     global build
@@ -410,8 +553,61 @@ proc eco_level {changes_file {stage 6_eco}} {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
+
+    # Hold the wires of every other net in a metal-only change
+    # A held clock net's non-default spacing no longer binds the router, so the rerouted nets
+    # borrow the widest such rule for the route and give it back after.
+    set held {}
+    set borrowed {}
+    if {$metal_only} {
+        foreach net [$block getNets] {
+            if {[$net isSpecial] || [dict exists $rerouted [$net getName]]} { continue }
+            lappend held $net
+        }
+        set rule [eco_spacing_rule $held]
+        if {$rule ne "NULL"} {
+            foreach net [dict values $rerouted] {
+                if {[$net getNonDefaultRule] ne "NULL"} { continue }
+                $net setNonDefaultRule $rule
+                lappend borrowed $net
+            }
+        }
+        eco_hold_nets $held
+        puts "ECO: holding the wires of [llength $held] nets, [llength $borrowed] rerouted nets\
+            spaced by [expr {$rule eq "NULL" ? "no rule" : [$rule getName]}]"
+    }
     global_route -end_incremental -congestion_report_file ${prefix}_congestion.rpt
-    route_in_detail
+    set freed {}
+    if {$metal_only} {
+        set route {detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -droute_time_limit 3600}
+        # Free the held wires that cover a new pin when the router finds no way into one
+        # A wire across a Metal1 pin on Metal2 can leave a pin no access point (DRT-0073). Only
+        # the nets over the pins of reconnected cells are freed, and the report names them.
+        if {[catch $route message]} {
+            if {![string match *DRT-0073* $message]} { error $message }
+            set pins {}
+            foreach net [dict values $rerouted] {
+                foreach iterm [$net getITerms] {
+                    if {[[$iterm getInst] getName] in $touched} { lappend pins $iterm }
+                }
+            }
+            set freed [eco_nets_over_pins $held $pins]
+            if {$freed eq ""} { error $message }
+            eco_release_nets $freed
+            set held [lmap net $held { expr {$net in $freed ? [continue] : $net} }]
+            puts "ECO: no access point with every other net held, so these [llength $freed] nets\
+                over new pins may move: [join [lmap net $freed { $net getName }]]"
+            eval $route
+        }
+        eco_release_nets $held
+        foreach net $borrowed {
+            $net setNonDefaultRule NULL
+            eco_drop_wire_rule $net
+        }
+        eco_check_connected [dict values $rerouted]
+    } else {
+        route_in_detail
+    }
 
     # Repair antennas on the new wires, up to three rounds
     set antennas [check_antennas -report_file ${prefix}_antenna.rpt]
@@ -432,6 +628,8 @@ proc eco_level {changes_file {stage 6_eco}} {
     set handle [open $report a]
     puts $handle "cells added $added, resized $resized, moved $moved, removed $removed"
     puts $handle "nets rerouted [dict size $rerouted]"
+    puts $handle "nets held [llength $held]"
+    puts $handle "nets freed over new pins [llength $freed] [join [lmap net $freed { $net getName }]]"
     puts $handle "routing violations $violations"
     puts $handle "antenna violations $antennas"
     close $handle
