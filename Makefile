@@ -37,9 +37,9 @@ mutants:
 	$(SIGNOFF) run signoff/jbig2_cls.toml --only mutants -j 8 --out build/signoff/mutants
 
 # Check constraints of each level on its placed design
-early: build/base/cls_core/4_place.def build/base/jbig2_cls/4_place.def
-	$(SIGNOFF) run signoff/cls_core.toml --early build/base/cls_core/4_place.def -j 4 --out build/signoff/cls_core.early
-	$(SIGNOFF) run signoff/jbig2_cls.toml --early build/base/jbig2_cls/4_place.def -j 4 --out build/signoff/jbig2_cls.early
+early: build/cls_core/4_place.def build/jbig2_cls/4_place.def
+	$(SIGNOFF) run signoff/cls_core.toml --early build/cls_core/4_place.def -j 4 --out build/signoff/cls_core.early
+	$(SIGNOFF) run signoff/jbig2_cls.toml --early build/jbig2_cls/4_place.def -j 4 --out build/signoff/jbig2_cls.early
 
 # Hold the placed core to the floorplan and scan targets
 check-floorplan: layout-cls_core layout-jbig2_cls
@@ -70,6 +70,7 @@ check-clamps-broken: $(firstword $(CLAMP_NETLISTS))
 	@echo "the clamp check failed on that clamp, as it must"
 
 # Compare each level's final GDS with the base's, layer by layer, where only metal and via layers may differ
+# The base is the layout that a metal-only revision starts from, which the main flow no longer builds.
 GDS_BASE_ROOT ?= build/base
 GDS_FINAL_ROOT ?= build
 GDS_COMPARE_DIR ?= build/gds_compare
@@ -141,15 +142,18 @@ check-spares-broken: $(SPARES_ROOT)/jbig2_cls/final.def
 # The equivalence check runs in a second make, which then finds the final netlists
 ci:
 	$(MAKE) lint bench sim sim-probe-broken sim-test_mode-broken sim-clock-broken mutants \
-		check-floorplan check-final check-clamps check-spares scan-shift
+		check-floorplan check-final check-clamps scan-shift
 	$(MAKE) equiv early upf-readback upf-readback-broken
 
 # Own checks of the signed-off design, and the broken inputs that each of them must fail on
+# gds-compare and check-spares, with their broken variants, are left out: they hold a final layout
+# to the base that a metal-only revision changed, and to the spares of its change list, and the
+# layout is now built anew from the netlist.
 OWN_CHECKS := sim check-final check-clamps scan-shift equiv flat-timing upf-readback current-density \
-	handoff handoff-check handoff-timing gds-compare check-spares
+	handoff handoff-check handoff-timing
 BROKEN_CHECKS := sim-probe-broken sim-test_mode-broken sim-clock-broken scan-shift-broken upf-readback-broken \
 	current-density-broken handoff-sdc-broken handoff-check-broken handoff-timing-broken frozen-broken \
-	check-clamps-broken gds-compare-broken check-spares-broken eco-expect-broken
+	check-clamps-broken eco-expect-broken
 GATE_LEVEL := power-cycle reset-x power-cycle-broken reset-x-broken
 
 # Whole sign-off of every level from a clean checkout, then the project's own checks
@@ -193,26 +197,45 @@ record-cls_core record-jbig2_cls: record-%:
 gate-level:
 	$(MAKE) $(GATE_LEVEL)
 
-# Run the revision stage of the top on a copy of the base's final database with a change list that
-# resizes one delay cell (tests/eco/base_change.changes), which sign-off's frozen check must fail on
-# the base layers
+# Move one signal pin of the top by one track along its edge in a copy of the final DEF, which
+# sign-off's frozen check must fail on the pins alone
+# The pin is the first one on Metal2 whose next track is clear of its neighbours, so the pin order stays.
+# FROZEN_BROKEN_DEF names another final DEF of the top, such as release 1.2's.
 FROZEN_BROKEN := build/frozen_broken
-frozen-broken: build/base/jbig2_cls/7_final.odb build/cls_core/cls_core.lef $(foreach corner,slow typ fast,build/cls_core/cls_core_$(corner).lib)
-	@rm -rf $(FROZEN_BROKEN) && mkdir -p $(FROZEN_BROKEN)/base/jbig2_cls $(FROZEN_BROKEN)/cls_core
-	@cp build/base/jbig2_cls/7_final.odb $(FROZEN_BROKEN)/base/jbig2_cls/
-	@cp $(BLOCK_VIEWS) $(FROZEN_BROKEN)/cls_core/
-	@$(MAKE) --no-print-directory BUILD_ROOT=$(FROZEN_BROKEN) REVISION_CHANGES_jbig2_cls=tests/eco/base_change.changes \
-		-o $(FROZEN_BROKEN)/base/jbig2_cls/7_final.odb \
-		$(foreach view,$(BLOCK_VIEWS),-o $(FROZEN_BROKEN)/cls_core/$(notdir $(view))) \
-		$(FROZEN_BROKEN)/jbig2_cls/final.def > $(FROZEN_BROKEN)/layout.log 2>&1
-	@echo "frozen check on a top whose revision resized a cell"
+FROZEN_BROKEN_DEF ?= build/jbig2_cls/final.def
+frozen-broken: $(FROZEN_BROKEN_DEF) build/cls_core/cls_core.lef layout/jbig2_cls/release-1.2.def
+	@rm -rf $(FROZEN_BROKEN) && mkdir -p $(FROZEN_BROKEN)/jbig2_cls
+	@awk 'NR == FNR { \
+			if ($$1 == "TRACKS" && $$2 == "X" && $$9 == "Metal2") step = $$7; \
+			if ($$1 == "PINS") inside = 1; \
+			if ($$1 == "END" && $$2 == "PINS") inside = 0; \
+			if (inside && $$1 == "-") { name = $$2; signal = / USE SIGNAL/; layer = "" } \
+			if (inside && $$2 == "LAYER") layer = $$3; \
+			if (inside && signal && layer == "Metal2" && ($$2 == "PLACED" || $$2 == "FIXED")) { count++; pin[count] = name; along[count] = $$4; edge[count] = $$5 } \
+			next } \
+		FNR == 1 { \
+			for (i = 1; i <= count && !moved; i++) { \
+				clear = 1; \
+				for (j = 1; j <= count; j++) if (j != i && edge[j] == edge[i] && along[j] > along[i] && along[j] <= along[i] + step) clear = 0; \
+				if (clear) moved = pin[i] } \
+			inside = 0 } \
+		$$1 == "PINS" { inside = 1 } \
+		$$1 == "END" && $$2 == "PINS" { inside = 0 } \
+		inside && $$1 == "-" { name = $$2 } \
+		inside && step && name == moved && ($$2 == "PLACED" || $$2 == "FIXED") { \
+			to = $$4 + step; sub(/\( -?[0-9]+ /, "( " to " ") } \
+		{ print } \
+		END { print moved > "/dev/stderr" }' $< $< > $(FROZEN_BROKEN)/jbig2_cls/final.def 2> $(FROZEN_BROKEN)/moved.txt
+	@test -s $(FROZEN_BROKEN)/moved.txt && ! cmp -s $< $(FROZEN_BROKEN)/jbig2_cls/final.def || { echo "found no pin to move"; exit 1; }
+	@echo "frozen check on a top with pin $$(cat $(FROZEN_BROKEN)/moved.txt) moved by one track"
 	@$(SIGNOFF) run signoff/jbig2_cls.toml --only frozen -D layout=$(FROZEN_BROKEN)/jbig2_cls \
 		--out $(FROZEN_BROKEN)/signoff > $(FROZEN_BROKEN)/signoff.log 2>&1 || true
-	@grep -E '^FAIL +frozen' $(FROZEN_BROKEN)/signoff.log || { cat $(FROZEN_BROKEN)/signoff.log; echo "the frozen check passed a changed cell"; exit 1; }
+	@grep -E '^FAIL +frozen' $(FROZEN_BROKEN)/signoff.log || { cat $(FROZEN_BROKEN)/signoff.log; echo "the frozen check passed a moved pin"; exit 1; }
 	@$(PYTHON) -c "import json, sys; items = json.load(open('$(FROZEN_BROKEN)/signoff/report.json'))['checks']['frozen']['items']; \
 		bad = [i['name'] + ': ' + i['text'] for i in items if i['status'] == 'fail']; print(*bad, sep='\\n'); \
-		sys.exit(0 if bad and all(b.startswith('base_layers') for b in bad) else 1)" || { echo "it failed for another cause"; exit 1; }
-	@echo "the frozen check failed, as it must"
+		sys.exit(0 if len(bad) == 1 and bad[0].startswith('pins: 1 change') and '$$(cat $(FROZEN_BROKEN)/moved.txt) (' in bad[0] else 1)" \
+		|| { echo "it failed for another cause"; exit 1; }
+	@echo "the frozen check failed on the moved pin, as it must"
 
 # Check the supply grids' current density at 1.25 times the workload against the kit's 105 C figures
 # The kit states no 125 C figure, so this shows the margin at 105 C and is not a 125 C check.
@@ -267,7 +290,7 @@ power-breakdown-broken: $(POWER_RUN)/report.json $(POWER_RUN)/power/instances.ts
 .PHONY: power-breakdown power-breakdown-broken
 
 # Reduce the layout pictures for the README
-doc/cls_core_placed.png: build/base/cls_core/layout.png
+doc/cls_core_placed.png: build/cls_core/layout.png
 	convert $< -resize 800x -colors 64 -strip PNG8:$@
 
 doc/cls_core_routed.png: build/cls_core/final.png
@@ -291,29 +314,41 @@ include tools/flat.mk
 include tools/handoff.mk
 include tools/gls.mk
 
-# Run the base ECO stage of the top on a copy of its routed database with a change list that
-# expects the wrong cell of _453_ (tests/eco/wrong_expectation.changes), which must stop the stage
-# before it changes the layout
+# Metal-only ECO on the final database, where that part of the flow is present
+-include tools/eco.mk
+
+# Run the ECO stage of the top on a copy of its routed database with a change list that expects
+# the wrong size of one buffer, which must stop the stage before it changes the layout
+# The buffer is the first sg13g2_buf_1 or _2 of the routed DEF, picked at run time because
+# synthesis names its cells afresh on every run.
 # It stands below the includes, which set BUILD_ROOT, because its inputs are named from it.
 # ECO_EXPECT_LAYOUT is the folder of the routed top, and the core's views come from beside it.
 ECO_EXPECT_BROKEN := build/eco_expect_broken
-ECO_EXPECT_LAYOUT ?= $(BUILD_ROOT)/base/jbig2_cls
+ECO_EXPECT_LAYOUT ?= $(BUILD_ROOT)/jbig2_cls
 ECO_EXPECT_CORE ?= $(dir $(ECO_EXPECT_LAYOUT))cls_core
 ECO_EXPECT_VIEWS = $(ECO_EXPECT_CORE)/cls_core.lef $(foreach corner,$(CORNERS),$(ECO_EXPECT_CORE)/cls_core_$(corner).lib)
-eco-expect-broken: $(ECO_EXPECT_LAYOUT)/6_route.odb $(ECO_EXPECT_VIEWS) \
-		layout/jbig2_cls/eco.tcl layout/eco_stage.tcl tests/eco/wrong_expectation.changes
-	@rm -rf $(ECO_EXPECT_BROKEN) && mkdir -p $(ECO_EXPECT_BROKEN)/base/jbig2_cls $(ECO_EXPECT_BROKEN)/base/cls_core
-	@cp $(ECO_EXPECT_LAYOUT)/6_route.odb $(ECO_EXPECT_BROKEN)/base/jbig2_cls/
-	@cp $(ECO_EXPECT_VIEWS) $(ECO_EXPECT_BROKEN)/base/cls_core/
-	@echo "ECO stage of the top with a wrong expectation of _453_"
-	@if $(MAKE) --no-print-directory BUILD_ROOT=$(ECO_EXPECT_BROKEN) BASE_ROOT=$(ECO_EXPECT_BROKEN)/base \
-		ECO_CHANGES_jbig2_cls=tests/eco/wrong_expectation.changes -o $(ECO_EXPECT_BROKEN)/base/jbig2_cls/6_route.odb \
-		$(ECO_EXPECT_BROKEN)/base/jbig2_cls/6_eco.odb > $(ECO_EXPECT_BROKEN)/layout.log 2>&1; then \
+ECO_EXPECT_LIST := $(ECO_EXPECT_BROKEN)/wrong_expectation.changes
+eco-expect-broken: $(ECO_EXPECT_LAYOUT)/6_route.odb $(ECO_EXPECT_LAYOUT)/6_route.def $(ECO_EXPECT_VIEWS) \
+		layout/jbig2_cls/eco.tcl layout/eco_stage.tcl
+	@rm -rf $(ECO_EXPECT_BROKEN) && mkdir -p $(ECO_EXPECT_BROKEN)/jbig2_cls $(ECO_EXPECT_BROKEN)/cls_core
+	@cp $(ECO_EXPECT_LAYOUT)/6_route.odb $(ECO_EXPECT_BROKEN)/jbig2_cls/
+	@cp $(ECO_EXPECT_VIEWS) $(ECO_EXPECT_BROKEN)/cls_core/
+	@awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } \
+		inside && $$1 == "-" && $$2 ~ /^[A-Za-z0-9_.]+$$/ && $$3 ~ /^sg13g2_buf_[12]$$/ { print $$2, $$3; exit }' \
+		$(ECO_EXPECT_LAYOUT)/6_route.def > $(ECO_EXPECT_BROKEN)/buffer.txt
+	@read name cell < $(ECO_EXPECT_BROKEN)/buffer.txt || { echo "no sg13g2_buf_1 or _2 in the routed top"; exit 1; }; \
+		wrong=$$(case $$cell in *_1) echo sg13g2_buf_2;; *) echo sg13g2_buf_1;; esac); \
+		printf '# %s is a %s, so the stage must stop on this list\nexpect %s cell %s\nresize %s sg13g2_buf_4\n' \
+			$$name $$cell $$name $$wrong $$name > $(ECO_EXPECT_LIST); \
+		echo "$(abspath $(ECO_EXPECT_LIST)):2: expected $$name cell $$wrong, found $$cell" > $(ECO_EXPECT_BROKEN)/message.txt; \
+		echo "ECO stage of the top with $$name, a $$cell, expected as a $$wrong"
+	@if $(call run_stage,$(ECO_EXPECT_BROKEN),jbig2_cls,eco,6_eco,ECO_CHANGES=$(abspath $(ECO_EXPECT_LIST))) \
+		> $(ECO_EXPECT_BROKEN)/layout.log 2>&1; then \
 		echo "the ECO stage passed a wrong expectation"; exit 1; fi
-	@grep -E 'wrong_expectation\.changes:[0-9]+: expected _453_ cell sg13g2_mux2_1, found sg13g2_mux2_2' \
-		$(ECO_EXPECT_BROKEN)/base/jbig2_cls/logs/6_eco.log || { tail -20 $(ECO_EXPECT_BROKEN)/layout.log; echo "it failed for another cause"; exit 1; }
-	@! grep -E '^ECO line' $(ECO_EXPECT_BROKEN)/base/jbig2_cls/logs/6_eco.log || { echo "it changed the layout before it stopped"; exit 1; }
-	@test ! -e $(ECO_EXPECT_BROKEN)/base/jbig2_cls/6_eco.odb || { echo "it saved a database"; exit 1; }
+	@grep -F -f $(ECO_EXPECT_BROKEN)/message.txt $(ECO_EXPECT_BROKEN)/jbig2_cls/logs/6_eco.log || \
+		{ tail -20 $(ECO_EXPECT_BROKEN)/jbig2_cls/logs/6_eco.log; echo "it failed for another cause"; exit 1; }
+	@! grep -E '^ECO line' $(ECO_EXPECT_BROKEN)/jbig2_cls/logs/6_eco.log || { echo "it changed the layout before it stopped"; exit 1; }
+	@test ! -e $(ECO_EXPECT_BROKEN)/jbig2_cls/6_eco.odb || { echo "it saved a database"; exit 1; }
 	@echo "the ECO stage stopped on the wrong expectation, as it must"
 
 .PHONY: eco-expect-broken

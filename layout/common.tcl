@@ -101,6 +101,42 @@ proc port_names {pattern} {
     return $names
 }
 
+# Place every signal pin as a DEF of an earlier release has it, shape, layer and place alike
+proc place_released_pins {def_file} {
+    set block [ord::get_db_block]
+    set tech [[ord::get_db] getTech]
+    set channel [open $def_file]
+    set text [read $channel]
+    close $channel
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE (?:SIGNAL|CLOCK)\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set placed 0
+    foreach {match name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline $pattern $text] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "$def_file: pin $name is not a port of [$block getName]"
+        }
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set layer [$tech findLayer $layer_name]
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus $status
+        incr placed
+    }
+
+    # Every signal port must have found its place
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} { continue }
+        if {[llength [$bterm getBPins]] == 0} { lappend missing [$bterm getName] }
+    }
+    if {[llength $missing] > 0} {
+        error "$def_file places no pin for [llength $missing] ports: [lrange $missing 0 9]"
+    }
+    puts "Placed $placed pins as $def_file has them"
+}
+
 # Replace one flop by its scan twin, keeping its name and nets
 # The scan data input takes the flop's own output until the chains are stitched after
 # global placement, so the flop holds in shift and the function is unchanged.

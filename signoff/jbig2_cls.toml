@@ -7,21 +7,18 @@ related_clocks = [["clk", "axil_clk"]]
 # Layout results; -D layout=FOLDER judges a saved copy
 [vars]
 layout = "build/jbig2_cls"
-base = "build/base/jbig2_cls"
 
 [files]
 synth = "build/jbig2_cls/synth.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# Release 1.2 is a metal revision: the revision stage (layout/jbig2_cls/revision.tcl) changes release
-# 1.1's final layout by its metal-only change list alone. The final layout keeps the base's ports,
-# cells and places with the fill (base layers), pin shapes and pin order, and outline. Its logic
-# changes, which the equivalence checks compare with the current RTL.
+# Release 1.3 is laid out anew, so nothing but the block's frame is frozen. The start holds
+# release 1.2's die, rows and pins, which scripts/frozen_start.py writes from its final DEF.
 [frozen]
-start = "$base/final.def"
-keep = ["ports", "base_layers", "pins", "pin_order", "outline"]
-reason = "the revision changes metal and vias alone, on release 1.1's final layout"
+start = "layout/jbig2_cls/release-1.2.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the top is built again from changed RTL, and the chip's integration needs release 1.2's ports, pin shapes, pin order and outline"
 
 [[mode]]
 name = "func"

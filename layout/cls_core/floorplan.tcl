@@ -142,21 +142,9 @@ if {$east_edge - $keepout_other <= $column_b_edge} {
 # Cut the rows at the memory keep-outs
 cut_rows -halo_width_x $keepout_other -halo_width_y $keepout_other -row_min_width 20
 
-# Put the pins on the west edge, each group at its channel
-set north_pins [concat [port_names s_axis_*] [port_names cfg_*] [port_names raster_*] \
-    [port_names page_open] [port_names init_done] [port_names idle]]
-set south_pins [port_names m_axis_*]
-set middle_pins {}
-foreach name [port_names *] {
-    if {$name ni $north_pins && $name ni $south_pins} { lappend middle_pins $name }
-}
-set_io_pin_constraint -pin_names $north_pins -region \
-    [format "left:%.2f-%.2f" [expr {$slot0_y + $slot_height + $keepout_pin}] [expr {$labels_y - $keepout_pin}]]
-set_io_pin_constraint -pin_names $middle_pins -region \
-    [format "left:%.2f-%.2f" [expr {$feature0_y + $feature_height + $keepout_pin}] [expr {$slot1_y - $keepout_pin}]]
-set_io_pin_constraint -pin_names $south_pins -region \
-    [format "left:%.2f-%.2f" [expr {$core_y0 + 1}] [expr {$feature1_y - $keepout_pin}]]
-place_pins -hor_layers Metal3 -ver_layers Metal2 -exclude top:* -exclude bottom:* -exclude right:*
+# Put the pins where release 1.2 has them
+# Release 1.3 is built anew with release 1.2's abstract, so the chip's integration stays as it is.
+place_released_pins $::env(LAYOUT_DIR)/release-1.2.def
 
 report_design_area
 save_stage 1_floorplan

@@ -52,16 +52,9 @@ foreach row [$block getRows] {
     if {[[$row getBBox] xMin] >= $column_x1} { odb::dbRow_destroy $row }
 }
 
-# Put the streams over the always-on column and everything else on the west edge
-set column_edge [format "%.2f" [expr {$always_on_width + $block_inset - 2}]]
-set_io_pin_constraint -pin_names [port_names s_axis_*] -region top:2-$column_edge
-set_io_pin_constraint -pin_names [port_names m_axis_*] -region bottom:2-$column_edge
-set west_pins {}
-foreach name [port_names *] {
-    if {![string match s_axis_* $name] && ![string match m_axis_* $name]} { lappend west_pins $name }
-}
-set_io_pin_constraint -pin_names $west_pins -region left:*
-place_pins -hor_layers Metal3 -ver_layers Metal2 -min_distance 1 -min_distance_in_tracks -exclude right:*
+# Put the pins where release 1.2 has them
+# Release 1.3 is built anew with release 1.2's abstract, so the chip's integration stays as it is.
+place_released_pins $::env(LAYOUT_DIR)/release-1.2.def
 
 report_design_area
 save_stage 1_floorplan
