@@ -1,26 +1,21 @@
 # Layout stages with laypnr
 #
-# Release 1.2 is a metal revision of release 1.1, so each level is built in two parts. The base,
-# release 1.1's layout, comes from the RTL at REVISION 0 through every stage into $(BASE_ROOT).
-# The revision stage then applies the level's metal-only change list to the base's final
-# database and writes the level's final files into $(BUILD_ROOT).
+# Each level is laid out from its synthesized netlist through every stage into $(BUILD_ROOT), and
+# the top takes the core's views from there.
 #
-#   make layout-cls_core       floorplan to placement of the base block, its check and picture
-#   make eco-cls_core          the base's timing change list (layout/cls_core/eco.changes) on its routed block
-#   make base-cls_core         the base block through to its final GDS
-#   make revision-cls_core     the metal change list (layout/cls_core/eco-2.changes) on the base's final block
-#   make final-cls_core        the revised block's final GDS
+#   make layout-cls_core       floorplan to placement of the block, its check and picture
+#   make eco-cls_core          the timing change list (layout/cls_core/eco.changes) on the routed block
+#   make final-cls_core        the block through to its final GDS
 #   make timing-cls_core       slow and fast timing of the final block, extracted
 #   make abstract-cls_core     LEF and Liberty per corner of the final block for the top
-#   make layout-jbig2_cls      the base top, with the base block as a hard macro; base-, revision-, final-,
-#                              timing- and abstract-jbig2_cls as for the block
+#   make layout-jbig2_cls      the top, with the block as a hard macro; final-, timing- and
+#                              abstract-jbig2_cls as for the block
 #
-# NETLIST_<level>, SDC_<level>, ECO_CHANGES_<level> and REVISION_CHANGES_<level> point a level at another
-# netlist, SDC or change list, and BUILD_ROOT and BASE_ROOT move the results elsewhere.
+# NETLIST_<level>, SDC_<level> and ECO_CHANGES_<level> point a level at another netlist, SDC or
+# change list, and BUILD_ROOT moves the results elsewhere.
 
 LAYPNR ?= laypnr
 BUILD_ROOT ?= build
-BASE_ROOT ?= $(BUILD_ROOT)/base
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
 LAYOUT_TIMEOUT ?= 3600
@@ -29,12 +24,14 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 export SRAM_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 
-NETLIST_cls_core ?= build/base/cls_core/synth.v
-NETLIST_jbig2_cls ?= build/base/jbig2_cls/synth.v
+NETLIST_cls_core ?= build/cls_core/synth.v
+NETLIST_jbig2_cls ?= build/jbig2_cls/synth.v
 SDC_cls_core ?= constraints/cls_core.sdc
 SDC_jbig2_cls ?= constraints/jbig2_cls.sdc
 ECO_CHANGES_cls_core ?= layout/cls_core/eco.changes
 ECO_CHANGES_jbig2_cls ?= layout/jbig2_cls/eco.changes
+
+# Metal-only change lists of the revision stage (layout/LEVEL/revision.tcl) and the spare check
 REVISION_CHANGES_cls_core ?= layout/cls_core/eco-2.changes
 REVISION_CHANGES_jbig2_cls ?= layout/jbig2_cls/eco-2.changes
 
@@ -42,7 +39,6 @@ CORNERS := slow typ fast
 block_views = $(1)/cls_core/cls_core.lef $(foreach corner,$(CORNERS),$(1)/cls_core/cls_core_$(corner).lib)
 BLOCK_LIBS := $(foreach corner,$(CORNERS),$(BUILD_ROOT)/cls_core/cls_core_$(corner).lib)
 BLOCK_VIEWS := $(call block_views,$(BUILD_ROOT))
-BASE_BLOCK_VIEWS := $(call block_views,$(BASE_ROOT))
 
 # Settings of a level that follow the folder of the layout: folder
 EXTRA_cls_core =
@@ -74,7 +70,7 @@ merge_gds = macros=$$(grep -o 'RM_IHPSG13_[A-Za-z0-9_]*' $(NETLIST_$(2)) | sort 
 	$(call MERGE_$(2),$(1)) --gds $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	--out $(1)/$(2)/final.gds > $(1)/$(2)/logs/merge_gds.log 2>&1
 
-# Stages of the base of a level, from the netlist to its final files: level, folder
+# Stages of a level, from the netlist to its final files: level, folder
 define LAYOUT_LEVEL
 $(2)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(call DEPS_$(1),$(2)) layout/common.tcl layout/$(1)/settings.tcl layout/$(1)/floorplan.tcl
 	$$(call run_stage,$(2),$(1),floorplan,1_floorplan)
@@ -123,26 +119,8 @@ layout-$(1): check-$(1)
 cts-$(1): $(2)/$(1)/5_cts.odb
 route-$(1): $(2)/$(1)/6_route.odb
 eco-$(1): $(2)/$(1)/6_eco.odb
-base-$(1): $(2)/$(1)/final.gds
-.PHONY: floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) layout-$(1) cts-$(1) route-$(1) eco-$(1) base-$(1)
-endef
-
-# Metal revision of a level on the base's final database: level, folder, base folder
-# The stage works on a copy of the base database, so that the base stays as it was built.
-define REVISION_LEVEL
-$(2)/$(1)/7_final.odb: private LAYOUT_TIMEOUT = 7200
-$(2)/$(1)/7_final.odb $(2)/$(1)/final.def $(2)/$(1)/final.v &: $(3)/$(1)/7_final.odb layout/$(1)/revision.tcl \
-		layout/eco_stage.tcl $(REVISION_CHANGES_$(1)) $(call DEPS_$(1),$(2))
-	@mkdir -p $(2)/$(1)
-	cp $(3)/$(1)/7_final.odb $(2)/$(1)/7_base.odb
-	$$(call run_stage,$(2),$(1),revision,7_revision,REVISION_CHANGES=$(abspath $(REVISION_CHANGES_$(1))))
-
-$(2)/$(1)/final.gds: $(2)/$(1)/final.def scripts/merge_gds.py $(call GDS_DEPS_$(1),$(2))
-	$$(call merge_gds,$(2),$(1))
-
-revision-$(1): $(2)/$(1)/7_final.odb
 final-$(1): $(2)/$(1)/final.gds
-.PHONY: revision-$(1) final-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) scan-$(1) place-$(1) check-$(1) layout-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1)
 endef
 
 # Timing reports and views of a level's final database, each corner in a session of its own: level, folder
@@ -156,10 +134,8 @@ $(2)/$(1)/$(1)_%.lib: $(2)/$(1)/7_final.odb layout/$(1)/views.tcl
 	$$(call run_stage,$(2),$(1),views,views_$$*,CORNER=$$* TIMING_VIEW=1)
 endef
 
-$(foreach level,cls_core jbig2_cls,$(eval $(call LAYOUT_LEVEL,$(level),$(BASE_ROOT))))
-$(foreach level,cls_core jbig2_cls,$(eval $(call REVISION_LEVEL,$(level),$(BUILD_ROOT),$(BASE_ROOT))))
+$(foreach level,cls_core jbig2_cls,$(eval $(call LAYOUT_LEVEL,$(level),$(BUILD_ROOT))))
 $(foreach level,cls_core jbig2_cls,$(eval $(call VIEWS_LEVEL,$(level),$(BUILD_ROOT))))
-$(eval $(call VIEWS_LEVEL,cls_core,$(BASE_ROOT)))
 
 timing-cls_core: $(BUILD_ROOT)/cls_core/reports/final_slow.rpt $(BUILD_ROOT)/cls_core/reports/final_fast.rpt
 timing-jbig2_cls: $(BUILD_ROOT)/jbig2_cls/reports/final_slow.rpt $(BUILD_ROOT)/jbig2_cls/reports/final_fast.rpt
@@ -171,10 +147,10 @@ abstract-jbig2_cls: $(TOP_VIEWS)
 .PHONY: timing-cls_core timing-jbig2_cls
 
 # Picture of the placed block
-$(BASE_ROOT)/cls_core/layout.png: $(BASE_ROOT)/cls_core/4_place.def scripts/layout_picture.tcl
+$(BUILD_ROOT)/cls_core/layout.png: $(BUILD_ROOT)/cls_core/4_place.def scripts/layout_picture.tcl
 	env DEF=$(abspath $<) PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
-		timeout 600 $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl > $(BASE_ROOT)/cls_core/logs/picture.log 2>&1
-picture-cls_core: $(BASE_ROOT)/cls_core/layout.png
+		timeout 600 $(OPENROAD) -exit -no_splash scripts/layout_picture.tcl > $(BUILD_ROOT)/cls_core/logs/picture.log 2>&1
+picture-cls_core: $(BUILD_ROOT)/cls_core/layout.png
 
 # Picture of the routed block, with its signal and clock wires
 $(BUILD_ROOT)/cls_core/final.png: $(BUILD_ROOT)/cls_core/final.def scripts/layout_picture.tcl

@@ -3,12 +3,11 @@
 #   make -f tools/scan.mk scan-shift          every chain of the placed netlists, from random start states
 #   make -f tools/scan.mk scan-shift-broken   the same with one chain broken, which must fail
 #
-# BASE_ROOT points at the placed base layout, whose chains the metal revision keeps, CORE_NETLIST and
+# BUILD_ROOT points at the placed layout, whose chains the later stages keep, CORE_NETLIST and
 # TOP_NETLIST at other netlists of the same layout, and SCAN_SEEDS sets the start states.
 
 POPPY ?= poppy
 BUILD_ROOT ?= build
-BASE_ROOT ?= $(BUILD_ROOT)/base
 PYTHON_EXE ?= python3
 SCAN_SEEDS ?= 1 2 3
 SCAN_TIMEOUT ?= 1800
@@ -19,14 +18,14 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.
 		core_behavioral_bm_bist.v 512x64_c2_bm_bist.v 256x64_c2_bm_bist.v 512x32_c2_bm_bist.v)
 
 SCAN_DIR := $(BUILD_ROOT)/scan
-CORE_NETLIST ?= $(BASE_ROOT)/cls_core/4_place.v
-TOP_NETLIST ?= $(BASE_ROOT)/jbig2_cls/4_place.v
-CORE_CHAINS := $(BASE_ROOT)/cls_core/reports/scan_chains.rpt
-TOP_CHAINS := $(BASE_ROOT)/jbig2_cls/reports/scan_chains.rpt
+CORE_NETLIST ?= $(BUILD_ROOT)/cls_core/4_place.v
+TOP_NETLIST ?= $(BUILD_ROOT)/jbig2_cls/4_place.v
+CORE_CHAINS := $(BUILD_ROOT)/cls_core/reports/scan_chains.rpt
+TOP_CHAINS := $(BUILD_ROOT)/jbig2_cls/reports/scan_chains.rpt
 
 # The placement writes the netlist and the chain report beside its database
-$(CORE_NETLIST) $(CORE_CHAINS): $(BASE_ROOT)/cls_core/4_place.odb ;
-$(TOP_NETLIST) $(TOP_CHAINS): $(BASE_ROOT)/jbig2_cls/4_place.odb ;
+$(CORE_NETLIST) $(CORE_CHAINS): $(BUILD_ROOT)/cls_core/4_place.odb ;
+$(TOP_NETLIST) $(TOP_CHAINS): $(BUILD_ROOT)/jbig2_cls/4_place.odb ;
 
 $(SCAN_DIR)/lengths.f: $(CORE_CHAINS) $(TOP_CHAINS) scripts/scan_shift.py
 	mkdir -p $(SCAN_DIR)

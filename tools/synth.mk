@@ -18,8 +18,6 @@ RTL_jbig2_cls := $(TOP_RTL)
 synth: synth-cls_core synth-jbig2_cls
 
 # Synthesize a level at a revision into a folder: level, folder, revision
-# Revision 0 is release 1.1's function, the base of the metal revision; the equivalence checks
-# compare the final netlists with the current revision.
 define SYNTH_LEVEL
 # Fingerprint the inputs by content, so that a new date alone starts nothing
 $(2)/synth.inputs: FORCE
@@ -36,13 +34,12 @@ $(2)/synth.v $(2)/synth_cells.txt $(2)/stages/ladder.txt &: $(2)/synth.inputs
 	@cat $(2)/synth_cells.txt
 endef
 
+# The RTL's current revision, from which both levels are laid out anew
 REVISION := 1
-BASE_REVISION := 0
 
 $(foreach level,cls_core jbig2_cls,$(eval $(call SYNTH_LEVEL,$(level),build/$(level),$(REVISION))))
-$(foreach level,cls_core jbig2_cls,$(eval $(call SYNTH_LEVEL,$(level),build/base/$(level),$(BASE_REVISION))))
 
-synth-cls_core: build/cls_core/synth.v build/base/cls_core/synth.v
-synth-jbig2_cls: build/jbig2_cls/synth.v build/base/jbig2_cls/synth.v
+synth-cls_core: build/cls_core/synth.v
+synth-jbig2_cls: build/jbig2_cls/synth.v
 
 include tools/eqcheck.mk
