@@ -69,8 +69,8 @@ ignores writes. Writes honour ``wstrb`` byte by byte.
 ====== ==================== ====== =========== ===================================================
 Offset Name                 Access Reset       Fields
 ====== ==================== ====== =========== ===================================================
-0x000  ``ID``               RO     0x4A420101  block identifier and version; 7:0 counts metal
-                                               revisions
+0x000  ``ID``               RO     0x4A420101  block identifier and register map revision;
+                                               7:0 counts revisions of the register map
 0x004  ``CONFIG``           RO     NUM_LANES   7:0 lanes
 0x008  ``CONTROL``          RW     0           0 ``POWER``: 1 wants VDD_CLS on; 1 ``CLEAR``:
                                                writing 1 clears the counters, reads 0
@@ -123,6 +123,11 @@ Release 1.2 changed three things against release 1.1. ``ID`` reads 0x4A420101
 instead of 0x4A420100, ``IRQ_STATUS.ERROR`` also follows ``FLAGS.SPILL``, and
 ``FLAGS.FULL`` is new. Software that must serve both releases can tell them
 apart by bits 7:0 of ``ID``.
+
+``ID`` names the revision of the register map and of the function behind it,
+not the layout. A revision of the layout that keeps the function, such as
+release 1.3, which adds clock gates inside ``cls_core`` and builds both levels
+anew, keeps ``ID`` at 0x4A420101, and software treats it as release 1.2.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~

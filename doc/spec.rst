@@ -552,6 +552,144 @@ An interrupt cause is set when ON or OFF is reached. A power-down waits for the
 current page to end. A page that never ends leaves the sequencer in step 1 of
 power-down, where ``STATUS`` shows it.
 
+Power and clock gating
+----------------------
+
+Release 1.2 takes 196.3 mW on the workload run (typical corner, sign-off's
+activity), of which the core takes 195.6 mW. ``runs/power-1.rst`` breaks it
+down: flops 82.6 mW, the clock tree 30.9 mW, the SRAMs 75.3 mW and the rest of
+the logic 6.8 mW. A scan flop of the kit draws 4.1 to 5.5 uW of internal power
+at its clock pin in every cycle, whatever its data does, and every register of
+the core took the clock in every cycle and held its value through a
+multiplexer. Release 1.3 gates the clock of each register group while the group
+cannot change or its value is not used, and keeps the function, the ports, the
+register map and the cycle at which anything is seen at a port.
+
+Gates
+~~~~~
+
+Every gate is an instance of the ``clock_gate`` wrapper, a latch-based
+integrated gate (``sg13g2_slgcp_1``) whose test enable is the core's
+``scan_en``. It passes the rising edges of ``clk`` in the cycles in which its
+enable was high before the edge. A gate takes one of two forms:
+
+- Hold gates. The registers keep their own write conditions, and the gate's
+  enable is true in every cycle in which any register of the group may take a
+  new value, synchronous clears included. An enable held at 1 therefore
+  changes the power alone.
+- Use gates, for registers that load in every cycle (the lanes' comparison
+  datapath, the row broadcast, the result tree and the SRAM read data). The
+  enable is true in every cycle whose load is read later. Outside it the
+  registers keep an older value, which no port and no register of the map
+  sees. An enable held at 1 again changes the power alone.
+
+Asynchronous resets act without the clock, so a gate never delays a reset. The
+enables are decodes of the current state, registers or single gates of
+registered signals, never the next-state logic, because a gate latches its
+enable before its own clock edge, which comes earlier in the tree than the
+flops' edge.
+
+The table gives each gate group, its enable in the RTL's terms, the share of
+the workload's core cycles in which it is open, measured on the RTL with the
+enable probes (``make enable-probe``), and the saving that the breakdown
+predicts. The prediction is 5.2 uW a flop for the closed share of cycles, plus
+1.5 uW a flop of clock tree, less 3 uW for each gate. Registers of the same
+group that sit in one entry of a register file get one gate for each entry.
+
+================================= ====== ===== ====================================================== ====== =======
+Group                             Flops  Gates Enable                                                 Open   Saving
+                                                                                                             (mW)
+================================= ====== ===== ====================================================== ====== =======
+labeler ``root`` table            2,048  16    ``state == S_MERGE_DATA``, or ``new_component`` with   0.0018 13.7
+                                               ``free_label`` in the gate's 16 labels
+labeler queue entries             552    8     ``push`` to the entry                                  0.0007 3.7
+labeler run FIFO entries          208    8     ``push`` to the entry                                  0.0101 1.4
+labeler ``used``, ``continued``,  1,024  4     their states (``S_WALK``, ``S_LINE_DONE``, ``S_ADD``,  0.002 - 6.6
+``absorbed_now``,                              ``S_MERGE_DATA``) or ``new_component``                 0.14
+``absorbed_previous``
+labeler previous-line FIFO        128    1     ``fetch_pipe[1]`` or ``merging``                       0.12   0.8
+labeler slot sets, close header,  451    7     the states and events that write them                  0.005 - 2.5
+copy word, extractor                                                                                  0.07
+loader broadcast buffer           2,048  32    ``emit && emit_fill`` to the entry                     0.0028 13.6
+loader staging, sums, divider,    697    11    ``accept``, ``move``, ``read_tag2``, ``count_valid``,  0.006 - 4.7
+words                                          ``add_last``, ``bc_read`` and the like                 0.66
+pruner ``valid``                  512    8     ``valid_write`` to the gate's 64 entries               0.0002 3.4
+pruner ``mask0``, ``mask1``       1,024  16    ``tag3`` with ``sel3`` and ``addr3[6:4]`` of the gate  0.046  6.6
+pruner stage and write registers  203    2     ``stage_take``, ``feature_write``                      0.006  1.4
+packer entries                    268    4     ``push`` or a filled entry behind                      0.041  1.7
+decision best and record fields   128    2     ``(M_WAIT && may_start) || (M_COMPARE && res_valid)``, 0.047  0.8
+                                               the new-symbol push
+register slice counters           192    1     a clear or any counted event                           0.011  1.3
+lane candidate registers          784    16    ``start``, ``pick``, ``clear_pending`` or the round's  0.093  4.8
+                                               last word
+lane comparison datapath          2,048  16    ``compare_open``: a read of this lane's candidate 2 to 0.42   9.2
+                                               4 cycles ago
+row broadcast words               292    4     ``dw_valid`` or the round's issue, and a cycle later   0.68   0.9
+result tree and result fields     594    3     ``result_pending`` at timer 4 to 1; ``result_load``    0.16   3.5
+SRAM read data (23 wrappers)      1,399  23    ``read_last``: a read in the cycle before              0.06 - 6.6
+                                                                                                      0.73
+================================= ====== ===== ====================================================== ====== =======
+
+The gates cover about 14,600 of the core's 15,600 flops, with 182 gates. The
+predicted saving is about 85 mW at the core, against the 20.3 mW that the top's
+goal of 176.0 mW needs, because most register files are written in a few
+percent of cycles. The prediction ignores the gates' own tree branches and the
+slower clock edges of the gated branches, so the measured saving will be lower.
+
+The lane comparison gate needs one more register a lane (``read_delay`` and
+``compare_open``, 64 flops in all), the broadcast one a flop a channel, and the
+read-data gate one flop a wrapper (``read_last``), 82 flops in all. ``read_last``
+and the SRAM output need no reset: the macro's output changes only on a read
+(``A_REN`` is low in a write), so the read data already holds the macro's
+output after any cycle without a read, and before the first read both are
+unknown, as before.
+
+Left as they were:
+
+- Registers written in most cycles: the engines' state registers, the
+  labeler's ``target_*`` fields (open 14%, but beside the labeler's worst
+  path), the pruner's distance registers (73%), ``perf_running`` (99%) and the
+  read data of the register slice.
+- SRAM reads whose data the logic discards. 47% of the lane banks' reads
+  return a blank row at the end of a candidate, 35% of the pruner's reads
+  return two invalid entries, and two thirds of the loader's slot reads lie
+  outside the component's box. Dropping them saves up to about 28, 3 and 1 mW
+  if the macros' power follows their reads, but each needs new skip logic in
+  a read path, and the gates alone reach the goal.
+- Cells sized beyond need by the layout. The new layout is repaired afresh.
+
+Costs
+~~~~~
+
+- Timing. A gate's enable must arrive before the gate's clock edge, about one
+  tree level ahead of its flops, and the gate adds its delay to the branch that
+  it drives, which the tree builder balances. Every enable starts at a
+  register or a state decode, one to four gate levels deep. The loader's
+  ``accept`` and the lanes' broadcast enable are the deepest.
+- Area. 182 gate cells and 82 flops, against the multiplexers that stay.
+  The core keeps its outline.
+- Scan. In shift every gate is open through its test enable, so the chains
+  shift as before. In capture a gate follows its functional enable, so a flop
+  behind a closed gate keeps its scanned value. Its data-side faults are then
+  seen only in patterns that also open its gate, and a stuck-at-1 fault on an
+  enable changes the power alone and is not detectable. That is one fault a
+  gate, 182 in all, against the core's roughly one million.
+- Equivalence. The RTL instantiates the same gates as the netlist, so sign-off's
+  ``equiv`` and ``rtl`` checks and ``make equiv`` compare the gated registers
+  behind the same gate and enable on both sides.
+
+Clock tree
+~~~~~~~~~~
+
+The tree is built through the gates: each gate's output is a clock net of its
+own, below which the tree builder clusters the gate's registers, and the gate
+sits on a leaf of the main tree. The placer puts each gate at its registers,
+because the gate's clock output is its strongest connection, and the placement
+stage then moves each gate to the centre of the registers that it drives before
+legalisation. Every gate's clock must meet the same slew and skew bars as the
+rest of the tree, and the registers on port paths stay within sign-off's skew
+bar.
+
 Test mode
 ---------
 
