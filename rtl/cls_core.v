@@ -38,7 +38,7 @@ module cls_core #(
 
     /* verilator lint_off UNUSEDSIGNAL */
     wire unused_inputs;
-    assign unused_inputs = scan_en && (|scan_in) && (|cfg_threshold[15:14]);
+    assign unused_inputs = (|scan_in) && (|cfg_threshold[15:14]);
     /* verilator lint_on UNUSEDSIGNAL */
 
     // Scan chains are stitched in the layout
@@ -115,6 +115,7 @@ module cls_core #(
 
     labeler u_labeler (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(labeler_rst_n),
         .s_axis_tdata(s_axis_tdata),
         .s_axis_tvalid(s_axis_tvalid),
@@ -163,6 +164,7 @@ module cls_core #(
 
     loader u_loader (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(loader_rst_n),
         .cq_valid(cq_valid),
         .cq_ready(cq_ready),
@@ -207,6 +209,7 @@ module cls_core #(
 
     pruner u_pruner (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(pruner_rst_n),
         .stage_ready(stage_ready),
         .stage_feature(stage_feature),
@@ -242,6 +245,7 @@ module cls_core #(
         .NUM_LANES(NUM_LANES)
     ) u_lanes (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_n),
         .test_mode(test_mode),
         .start(lane_start),
@@ -280,6 +284,7 @@ module cls_core #(
 
     decision u_decision (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(decision_rst_n),
         .half_full(half_full),
         .half_generic(half_generic),
@@ -332,6 +337,7 @@ module cls_core #(
 
     packer u_packer (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(packer_rst_n),
         .push(push),
         .push_data(push_data),
@@ -353,6 +359,7 @@ module cls_core #(
         .REVISION(REVISION)
     ) u_regs (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(regs_rst_n),
         .counter_clear(counter_clear),
         .flag_clear(flag_clear),

@@ -2,6 +2,7 @@
 
 module decision (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst_n,
 
     input  wire [1:0]  half_full,
@@ -197,7 +198,24 @@ module decision (
     end
 
     // Keep the best candidate and the thresholds of the component in the lanes
-    always @(posedge clk) begin
+    wire round_clk;
+    wire feature_clk;
+
+    clock_gate u_gate_round (
+        .clk(clk),
+        .enable(((state == M_WAIT) && may_start) || ((state == M_COMPARE) && res_valid)),
+        .test_enable(scan_en),
+        .gated_clk(round_clk)
+    );
+
+    clock_gate u_gate_feature_entry (
+        .clk(clk),
+        .enable(header_push && (record_kind == KIND_NEW)),
+        .test_enable(scan_en),
+        .gated_clk(feature_clk)
+    );
+
+    always @(posedge round_clk) begin
         if (state == M_WAIT && may_start && !generic_push) begin
             match_limit <= threshold[13:0];
             refine_limit <= threshold[27:14];
@@ -213,6 +231,10 @@ module decision (
             record_x <= res_better ? res_x : best_x;
             record_id <= res_better ? res_id : best_id;
         end
+    end
+
+    // Take the entry of a new symbol for the feature table
+    always @(posedge feature_clk) begin
         if (header_push && record_kind == KIND_NEW) begin
             feature_number <= next_number;
             feature_entry <= feature;

@@ -2,6 +2,7 @@
 
 module labeler (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst_n,
     input  wire [31:0] s_axis_tdata,
     input  wire        s_axis_tvalid,
@@ -82,6 +83,7 @@ module labeler (
 
     labeler_extract u_extract (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_n),
         .enable(init_finished),
         .s_axis_tdata(s_axis_tdata),
@@ -108,6 +110,7 @@ module labeler (
         .DEPTH_LOG2(3)
     ) u_run_fifo (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_n),
         .push(run_push),
         .push_data(run_push_data),
@@ -150,7 +153,7 @@ module labeler (
     reg  [68:0] close_header;
 
     // Label roots and label sets
-    reg  [7:0]   root [0:255];
+    wire [7:0]   root [0:255];
     reg  [255:0] used;
     reg  [255:0] continued;
     reg  [255:0] absorbed_now;
@@ -231,7 +234,16 @@ module labeler (
         end
     end
 
-    always @(posedge clk) begin
+    wire previous_clk;
+
+    clock_gate u_gate_previous (
+        .clk(clk),
+        .enable(fetch_pipe[1] || merging),
+        .test_enable(scan_en),
+        .gated_clk(previous_clk)
+    );
+
+    always @(posedge previous_clk) begin
         for (entry = 0; entry < 4; entry = entry + 1) begin
             if (merging && previous_root[entry] == merge_root) begin
                 previous_root[entry] <= target_root;
@@ -394,6 +406,7 @@ module labeler (
         .BITS(64)
     ) u_labels (
         .clk(clk),
+        .scan_en(scan_en),
         .enable(label_enable),
         .write(label_write),
         .address(label_address),
@@ -439,6 +452,7 @@ module labeler (
         .DEPTH_LOG2(3)
     ) u_queue (
         .clk(clk),
+        .scan_en(scan_en),
         .rst_n(rst_n),
         .push(queue_push),
         .push_data(close_header),
@@ -511,6 +525,7 @@ module labeler (
                 .BITS(64)
             ) u_sram (
                 .clk(clk),
+                .scan_en(scan_en),
                 .enable(enable),
                 .write(write),
                 .address(address),
@@ -539,6 +554,7 @@ module labeler (
                 .BITS(32)
             ) u_sram (
                 .clk(clk),
+                .scan_en(scan_en),
                 .enable(is_current ? runs_write : fetch_issue),
                 .write(is_current),
                 .address(is_current ? current_count[8:0] : fetch_index[8:0]),
@@ -599,14 +615,56 @@ module labeler (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    // Gate each set on the events that can change it
+    // Every term is a state decode or a register, so the enables stay off the engine's next-state logic.
+    wire slot_free_clk;
+    wire slot_open_clk;
+    wire slot_clearing_clk;
+    wire slot_outgrow = state == S_ADD && target_has_slot && add_outgrow;
+    wire copy_last = state == S_OR_WRITE && copy_word == 4'd15;
+    wire clear_last = clear_active && clear_word == 4'd15;
+
+    clock_gate u_gate_slot_free (
+        .clk(clk),
+        .enable(new_component || clear_last || slot_release),
+        .test_enable(scan_en),
+        .gated_clk(slot_free_clk)
+    );
+
+    clock_gate u_gate_slot_open (
+        .clk(clk),
+        .enable(new_component || slot_outgrow || state == S_MERGE_DATA || copy_last || queue_push),
+        .test_enable(scan_en),
+        .gated_clk(slot_open_clk)
+    );
+
+    clock_gate u_gate_slot_clearing (
+        .clk(clk),
+        .enable(slot_outgrow || state == S_MERGE_DATA || copy_last || clear_last),
+        .test_enable(scan_en),
+        .gated_clk(slot_clearing_clk)
+    );
+
+    always @(posedge slot_free_clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_free <= {64{1'b1}};
-            slot_open <= 64'd0;
-            slot_clearing <= 64'd0;
         end else begin
             slot_free <= (slot_free & ~free_clear) | free_set;
+        end
+    end
+
+    always @(posedge slot_open_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_open <= 64'd0;
+        end else begin
             slot_open <= (slot_open & ~open_clear) | open_set;
+        end
+    end
+
+    always @(posedge slot_clearing_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_clearing <= 64'd0;
+        end else begin
             slot_clearing <= (slot_clearing & ~clearing_clear) | clearing_set;
         end
     end
@@ -674,10 +732,6 @@ module labeler (
             merge_root <= 8'd0;
             copy_source <= 6'd0;
             copy_word <= 4'd0;
-            used <= 256'd0;
-            continued <= 256'd0;
-            absorbed_now <= 256'd0;
-            absorbed_previous <= 256'd0;
             page_event <= 1'b0;
             overflow_event <= 1'b0;
             spill_event <= 1'b0;
@@ -753,7 +807,6 @@ module labeler (
                     target_top <= merge_top;
                     target_count <= merge_count;
                     target_has_slot <= merge_keep;
-                    absorbed_now[merge_root] <= 1'b1;
                     copy_source <= entry_slot;
                     copy_word <= 4'd0;
                     if (merge_keep) begin
@@ -802,7 +855,6 @@ module labeler (
                         target_count <= 11'd0;
                         target_slot <= free_slot;
                         target_has_slot <= slot_available;
-                        used[free_label] <= 1'b1;
                         state <= S_ADD;
                     end
                 end
@@ -816,7 +868,6 @@ module labeler (
                         if (add_outgrow) begin
                             target_has_slot <= 1'b0;
                         end
-                        continued[target_root] <= 1'b1;
                         current_count <= current_count + 10'd1;
                         state <= S_IDLE;
                     end
@@ -837,7 +888,6 @@ module labeler (
 
                 S_WALK: begin
                     if (walk_close) begin
-                        used[head_root] <= 1'b0;
                         state <= S_CLOSE_WAIT;
                     end else if (fetch_flush || previous_exhausted) begin
                         state <= S_LINE_DONE;
@@ -865,20 +915,11 @@ module labeler (
                         previous_count <= 10'd0;
                         fetch_index <= 10'd0;
                         current_count <= 10'd0;
-                        used <= 256'd0;
-                        continued <= 256'd0;
-                        absorbed_now <= 256'd0;
-                        absorbed_previous <= 256'd0;
                         final_walk <= 1'b0;
                         page_end_pending <= 1'b0;
                         page_event <= 1'b1;
                         state <= S_IDLE;
                     end else begin
-                        // Free absorbed labels one line late, because runs of the merge line still name them
-                        used <= used & ~absorbed_previous;
-                        absorbed_previous <= absorbed_now;
-                        absorbed_now <= 256'd0;
-                        continued <= 256'd0;
                         current_bank <= ~current_bank;
                         previous_count <= current_count;
                         current_count <= 10'd0;
@@ -947,31 +988,165 @@ module labeler (
         end
     end
 
+    // Label sets
+    wire used_clk;
+    wire continued_clk;
+    wire absorbed_now_clk;
+    wire absorbed_previous_clk;
+
+    clock_gate u_gate_used (
+        .clk(clk),
+        .enable(new_component || state == S_WALK || state == S_LINE_DONE),
+        .test_enable(scan_en),
+        .gated_clk(used_clk)
+    );
+
+    clock_gate u_gate_continued (
+        .clk(clk),
+        .enable(state == S_ADD || state == S_LINE_DONE),
+        .test_enable(scan_en),
+        .gated_clk(continued_clk)
+    );
+
+    clock_gate u_gate_absorbed_now (
+        .clk(clk),
+        .enable(state == S_MERGE_DATA || state == S_LINE_DONE),
+        .test_enable(scan_en),
+        .gated_clk(absorbed_now_clk)
+    );
+
+    clock_gate u_gate_absorbed_previous (
+        .clk(clk),
+        .enable(state == S_LINE_DONE),
+        .test_enable(scan_en),
+        .gated_clk(absorbed_previous_clk)
+    );
+
+    always @(posedge used_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            used <= 256'd0;
+        end else begin
+            if (new_component) begin
+                used[free_label] <= 1'b1;
+            end
+            if (state == S_WALK && walk_close) begin
+                used[head_root] <= 1'b0;
+            end
+            if (state == S_LINE_DONE) begin
+                if (final_walk) begin
+                    used <= 256'd0;
+                end else begin
+                    // Free absorbed labels one line late, because runs of the merge line still name them
+                    used <= used & ~absorbed_previous;
+                end
+            end
+        end
+    end
+
+    always @(posedge continued_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            continued <= 256'd0;
+        end else begin
+            if (state == S_ADD && runs_write) begin
+                continued[target_root] <= 1'b1;
+            end
+            if (state == S_LINE_DONE) begin
+                continued <= 256'd0;
+            end
+        end
+    end
+
+    always @(posedge absorbed_now_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            absorbed_now <= 256'd0;
+        end else begin
+            if (state == S_MERGE_DATA) begin
+                absorbed_now[merge_root] <= 1'b1;
+            end
+            if (state == S_LINE_DONE) begin
+                absorbed_now <= 256'd0;
+            end
+        end
+    end
+
+    always @(posedge absorbed_previous_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            absorbed_previous <= 256'd0;
+        end else if (state == S_LINE_DONE) begin
+            if (final_walk) begin
+                absorbed_previous <= 256'd0;
+            end else begin
+                absorbed_previous <= absorbed_now;
+            end
+        end
+    end
+
     // Capture copied slot words and closing headers
-    always @(posedge clk) begin
+    wire copy_data_clk;
+    wire close_header_clk;
+
+    clock_gate u_gate_copy_data (
+        .clk(clk),
+        .enable(state == S_OR_CAPTURE),
+        .test_enable(scan_en),
+        .gated_clk(copy_data_clk)
+    );
+
+    clock_gate u_gate_close_header (
+        .clk(clk),
+        .enable(state == S_CLOSE_DATA),
+        .test_enable(scan_en),
+        .gated_clk(close_header_clk)
+    );
+
+    always @(posedge copy_data_clk) begin
         if (state == S_OR_CAPTURE) begin
             copy_data <= slot_read_data[copy_source[5]];
         end
+    end
+
+    always @(posedge close_header_clk) begin
         if (state == S_CLOSE_DATA) begin
             close_header <= {entry_slot, !entry_has_slot, entry_count, !entry_has_slot && !close_large, walk_bottom, entry_right, entry_top, entry_left};
         end
     end
 
-    // Root compression on a merge
-    integer label;
+    // Label roots, sixteen labels a gate
+    genvar group;
+    genvar member;
 
-    always @(posedge clk) begin
-        if (state == S_MERGE_DATA) begin
-            for (label = 0; label < 256; label = label + 1) begin
-                if (root[label] == merge_root) begin
-                    root[label] <= target_root;
+    generate
+        for (group = 0; group < 16; group = group + 1) begin : gen_root
+            wire       root_clk;
+            reg  [7:0] entries [0:15];
+            integer    label;
+
+            clock_gate u_gate_root (
+                .clk(clk),
+                .enable(state == S_MERGE_DATA || (new_component && free_label[7:4] == group)),
+                .test_enable(scan_en),
+                .gated_clk(root_clk)
+            );
+
+            // Compress roots on a merge, seed a new label
+            always @(posedge root_clk) begin
+                if (state == S_MERGE_DATA) begin
+                    for (label = 0; label < 16; label = label + 1) begin
+                        if (entries[label] == merge_root) begin
+                            entries[label] <= target_root;
+                        end
+                    end
+                end
+                if (new_component && free_label[7:4] == group) begin
+                    entries[free_label[3:0]] <= free_label;
                 end
             end
+
+            for (member = 0; member < 16; member = member + 1) begin : gen_member
+                assign root[group * 16 + member] = entries[member];
+            end
         end
-        if (new_component) begin
-            root[free_label] <= free_label;
-        end
-    end
+    endgenerate
 
     assign events = {spill_event, overflow_event | run_overflow_event, frame_event, drop_event, page_event};
     assign labeler_idle = !page_open && !queue_not_empty && slot_clearing == 64'd0;

@@ -2,6 +2,7 @@
 
 module labeler_extract (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst_n,
     input  wire        enable,
     input  wire [31:0] s_axis_tdata,
@@ -220,6 +221,15 @@ module labeler_extract (
     assign run_data = output_data;
 
     // Hold the accepted beat
+    wire pending_clk;
+
+    clock_gate u_gate_pending (
+        .clk(clk),
+        .enable(accept),
+        .test_enable(scan_en),
+        .gated_clk(pending_clk)
+    );
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= 1'b0;
@@ -230,7 +240,7 @@ module labeler_extract (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge pending_clk) begin
         if (store_beat) begin
             pending_bits <= beat_in_line ? s_axis_tdata : 32'd0;
             pending_base <= accept_index;
@@ -285,7 +295,18 @@ module labeler_extract (
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the beat copy on its load
+    // The enable is the load itself, which comes through the scan step; the copy has no earlier condition.
+    wire scan_clk;
+
+    clock_gate u_gate_scan (
+        .clk(clk),
+        .enable(scan_load),
+        .test_enable(scan_en),
+        .gated_clk(scan_clk)
+    );
+
+    always @(posedge scan_clk) begin
         if (scan_load) begin
             scan_bits <= pending_bits;
             scan_base <= pending_base;

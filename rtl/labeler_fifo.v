@@ -5,6 +5,7 @@ module labeler_fifo #(
     parameter DEPTH_LOG2 = 2
 ) (
     input  wire             clk,
+    input  wire             scan_en,
     input  wire             rst_n,
     input  wire             push,
     input  wire [WIDTH-1:0] push_data,
@@ -16,7 +17,7 @@ module labeler_fifo #(
 
     localparam DEPTH = 1 << DEPTH_LOG2;
 
-    reg [WIDTH-1:0]      entries [0:DEPTH-1];
+    wire [WIDTH-1:0]     entries [0:DEPTH-1];
     reg [DEPTH_LOG2-1:0] read_pointer;
     reg [DEPTH_LOG2-1:0] write_pointer;
     reg [DEPTH_LOG2:0]   level;
@@ -25,12 +26,31 @@ module labeler_fifo #(
     assign full = level == DEPTH;
     assign head = entries[read_pointer];
 
-    // Store entries
-    always @(posedge clk) begin
-        if (push) begin
-            entries[write_pointer] <= push_data;
+    // Store entries, one gate an entry
+    genvar index;
+
+    generate
+        for (index = 0; index < DEPTH; index = index + 1) begin : gen_entry
+            wire             entry_clk;
+            wire             entry_write = push && write_pointer == index;
+            reg  [WIDTH-1:0] data;
+
+            clock_gate u_gate_entry (
+                .clk(clk),
+                .enable(entry_write),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (entry_write) begin
+                    data <= push_data;
+                end
+            end
+
+            assign entries[index] = data;
         end
-    end
+    endgenerate
 
     // Track pointers and level
     always @(posedge clk or negedge rst_n) begin

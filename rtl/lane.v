@@ -5,6 +5,7 @@ module lane #(
     parameter BANKS = 1
 ) (
     input  wire                clk,
+    input  wire                scan_en,
     input  wire                rst_n,
     input  wire                start,
     input  wire [32*BANKS-1:0] start_mask,
@@ -44,13 +45,25 @@ module lane #(
     // Clear the picked bit a cycle later, from the registered index, to keep the pick path short
     assign picked = {{(MASK_BITS - 1){1'b0}}, 1'b1} << current_index;
 
-    always @(posedge clk or negedge rst_n) begin
+    // Gate the candidate registers
+    wire candidate_open;
+    wire candidate_clk;
+
+    assign candidate_open = start | pick | clear_pending | (issue & (word == 4'd15));
+
+    clock_gate u_gate_candidate (
+        .clk(clk),
+        .enable(candidate_open),
+        .test_enable(scan_en),
+        .gated_clk(candidate_clk)
+    );
+
+    always @(posedge candidate_clk or negedge rst_n) begin
         if (!rst_n) begin
             mask <= {MASK_BITS{1'b0}};
             current_valid <= 1'b0;
             current_index <= {INDEX_BITS{1'b0}};
             clear_pending <= 1'b0;
-            remaining <= 1'b0;
         end else begin
             if (start) begin
                 mask <= start_mask;
@@ -62,6 +75,13 @@ module lane #(
                 current_index <= lowest_index;
             end
             clear_pending <= pick;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            remaining <= 1'b0;
+        end else begin
             remaining <= |mask;
         end
     end
@@ -79,6 +99,30 @@ module lane #(
 
     assign read_enable = {BANKS{issue & current_valid}} & half_select;
     assign read_address = {current_index[4:0], word};
+
+    // Gate the comparison datapath while it carries a candidate of this lane
+    // A word read in cycle c reaches previous_row and the partial counts at the end of c + 2 and the totals at the
+    // end of c + 4. Outside that window the result is invalid, and the reduction passes over its totals.
+    reg [2:0] read_delay;
+    reg       compare_open;
+    wire      compare_clk;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_delay <= 3'b000;
+            compare_open <= 1'b0;
+        end else begin
+            read_delay <= {read_delay[1:0], issue & current_valid};
+            compare_open <= |read_delay;
+        end
+    end
+
+    clock_gate u_gate_compare (
+        .clk(clk),
+        .enable(compare_open),
+        .test_enable(scan_en),
+        .gated_clk(compare_clk)
+    );
 
     // Track the word through the SRAM latency
     reg [1:0] first_delay;
@@ -124,7 +168,7 @@ module lane #(
     // Nothing lies above row 0 of a candidate
     assign row_above = previous_row & {32{~first_delay[1]}};
 
-    always @(posedge clk) begin
+    always @(posedge compare_clk) begin
         previous_row <= upper_row;
     end
 
@@ -181,7 +225,7 @@ module lane #(
     reg [5:0] partial_lower;
     reg [5:0] partial_upper;
 
-    always @(posedge clk) begin
+    always @(posedge compare_clk) begin
         partial_lower_horizontal <= count_lower_horizontal;
         partial_upper_horizontal <= count_upper_horizontal;
         partial_inner_vertical <= count_inner_vertical;
@@ -210,7 +254,7 @@ module lane #(
     assign sum_pairs = sum_row_pairs + sum_inner_diagonal + sum_outer;
     assign sum_mismatch = partial_lower + partial_upper;
 
-    always @(posedge clk) begin
+    always @(posedge compare_clk) begin
         word_weighted <= {1'b0, sum_pairs, 1'b0} + {3'b000, sum_mismatch};
         word_hamming <= sum_mismatch;
     end
@@ -228,7 +272,7 @@ module lane #(
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge compare_clk) begin
         if (first_sum[1]) begin
             total_weighted <= {4'd0, word_weighted};
             total_hamming <= {4'd0, word_hamming};
@@ -251,7 +295,7 @@ module lane #(
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge candidate_clk or negedge rst_n) begin
         if (!rst_n) begin
             result_valid <= 1'b0;
             result_symbol <= 9'd0;

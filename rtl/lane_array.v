@@ -4,6 +4,7 @@ module lane_array #(
     parameter NUM_LANES = 16
 ) (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         rst_n,
     input  wire         test_mode,
     input  wire         start,
@@ -121,11 +122,46 @@ module lane_array #(
             reg [3:0]  far_write;
             reg [8:0]  near_address;
             reg [8:0]  far_address;
+            wire       channel_issue;
+            wire       near_open;
+            reg        far_open;
+            wire       near_clk;
+            wire       far_clk;
 
-            always @(posedge clk) begin
+            // Gate the row registers outside rounds and dictionary writes
+            // The broadcast word of index w arrives a cycle after its read, so the near registers load while the issue
+            // of a cycle ago or a write is on, and the far registers a cycle after them.
+            assign near_open = dw_valid | channel_issue;
+
+            always @(posedge clk or negedge array_rst_n) begin
+                if (!array_rst_n) begin
+                    far_open <= 1'b0;
+                end else begin
+                    far_open <= near_open;
+                end
+            end
+
+            clock_gate u_gate_near_word (
+                .clk(clk),
+                .enable(near_open),
+                .test_enable(scan_en),
+                .gated_clk(near_clk)
+            );
+
+            clock_gate u_gate_far_word (
+                .clk(clk),
+                .enable(far_open),
+                .test_enable(scan_en),
+                .gated_clk(far_clk)
+            );
+
+            always @(posedge near_clk) begin
                 near_word <= dw_valid ? dw_data : bc_word;
-                far_word <= near_word;
                 near_address <= dw_addr;
+            end
+
+            always @(posedge far_clk) begin
+                far_word <= near_word;
                 far_address <= near_address;
             end
 
@@ -160,6 +196,9 @@ module lane_array #(
                 assign late_pick[channel] = far_pick;
                 assign late_issue[channel] = far_issue;
                 assign late_word[4*channel +: 4] = far_word_index;
+                assign channel_issue = far_issue;
+            end else begin : gen_no_control
+                assign channel_issue = 1'b0;
             end
 
             assign near_words[64*channel +: 64] = near_word;
@@ -206,6 +245,7 @@ module lane_array #(
                 .BITS(64)
             ) u_sram (
                 .clk(clk),
+                .scan_en(scan_en),
                 .enable(enable),
                 .write(write_now),
                 .address(address),
@@ -264,6 +304,7 @@ module lane_array #(
                 .BANKS(BANKS_PER_LANE)
             ) u_lane (
                 .clk(clk),
+                .scan_en(scan_en),
                 .rst_n(lane_rst_n),
                 .start(start),
                 .start_mask(lane_mask),
@@ -283,6 +324,7 @@ module lane_array #(
     // Reduce west along each channel in three stages
     // The west group finishes a cycle before the east group, so its best waits one cycle.
     wire [35*CHANNELS-1:0] channel_result;
+    wire                   tree_open;
 
     generate
         for (channel = 0; channel < CHANNELS; channel = channel + 1) begin : gen_tree
@@ -293,6 +335,14 @@ module lane_array #(
             reg  [34:0] group_best [0:1];
             reg  [34:0] near_best;
             reg  [34:0] channel_best;
+            wire        tree_clk;
+
+            clock_gate u_gate_tree (
+                .clk(clk),
+                .enable(tree_open),
+                .test_enable(scan_en),
+                .gated_clk(tree_clk)
+            );
 
             for (pair = 0; pair < 4; pair = pair + 1) begin : gen_pair
                 lane_select u_select (
@@ -316,7 +366,7 @@ module lane_array #(
                 .best(channel_select)
             );
 
-            always @(posedge clk) begin
+            always @(posedge tree_clk) begin
                 pair_best[0] <= pair_select[0];
                 pair_best[1] <= pair_select[1];
                 pair_best[2] <= pair_select[2];
@@ -353,6 +403,11 @@ module lane_array #(
     wire      result_load;
 
     assign result_load = result_pending & (result_timer == 4'd0);
+
+    // Open the reduction only while a round's totals pass through it
+    // The west totals are final 20 cycles after the round's first read and the channel best is taken at the result
+    // load, so the tree registers load at timer values 4 down to 1 and hold otherwise.
+    assign tree_open = result_pending & (result_timer != 4'd0) & (result_timer <= 4'd4);
 
     always @(posedge clk or negedge array_rst_n) begin
         if (!array_rst_n) begin
@@ -395,7 +450,17 @@ module lane_array #(
         end
     end
 
-    always @(posedge clk) begin
+    // Gate the result fields
+    wire result_clk;
+
+    clock_gate u_gate_result (
+        .clk(clk),
+        .enable(result_load),
+        .test_enable(scan_en),
+        .gated_clk(result_clk)
+    );
+
+    always @(posedge result_clk) begin
         if (result_load) begin
             res_x <= final_best[33:20];
             res_h <= final_best[19:9];

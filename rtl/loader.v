@@ -2,6 +2,7 @@
 
 module loader (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst_n,
 
     input  wire        cq_valid,
@@ -67,7 +68,7 @@ module loader (
 
     reg [61:0] header_store [0:1];
     reg [31:0] feature_store [0:1];
-    reg [63:0] buffer [0:31];
+    wire [63:0] buffer [0:31];
 
     wire       accept;
     wire       move;
@@ -105,12 +106,6 @@ module loader (
             slot_release_id <= 6'd0;
             load_ptr <= 1'b0;
             cur_half <= 1'b0;
-            cur_slot <= 6'd0;
-            cur_first <= 4'd0;
-            cur_odd <= 1'b0;
-            cur_shift <= 5'd0;
-            cur_wlast <= 5'd0;
-            cur_hlast <= 5'd0;
             stage_generic <= 1'b0;
             stage_scanned <= 1'b0;
             stage_pruned <= 1'b0;
@@ -136,12 +131,6 @@ module loader (
                             slot_req <= 1'b1;
                             slot_we <= 1'b0;
                             slot_addr <= {head_slot, head_top[4:1]};
-                            cur_slot <= head_slot;
-                            cur_first <= head_top[4:1];
-                            cur_odd <= head_top[0];
-                            cur_shift <= head_left;
-                            cur_wlast <= head_right - head_left;
-                            cur_hlast <= head_bottom - head_top;
                         end
                     end
                 end
@@ -197,6 +186,40 @@ module loader (
         end
     end
 
+    // Keep the box of a scanned symbol
+    wire header_clk;
+
+    clock_gate u_gate_stage_header (
+        .clk(clk),
+        .enable(accept),
+        .test_enable(scan_en),
+        .gated_clk(header_clk)
+    );
+
+    always @(posedge header_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            cur_slot <= 6'd0;
+            cur_first <= 4'd0;
+            cur_odd <= 1'b0;
+            cur_shift <= 5'd0;
+            cur_wlast <= 5'd0;
+            cur_hlast <= 5'd0;
+        end else if (accept && !head_generic) begin
+            cur_slot <= head_slot;
+            cur_first <= head_top[4:1];
+            cur_odd <= head_top[0];
+            cur_shift <= head_left;
+            cur_wlast <= head_right - head_left;
+            cur_hlast <= head_bottom - head_top;
+        end
+    end
+
+    always @(posedge header_clk) begin
+        if (accept) begin
+            stage_header <= cq_header[61:0];
+        end
+    end
+
     // Track read data two cycles behind the request
     reg        read_tag1;
     reg        read_tag2;
@@ -230,10 +253,30 @@ module loader (
         end
     end
 
-    always @(posedge clk) begin
+    wire previous_clk;
+    wire first_low_clk;
+
+    clock_gate u_gate_previous (
+        .clk(clk),
+        .enable(read_tag2),
+        .test_enable(scan_en),
+        .gated_clk(previous_clk)
+    );
+
+    clock_gate u_gate_first_low (
+        .clk(clk),
+        .enable(read_tag2 && (received == 4'd0)),
+        .test_enable(scan_en),
+        .gated_clk(first_low_clk)
+    );
+
+    always @(posedge previous_clk) begin
         if (read_tag2) begin
             previous <= slot_rdata;
         end
+    end
+
+    always @(posedge first_low_clk) begin
         if (read_tag2 && (received == 4'd0)) begin
             first_low <= slot_rdata[31:0];
         end
@@ -268,14 +311,57 @@ module loader (
     assign normalised = {rotated_high & column_mask & {32{row_high_inside}},
                          rotated_low & column_mask & {32{row_low_inside}}};
 
-    // Write the halves and serve both read ports
-    always @(posedge clk) begin
-        if (emit && emit_fill) begin
-            buffer[{cur_half, emit_index}] <= normalised;
+    // Write the halves one entry at a time
+    genvar k;
+    generate
+        for (k = 0; k < 32; k = k + 1) begin : gen_buffer
+            localparam [4:0] ENTRY = k;
+
+            wire       entry_clk;
+            reg [63:0] word;
+
+            clock_gate u_gate_buffer (
+                .clk(clk),
+                .enable(emit && emit_fill && ({cur_half, emit_index} == ENTRY)),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
+            always @(posedge entry_clk) begin
+                if (emit && emit_fill && ({cur_half, emit_index} == ENTRY)) begin
+                    word <= normalised;
+                end
+            end
+
+            assign buffer[k] = word;
         end
+    endgenerate
+
+    // Serve both read ports
+    wire bc_clk;
+    wire rec_clk;
+
+    clock_gate u_gate_bc_word (
+        .clk(clk),
+        .enable(bc_read),
+        .test_enable(scan_en),
+        .gated_clk(bc_clk)
+    );
+
+    clock_gate u_gate_rec_word (
+        .clk(clk),
+        .enable(rec_read),
+        .test_enable(scan_en),
+        .gated_clk(rec_clk)
+    );
+
+    always @(posedge bc_clk) begin
         if (bc_read) begin
             bc_word <= buffer[{bc_half, bc_index}];
         end
+    end
+
+    always @(posedge rec_clk) begin
         if (rec_read) begin
             rec_word <= buffer[{rec_half, rec_index}];
         end
@@ -294,7 +380,16 @@ module loader (
         end
     end
 
-    always @(posedge clk) begin
+    wire count_clk;
+
+    clock_gate u_gate_count_word (
+        .clk(clk),
+        .enable(emit && !emit_fill),
+        .test_enable(scan_en),
+        .gated_clk(count_clk)
+    );
+
+    always @(posedge count_clk) begin
         if (emit && !emit_fill) begin
             count_index <= emit_index;
             count_word <= normalised;
@@ -350,7 +445,16 @@ module loader (
         end
     end
 
-    always @(posedge clk) begin
+    wire sum_clk;
+
+    clock_gate u_gate_sum (
+        .clk(clk),
+        .enable(count_valid || sum_valid),
+        .test_enable(scan_en),
+        .gated_clk(sum_clk)
+    );
+
+    always @(posedge sum_clk) begin
         if (count_valid) begin
             sum_index <= count_index;
             sum_low <= pop_low;
@@ -388,7 +492,7 @@ module loader (
         end
     end
 
-    always @(posedge clk) begin
+    always @(posedge sum_clk) begin
         if (sum_valid) begin
             add_count <= pair_count;
             add_column <= column_sum;
@@ -423,7 +527,24 @@ module loader (
         end
     end
 
-    always @(posedge clk) begin
+    wire totals_clk;
+    wire divider_clk;
+
+    clock_gate u_gate_totals (
+        .clk(clk),
+        .enable(accept || add_valid),
+        .test_enable(scan_en),
+        .gated_clk(totals_clk)
+    );
+
+    clock_gate u_gate_divider (
+        .clk(clk),
+        .enable(add_last || (divide_step != 3'd0)),
+        .test_enable(scan_en),
+        .gated_clk(divider_clk)
+    );
+
+    always @(posedge totals_clk) begin
         if (accept) begin
             pixels <= 11'd0;
             column_total <= 15'd0;
@@ -433,6 +554,9 @@ module loader (
             column_total <= column_total + {5'd0, add_column};
             row_total <= row_total + {4'd0, add_row};
         end
+    end
+
+    always @(posedge divider_clk) begin
         if (add_last) begin
             divisor <= {pixels + {4'd0, add_count}, 5'd0};
             remainder_x <= {column_total + {5'd0, add_column}, 1'b0};
@@ -483,14 +607,31 @@ module loader (
         end
     end
 
-    always @(posedge clk) begin
-        if (accept) begin
-            stage_header <= cq_header[61:0];
-        end
+    wire feature_clk;
+    wire store_clk;
+
+    clock_gate u_gate_stage_feature (
+        .clk(clk),
+        .enable(features_done),
+        .test_enable(scan_en),
+        .gated_clk(feature_clk)
+    );
+
+    clock_gate u_gate_half_store (
+        .clk(clk),
+        .enable(move),
+        .test_enable(scan_en),
+        .gated_clk(store_clk)
+    );
+
+    always @(posedge feature_clk) begin
         if (features_done) begin
             stage_feature <= {quotient_y[4:0], ~trial_y[16], quotient_x[4:0], ~trial_x[16],
                               pixels_minus_one, cur_hlast, cur_wlast};
         end
+    end
+
+    always @(posedge store_clk) begin
         if (move) begin
             header_store[load_ptr] <= stage_header;
             feature_store[load_ptr] <= stage_feature;

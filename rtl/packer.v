@@ -2,6 +2,7 @@
 
 module packer (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        rst_n,
 
     input  wire        push,
@@ -21,7 +22,7 @@ module packer (
 
     localparam DEPTH = 4;
 
-    reg [66:0]      entry [0:DEPTH-1];
+    wire [66:0]     entry [0:DEPTH-1];
     reg [DEPTH-1:0] filled;
 
     wire            pop;
@@ -38,26 +39,38 @@ module packer (
     genvar i;
     generate
         for (i = 0; i < DEPTH; i = i + 1) begin : gen_entry
-            wire take_push;
+            wire       take_push;
+            wire       entry_clk;
+            reg [66:0] word;
 
             assign take_push = push && (pop ? (filled[i] && !filled_behind[i])
                                             : (!filled[i] && filled_below[i]));
 
+            // Open on a push or while a word stands behind, to keep the output ready off the enable
+            clock_gate u_gate_entry (
+                .clk(clk),
+                .enable(push || filled_behind[i]),
+                .test_enable(scan_en),
+                .gated_clk(entry_clk)
+            );
+
             if (i < DEPTH - 1) begin : gen_shift
-                always @(posedge clk) begin
+                always @(posedge entry_clk) begin
                     if (pop && filled[i+1]) begin
-                        entry[i] <= entry[i+1];
+                        word <= entry[i+1];
                     end else if (take_push) begin
-                        entry[i] <= push_word;
+                        word <= push_word;
                     end
                 end
             end else begin : gen_last
-                always @(posedge clk) begin
+                always @(posedge entry_clk) begin
                     if (take_push) begin
-                        entry[i] <= push_word;
+                        word <= push_word;
                     end
                 end
             end
+
+            assign entry[i] = word;
         end
     endgenerate
 

@@ -2,6 +2,7 @@
 
 module pruner (
     input  wire         clk,
+    input  wire         scan_en,
     input  wire         rst_n,
 
     input  wire         stage_ready,
@@ -35,14 +36,14 @@ module pruner (
     reg [2:0]   state;
     reg         resume;
     reg [7:0]   next_addr;
-    reg [511:0] valid;
+    wire [511:0] valid;
 
     // Two mask buffers, so that the next component can be screened while a mask waits for the lanes
     reg [1:0]   done;
     reg         build_sel;
     reg         out_sel;
-    reg [511:0] mask0;
-    reg [511:0] mask1;
+    wire [511:0] mask0;
+    wire [511:0] mask1;
     reg [31:0]  component [0:1];
     reg [4:0]   tol_size [0:1];
     reg [9:0]   tol_count [0:1];
@@ -96,7 +97,6 @@ module pruner (
             read_sel <= 1'b0;
             write_enable <= 1'b0;
             sram_addr <= 7'd0;
-            valid <= 512'd0;
         end else begin
             if (mask_take) begin
                 done[out_sel] <= 1'b0;
@@ -140,7 +140,6 @@ module pruner (
                     if (drained) begin
                         write_enable <= 1'b1;
                         sram_addr <= write_number[8:2];
-                        valid[write_number] <= 1'b1;
                         state <= S_WRITE;
                     end
                 end
@@ -170,8 +169,57 @@ module pruner (
         end
     end
 
+    // Mark an entry valid as its feature word is written
+    wire valid_write;
+
+    assign valid_write = (state == S_DRAIN) && drained;
+
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : gen_valid
+            localparam [2:0] GROUP = g;
+
+            wire       valid_clk;
+            reg [63:0] entries;
+
+            clock_gate u_gate_valid (
+                .clk(clk),
+                .enable(valid_write && (write_number[8:6] == GROUP)),
+                .test_enable(scan_en),
+                .gated_clk(valid_clk)
+            );
+
+            always @(posedge valid_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    entries <= 64'd0;
+                end else if (valid_write && (write_number[8:6] == GROUP)) begin
+                    entries[write_number[5:0]] <= 1'b1;
+                end
+            end
+
+            assign valid[64*g+63:64*g] = entries;
+        end
+    endgenerate
+
     // Sample the component and its settings as it enters
-    always @(posedge clk) begin
+    wire settings_clk;
+    wire write_clk;
+
+    clock_gate u_gate_settings (
+        .clk(clk),
+        .enable(stage_take),
+        .test_enable(scan_en),
+        .gated_clk(settings_clk)
+    );
+
+    clock_gate u_gate_write_entry (
+        .clk(clk),
+        .enable(feature_write),
+        .test_enable(scan_en),
+        .gated_clk(write_clk)
+    );
+
+    always @(posedge settings_clk) begin
         if (stage_take) begin
             component[build_sel] <= stage_feature;
             tol_count[build_sel] <= cfg_tolerance[9:0];
@@ -179,6 +227,10 @@ module pruner (
             tol_size[build_sel] <= cfg_tolerance[20:16];
             threshold_store[build_sel] <= cfg_threshold;
         end
+    end
+
+    // Hold the feature write until the table is free
+    always @(posedge write_clk) begin
         if (feature_write) begin
             write_number <= feature_number;
             write_entry <= feature_entry;
@@ -196,6 +248,7 @@ module pruner (
                 .BITS(64)
             ) u_sram (
                 .clk(clk),
+                .scan_en(scan_en),
                 .enable(read_enable || (write_enable && (write_number[1] == f))),
                 .write(write_enable),
                 .address({1'b0, sram_addr}),
@@ -286,6 +339,30 @@ module pruner (
         end
     endgenerate
 
+    // Gate each mask in eight groups of 16 words
+    wire [7:0] mask0_clk;
+    wire [7:0] mask1_clk;
+
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : gen_mask_gate
+            localparam [2:0] GROUP = g;
+
+            clock_gate u_gate_mask0 (
+                .clk(clk),
+                .enable(tag3 && !sel3 && (addr3[6:4] == GROUP)),
+                .test_enable(scan_en),
+                .gated_clk(mask0_clk[g])
+            );
+
+            clock_gate u_gate_mask1 (
+                .clk(clk),
+                .enable(tag3 && sel3 && (addr3[6:4] == GROUP)),
+                .test_enable(scan_en),
+                .gated_clk(mask1_clk[g])
+            );
+        end
+    endgenerate
+
     // Place symbol s at bit 32 (s mod 16) + s div 16 of the mask being built
     genvar s;
     generate
@@ -293,14 +370,23 @@ module pruner (
             localparam integer WORD = s / 4;
             localparam integer BIT = 32 * (s % 16) + s / 16;
 
-            always @(posedge clk) begin
+            reg mask0_bit;
+            reg mask1_bit;
+
+            always @(posedge mask0_clk[s / 64]) begin
                 if (tag3 && !sel3 && (addr3 == WORD[6:0])) begin
-                    mask0[BIT] <= candidates[s % 4];
-                end
-                if (tag3 && sel3 && (addr3 == WORD[6:0])) begin
-                    mask1[BIT] <= candidates[s % 4];
+                    mask0_bit <= candidates[s % 4];
                 end
             end
+
+            always @(posedge mask1_clk[s / 64]) begin
+                if (tag3 && sel3 && (addr3 == WORD[6:0])) begin
+                    mask1_bit <= candidates[s % 4];
+                end
+            end
+
+            assign mask0[BIT] = mask0_bit;
+            assign mask1[BIT] = mask1_bit;
         end
     endgenerate
 

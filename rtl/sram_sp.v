@@ -5,6 +5,7 @@ module sram_sp #(
     parameter BITS = 64
 ) (
     input  wire                     clk,
+    input  wire                     scan_en,
     input  wire                     enable,
     input  wire                     write,
     input  wire [$clog2(WORDS)-1:0] address,
@@ -80,9 +81,25 @@ module sram_sp #(
         end
     endgenerate
 
+    // Clock the read data only in the cycle after a read
+    // The macro output changes only on a read (A_REN is low on a write), so the register already holds it otherwise.
+    reg  read_last;
+    wire read_clk;
+
+    always @(posedge clk) begin
+        read_last <= enable & ~write;
+    end
+
+    clock_gate u_gate_read_data (
+        .clk(clk),
+        .enable(read_last),
+        .test_enable(scan_en),
+        .gated_clk(read_clk)
+    );
+
     // Register the read data beside the macro
     // The macro's clock-to-output takes most of the period, so nothing may stand in front of this flop.
-    always @(posedge clk) begin
+    always @(posedge read_clk) begin
         read_data <= macro_data;
     end
 
