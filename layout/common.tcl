@@ -110,7 +110,7 @@ proc place_released_pins {def_file} {
     close $channel
     set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE (?:SIGNAL|CLOCK)\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
     set placed 0
-    foreach {match name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline $pattern $text] {
+    foreach {match name layer_name x1 y1 x2 y2 status x y} [regexp -all -inline -- $pattern $text] {
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} {
             error "$def_file: pin $name is not a port of [$block getName]"
@@ -662,6 +662,47 @@ proc place_memory_registers {} {
     puts "Placed $moved memory output registers beside their memories"
 }
 
+# Move each clock gate to the centre of the registers that it drives
+proc place_clock_gates {report_file} {
+    set block [ord::get_db_block]
+    set report [open $report_file w]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { continue }
+        set net [[$inst findITerm GCLK] getNet]
+        set count 0
+        set sum_x 0
+        set sum_y 0
+        set drives_block 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { continue }
+            if {[[[$iterm getInst] getMaster] isBlock]} { set drives_block 1 }
+            set box [[$iterm getInst] getBBox]
+            incr count
+            set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2}]
+            set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2}]
+        }
+        if {$count == 0} {
+            error "clock gate [$inst getName] drives no register"
+        }
+
+        # A gate in front of a hardened block stays where its floorplan put it
+        if {$drives_block} {
+            puts $report [format "%-60s drives a block and stays" [$inst getName]]
+            continue
+        }
+        set x [expr {$sum_x / $count}]
+        set y [expr {$sum_y / $count}]
+        set before [$inst getLocation]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts $report [format "%-60s %4d sinks  moved from %s to %d %d" [$inst getName] $count $before $x $y]
+        incr moved
+    }
+    close $report
+    puts "Placed $moved clock gates at the centre of their registers"
+}
+
 proc place_level {scan_clocks first_chain chain_count} {
     global build place_density place_timing_driven route_adjustment
     set_dont_use $::dont_use
@@ -682,6 +723,7 @@ proc place_level {scan_clocks first_chain chain_count} {
     global_placement -incremental -density $place_density
     puts "Incremental placement took [expr {[clock seconds] - $second}] s"
     place_memory_registers
+    place_clock_gates $build/reports/clock_gates.rpt
 
     # Spare cells beside the logic, out of the chains, legalized with the rest
     place_spares $build/reports/spares.rpt
