@@ -14,8 +14,18 @@ RTL and release 1.1's final netlists, before the change lists were written.
 That reading also worked every changed register's next state against the RTL
 in every state, the functions and loads of the nets named, the spares' cells,
 kits, places and clocks, the clamps, and the meeting cases of the plan, and
-found them correct. The results of each test are in the testbench
-log of the run named in the last column and in ``runs/``.
+found them correct. Rows R24 onwards come from a reading of the clock-gating
+plan of release 1.3 against the specification and the RTL, which worked the
+enable of each of the 182 gates of the plan through every state of its unit (the stall and
+bank write of a new symbol, spills, refinements, the last row of a candidate,
+both resets and the state-driven clears, power-down and power-up, scan shift
+and capture) and found every write of a hold gate's group and every use-gate
+load that is read later covered, no enable unknown after the first edge of a
+held reset, and the 12-cycle decision loop unchanged. A trace of release 1.2's
+RTL against release 1.3's at the ports of ``cls_core`` and ``jbig2_cls`` on
+every ``clk`` edge of the twelve testbench runs was identical. The results of
+each test are in the testbench log of the run named in the last column and in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -141,3 +151,48 @@ log of the run named in the last column and in ``runs/``.
      - The new clear input ``cfg_threshold[14]`` reached the clear-edge flop through metal alone. Under the core's port budget, which holds inputs from the mean clock arrival, that flop's hold failed by about 0.19 ns and FULL's by 0.07 ns, where the ``flag_clear`` inputs have a delay cell.
      - Five spares of register-slice kit 1 in series (XOR and multiplexer as buffers, AOI21 and OAI21 as inverters, a buffer) delay the request before both flops.
      - Hold of sign-off on the final core, and the revision stage's report (``reports/7_final.rpt``, no endpoint under 0.1 ns at the fast corner).
+   * - R24
+     - minor
+     - The enable of the extractor's beat copy (``u_gate_scan``, ``rtl/labeler_extract.v`` lines 302 to 307) is ``scan_load``, the scan step's next-state logic through two prefix chains over the beat, the push and the run FIFO's room, which the plan's own rule excludes. A gate's clock leads its registers by the gate and its sub-tree, about 1.4 ns in the present tree (1.55 ns at the clock pin of ``u_pruner.gen_mask_gate[6].u_gate_mask1`` against 2.91 ns at ``u_pruner.sel3``, ``build/cls_core/reports/cts_skew.rpt``), not one level. The Costs paragraph names the loader's ``accept`` and the broadcast enable as the deepest enables, which are one or two gates.
+     - ``u_gate_scan`` now takes ``pending_valid``, a register that every ``scan_load`` implies, and the copy keeps its ``if (scan_load)``. The specification gives the measured lead of 1.1 to 1.4 ns.
+     - Gating checks of sign-off's slack on the routed core at the slow corner, and the twelve bench runs with the enable probe after the change.
+   * - R25
+     - minor
+     - Two enables take a port: ``u_gate_pending`` (``rtl/labeler_extract.v`` lines 226 to 231) takes ``accept``, so ``s_axis_tvalid`` and, through ``s_axis_tready``, ``raster_stop``, and ``u_gate_counters`` (``rtl/core_regs.v`` lines 68 to 73) takes ``counter_clear``. Their clock pins lie on port paths about 1.4 ns ahead of the mean arrival, from which the port budgets count, while sign-off's clocks check holds registers on port paths to 300 ps of the mean. Packer entry 0 (to ``m_axis_tdata``) and the extractor's ``pending_*`` (from ``s_axis_tdata``) are port registers below a gate.
+     - Both gates are removed, and their registers take the clock in every cycle again (234 flops, about 1.5 mW of the predicted saving). The specification states that no enable takes a port of the core. A trace of every gate's enable cone in the synthesized core finds no other port.
+     - Clocks and slack of sign-off on the routed core, and flat timing across both levels for ``s_axis_tvalid``, ``raster_stop`` and ``counter_clear``.
+   * - R26
+     - minor
+     - The gate table adds up to 183 gates against the 182 of the text and the RTL: the pruner's stage and write registers have two gates (``u_gate_settings``, ``u_gate_write_entry``), not three. The new enable registers are 64 + 2 + 23 = 89 flops, not 82 (Gates and Costs). The row of the labeler's slot sets, close header, copy word and extractor holds 408 flops, not 451, and the loader's staging row 773, not 697.
+     - The specification takes the counts of the RTL: 180 gates after R25, about 14,400 gated flops and 89 new flops.
+     - Enable probe (``make enable-probe``), whose flop counts give the rows, and the placement's ``clock_gates.rpt``.
+   * - R27
+     - note
+     - The sections Metal revision 1 and RTL freeze still say that ``REVISION`` 0 builds release 1.1's netlists byte for byte and that the RTL is frozen. The gates are instantiated outside the ``generate`` blocks, so ``REVISION`` 0 now builds release 1.1's function with 182 gates.
+     - The specification says that ``REVISION`` 0 keeps release 1.1's function, not its netlist, from release 1.3 on, and that the freeze was lifted for the gates, which repeats the whole sign-off of both levels.
+     - Sign-off's ``equiv`` and ``rtl`` checks and a whole sign-off of both levels on release 1.3's layouts.
+   * - R28
+     - note
+     - The read-data gate assumes that a macro's output holds in every cycle without a read, a write with ``A_REN`` low included. The kit's behavioural model does so, and the RTL then loads the same values as release 1.2 in every cycle after the first read. ``read_last`` has no reset and is unknown until the first edge after power-up, but every macro's ``A_MEN`` and ``A_WEN`` come from flops with a reset, so it is known from the first of the eight edges of the held core reset.
+     - None in the RTL. The specification rests the assumption on the macro's datasheet in the kit (operation table and timing diagrams), which shows ``A_DOUT`` changing only on a read or a write-through.
+     - Gate-level power cycle (``make power-cycle``) and reset from X (``make reset-x``) on release 1.3's netlists, in which every flop and gate latch starts unknown. The RTL forms of both benches (``make -f tools/gls.mk gls-rtl``) pass.
+   * - R29
+     - note
+     - The plan counts one undetectable fault a gate. A stuck-at-1 fault anywhere in a use gate's enable cone (``read_last``, ``read_delay``, ``compare_open``, ``far_open``, the terms of ``near_open`` and ``tree_open``) only adds clock edges, and in a hold gate so does any fault that forces one term of an enable high. Where a register keeps a write condition equal to its gate's enable (the FIFO entries, ``word`` of the loader's buffer), that condition's stuck-at-1 fault is masked too.
+     - The specification counts these faults as the enable cones' and puts them well under 1% of the core's faults. No test patterns were generated for the count.
+     - None yet. Scan shift of every chain of the placed netlists (``make scan-shift``) covers shift with every gate open.
+   * - R30
+     - minor
+     - The plan's rule that nothing changes the cycle at which anything is seen at a port has no check of its own. The bench compares record words and register values, and the decision unit's assertion bounds one path, so a record or ``s_axis_tready`` delayed by a cycle would pass.
+     - A make target that runs the twelve bench runs on release 1.2's RTL and on the current RTL with a port trace bound into ``cls_core`` and ``jbig2_cls``, and compares the traces.
+     - The comparison run for this review: identical traces at both levels on all twelve runs (``make sim`` itself passes, ``FIGURE component_cycles 192``).
+   * - R31
+     - note
+     - ``place_clock_gates`` puts a gate's origin at the mean of its registers with no check against macros or the distance to its enable logic. Gates with spread registers moved far in the present placement (``u_decision.u_gate_feature_entry`` about 600 um, ``u_pruner.u_gate_settings`` about 540 um), which lengthens their enable nets on top of the lead of R24. A gate that drives a block, such as the top's core clock gate, correctly stays.
+     - None required. Legalisation moves a gate out of a macro, and a long enable net is repaired with the rest.
+     - Gating checks of sign-off's slack and the electrical check on the routed core.
+   * - R32
+     - minor
+     - The third cycle of the lanes' comparison window is not tested. A mutant whose ``compare_open`` drops ``read_delay[2]`` (``rtl/lane.v`` line 116, ``|read_delay[1:0]``) passed all twelve bench runs. It loses the totals' last addition, word 15 (rows 30 and 31 with their pairs to row 29), for the last candidate of each lane in a component's last round, which matters only where a component and that candidate differ in rows 30 or 31. No case has such a pair. The RTL as written opens the gate for reads 2 to 4 cycles ago and is correct.
+     - Open. A bench case is needed: components 31 or 32 rows tall whose best candidate, compared in the last round, differs from them only in rows 30 and 31, so that ``X`` and the Hamming distance of the record depend on word 15. The testbench and its cases are locked for release 1.3, so the case was not added, and the miss is listed in the README.
+     - The mutant above on the twelve bench runs, which must then fail. Run for this review, it survived, while eight other hand mutants of the enables (a dropped term of ``used``, ``absorbed_now``, ``slot_free``, the previous-line FIFO and the counters, a short tree window, the far broadcast a cycle early) each failed the ``workload`` run.

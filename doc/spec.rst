@@ -586,8 +586,12 @@ enable was high before the edge. A gate takes one of two forms:
 Asynchronous resets act without the clock, so a gate never delays a reset. The
 enables are decodes of the current state, registers or single gates of
 registered signals, never the next-state logic, because a gate latches its
-enable before its own clock edge, which comes earlier in the tree than the
-flops' edge.
+enable before its own clock edge, which comes about 1.1 to 1.4 ns ahead of its
+flops' edge in the built tree. No enable takes a port of the core: a gate's
+clock pin on a port path would stand that far ahead of the mean clock arrival,
+from which the port budgets count. The extractor's beat registers, written from
+``s_axis_tvalid``, and the register slice's counters, cleared from
+``counter_clear``, therefore stay ungated.
 
 The table gives each gate group, its enable in the RTL's terms, the share of
 the workload's core cycles in which it is open, measured on the RTL with the
@@ -608,8 +612,8 @@ labeler ``used``, ``continued``,  1,024  4     their states (``S_WALK``, ``S_LIN
 ``absorbed_now``,                              ``S_MERGE_DATA``) or ``new_component``                 0.14
 ``absorbed_previous``
 labeler previous-line FIFO        128    1     ``fetch_pipe[1]`` or ``merging``                       0.12   0.8
-labeler slot sets, close header,  451    7     the states and events that write them                  0.005 - 2.5
-copy word, extractor                                                                                  0.07
+labeler slot sets, close header,  366    6     the states and events that write them;                 0.005 - 2.2
+copy word, extractor                           ``pending_valid`` for the extractor's beat copy        0.20
 loader broadcast buffer           2,048  32    ``emit && emit_fill`` to the entry                     0.0028 13.6
 loader staging, sums, divider,    697    11    ``accept``, ``move``, ``read_tag2``, ``count_valid``,  0.006 - 4.7
 words                                          ``add_last``, ``bc_read`` and the like                 0.66
@@ -619,7 +623,6 @@ pruner stage and write registers  203    2     ``stage_take``, ``feature_write``
 packer entries                    268    4     ``push`` or a filled entry behind                      0.041  1.7
 decision best and record fields   128    2     ``(M_WAIT && may_start) || (M_COMPARE && res_valid)``, 0.047  0.8
                                                the new-symbol push
-register slice counters           192    1     a clear or any counted event                           0.011  1.3
 lane candidate registers          784    16    ``start``, ``pick``, ``clear_pending`` or the round's  0.093  4.8
                                                last word
 lane comparison datapath          2,048  16    ``compare_open``: a read of this lane's candidate 2 to 0.42   9.2
@@ -630,22 +633,28 @@ SRAM read data (23 wrappers)      1,399  23    ``read_last``: a read in the cycl
                                                                                                       0.73
 ================================= ====== ===== ====================================================== ====== =======
 
-The gates cover about 14,600 of the core's 15,600 flops, with 182 gates. The
-predicted saving is about 85 mW at the core, against the 20.3 mW that the top's
+The gates cover about 14,400 of the core's 15,700 flops, with 180 gates. The
+predicted saving is about 83 mW at the core, against the 20.3 mW that the top's
 goal of 176.0 mW needs, because most register files are written in a few
 percent of cycles. The prediction ignores the gates' own tree branches and the
 slower clock edges of the gated branches, so the measured saving will be lower.
 
-The lane comparison gate needs one more register a lane (``read_delay`` and
+The lane comparison gate needs four more registers a lane (``read_delay`` and
 ``compare_open``, 64 flops in all), the broadcast one a flop a channel, and the
-read-data gate one flop a wrapper (``read_last``), 82 flops in all. ``read_last``
-and the SRAM output need no reset: the macro's output changes only on a read
-(``A_REN`` is low in a write), so the read data already holds the macro's
-output after any cycle without a read, and before the first read both are
-unknown, as before.
+read-data gate one flop a wrapper (``read_last``), 89 flops in all. ``read_last``
+and the SRAM output need no reset. The macro's datasheet in the kit
+(``RM_IHPSG13_1P_512x64_c2_bm_bist.txt``, timing diagrams and operation table)
+shows ``A_DOUT`` changing only on a read or a write-through, and the wrappers
+never write through (``A_REN`` is low in a write). The read data therefore
+already holds the macro's output after any cycle without a read, and before
+the first read both are unknown, as before. ``read_last`` itself is known from
+the first edge of the held core reset, because every ``A_MEN`` and ``A_WEN``
+comes from a flop with a reset.
 
 Left as they were:
 
+- Registers whose write enable comes from a port: the extractor's beat
+  registers and the register slice's counters.
 - Registers written in most cycles: the engines' state registers, the
   labeler's ``target_*`` fields (open 14%, but beside the labeler's worst
   path), the pruner's distance registers (73%), ``perf_running`` (99%) and the
@@ -661,19 +670,23 @@ Left as they were:
 Costs
 ~~~~~
 
-- Timing. A gate's enable must arrive before the gate's clock edge, about one
-  tree level ahead of its flops, and the gate adds its delay to the branch that
-  it drives, which the tree builder balances. Every enable starts at a
-  register or a state decode, one to four gate levels deep. The loader's
-  ``accept`` and the lanes' broadcast enable are the deepest.
-- Area. 182 gate cells and 82 flops, against the multiplexers that stay.
+- Timing. A gate's enable must arrive before the gate's clock edge, about 1.1
+  to 1.4 ns ahead of its flops' edge in the built tree, and the gate adds its
+  delay to the branch that it drives, which the tree builder balances. Every
+  enable starts at a register or a state decode, one to four gate levels deep.
+  The loader's ``accept`` and the lanes' broadcast enable, which comes from the
+  decision unit across the core, are the deepest.
+- Area. 180 gate cells and 89 flops, against the multiplexers that stay.
   The core keeps its outline.
 - Scan. In shift every gate is open through its test enable, so the chains
   shift as before. In capture a gate follows its functional enable, so a flop
   behind a closed gate keeps its scanned value. Its data-side faults are then
-  seen only in patterns that also open its gate, and a stuck-at-1 fault on an
-  enable changes the power alone and is not detectable. That is one fault a
-  gate, 182 in all, against the core's roughly one million.
+  seen only in patterns that also open its gate. A stuck-at-1 fault that only
+  forces an enable, or one term of it, high changes the power alone and is not
+  detectable, and where a register's own write condition equals its gate's
+  enable, that condition's stuck-at-1 fault is masked too. These faults lie in
+  the enable cones, a few thousand at most against the core's roughly one
+  million, well under 1%.
 - Equivalence. The RTL instantiates the same gates as the netlist, so sign-off's
   ``equiv`` and ``rtl`` checks and ``make equiv`` compare the gated registers
   behind the same gate and enable on both sides.
@@ -806,9 +819,11 @@ makes three changes, which ``doc/interface.rst`` specifies at the registers:
 
 The RTL carries both functions behind the parameter ``REVISION`` of
 ``jbig2_cls``, ``axil_slave``, ``cls_core`` and ``core_regs``. It is 1 by
-default, and 0 builds release 1.1 exactly: synthesis at 0 writes the netlists of
-release 1.1 byte for byte. The new logic sits in ``generate`` blocks, so
-revision 0 elaborates the same design as before.
+default, and 0 gives release 1.1's function. The new logic sits in ``generate``
+blocks. Up to release 1.2, synthesis at 0 wrote release 1.1's netlists byte for
+byte. The clock gates of release 1.3 stand outside those blocks, so from release
+1.3 on revision 0 elaborates release 1.1's function with the gates, and release
+1.1's netlists come from release 1.1's commit.
 
 ``FULL`` lives in the core on VDD_CLS, beside the other flags, and needs a way
 in and out of the core through ports that a metal change cannot add. Bits 4:0
@@ -849,6 +864,8 @@ the top, about 120 stuck-at faults. That is about 0.01% of the core's faults
 and 0.25% of the top's, counted from the pins of each level's final netlist.
 Faults of the ``reg_rdata[5]`` multiplexer and of the top's other new gates
 reach scan flops and stay testable. The functional tests cover the new logic.
+Release 1.3 is synthesized from the RTL at revision 1 and laid out anew, so
+these registers are ordinary flops of its scan chains there.
 
 RTL freeze
 ----------
@@ -860,3 +877,6 @@ whole sign-off runs, and flat timing across the two levels passes in every mode
 at the slow and fast corners; none of these called for an RTL change. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 named in its commit message, and repeats the whole sign-off of both levels.
+The freeze was lifted a second time for the clock gates of release 1.3 (Power
+and clock gating), which lower the power without changing what is seen at a
+port or a register, and for no other change.

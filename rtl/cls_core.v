@@ -359,7 +359,6 @@ module cls_core #(
         .REVISION(REVISION)
     ) u_regs (
         .clk(clk),
-        .scan_en(scan_en),
         .rst_n(regs_rst_n),
         .counter_clear(counter_clear),
         .flag_clear(flag_clear),

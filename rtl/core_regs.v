@@ -4,7 +4,6 @@ module core_regs #(
     parameter REVISION = 1
 ) (
     input  wire        clk,
-    input  wire        scan_en,
     input  wire        rst_n,
 
     input  wire        counter_clear,
@@ -63,16 +62,7 @@ module core_regs #(
     end
 
     // Count records
-    wire counter_clk;
-
-    clock_gate u_gate_counters (
-        .clk(clk),
-        .enable(clear || event_component || event_match || event_refine || event_new || event_generic),
-        .test_enable(scan_en),
-        .gated_clk(counter_clk)
-    );
-
-    always @(posedge counter_clk or negedge rst_n) begin
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             components <= 32'd0;
             instances <= 32'd0;
@@ -109,25 +99,16 @@ module core_regs #(
         if (!rst_n) begin
             perf_on <= 1'b0;
             perf_running <= 32'd0;
+            perf_cycles <= 32'd0;
         end else if (clear) begin
             perf_on <= 1'b0;
             perf_running <= 32'd0;
+            perf_cycles <= 32'd0;
         end else begin
             if (perf_on || lane_start) begin
                 perf_on <= 1'b1;
                 perf_running <= perf_running + 32'd1;
             end
-        end
-    end
-
-    // Latch the count at each decision
-    // A decision is always a match, refine or new event, so the record counters' gate covers this register.
-    always @(posedge counter_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            perf_cycles <= 32'd0;
-        end else if (clear) begin
-            perf_cycles <= 32'd0;
-        end else begin
             // The decision events arrive one cycle after the decision
             if (perf_on && decided) begin
                 perf_cycles <= perf_running;

@@ -221,15 +221,8 @@ module labeler_extract (
     assign run_data = output_data;
 
     // Hold the accepted beat
-    wire pending_clk;
-
-    clock_gate u_gate_pending (
-        .clk(clk),
-        .enable(accept),
-        .test_enable(scan_en),
-        .gated_clk(pending_clk)
-    );
-
+    // The beat registers take the clock in every cycle: their write enable comes from the raster
+    // input port, and a gate's clock pin on a port path would stand far ahead of the mean arrival.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pending_valid <= 1'b0;
@@ -240,7 +233,7 @@ module labeler_extract (
         end
     end
 
-    always @(posedge pending_clk) begin
+    always @(posedge clk) begin
         if (store_beat) begin
             pending_bits <= beat_in_line ? s_axis_tdata : 32'd0;
             pending_base <= accept_index;
@@ -295,13 +288,13 @@ module labeler_extract (
         end
     end
 
-    // Gate the beat copy on its load
-    // The enable is the load itself, which comes through the scan step; the copy has no earlier condition.
+    // Gate the beat copy while a beat is pending
+    // A load needs a pending beat, and pending_valid is a register, where the load itself comes through the scan step.
     wire scan_clk;
 
     clock_gate u_gate_scan (
         .clk(clk),
-        .enable(scan_load),
+        .enable(pending_valid),
         .test_enable(scan_en),
         .gated_clk(scan_clk)
     );
