@@ -219,29 +219,20 @@ netlist and GDS. ``layout/eco_stage.tcl`` describes the commands. Release 1.1
 made its hold and removal fixes there.
 
 A functional change after tape-out goes through the spare cells (Specification,
-Spare cells) and touches metal and vias alone. Release 1.2 is such a change, and
-the build keeps both layouts:
-
-- The base, release 1.1's layout, is synthesized from the RTL at ``REVISION``
-  0, which writes release 1.1's netlists byte for byte, and laid out with
-  release 1.1's scripts and timing change lists into ``build/base/LEVEL``
-  (``make base-LEVEL``). Its final DEF and netlist equal those of a build of
-  release 1.1's commit byte for byte.
-- The revision stage (``layout/LEVEL/revision.tcl``, ``make revision-LEVEL``)
-  opens a copy of the base's final database, fill included, and applies the
-  metal-only change list ``layout/LEVEL/eco-2.changes``. The final files in
-  ``build/LEVEL`` come from its result.
-
-To write such a change list:
+Spare cells) and touches metal and vias alone. Release 1.2 was such a change on
+release 1.1's layout. Release 1.3 builds both levels anew, so the next metal
+revision starts from release 1.3's final databases. The revision stage
+(``layout/LEVEL/revision.tcl``) opens a copy of a final database, fill
+included, and applies a metal-only change list. To write such a list:
 
 1. Change the RTL behind a new value of ``REVISION`` and synthesize it again.
    ``build/LEVEL/synth.v`` is then the new netlist, which sign-off's equivalence
    check compares with the final one.
 2. Find the spares near the change by name and kind, for example
-   ``spare_labeler_*_nand2_1_*`` in ``build/base/LEVEL/final.def``; each
-   group's kits are listed in ``build/base/LEVEL/reports/spares.rpt`` with their
-   clock net. Prefer spares whose tie and neighbours are close to the nets to
-   change, and a kit of another group where it stands nearer.
+   ``spare_labeler_*_nand2_1_*`` in ``build/LEVEL/final.def``; each group's kits
+   are listed in ``build/LEVEL/reports/spares.rpt`` with their clock net. Prefer
+   spares whose tie and neighbours are close to the nets to change, and a kit
+   of another group where it stands nearer.
 3. Write the change list with ``metal_only`` first. Give an ``expect`` line for
    every instance that the list names (its cell) and every existing net (its
    driver, and its loads where the count matters), then ``net`` for each new net
@@ -252,22 +243,26 @@ To write such a change list:
    ``RESET_B`` to a reset net of the logic it joins, with room under the fanout
    limit of 8.
 4. The stage refuses any line that changes a cell, repairs nothing and
-   legalizes nothing, reroutes only the nets whose pins moved, and stops if a
-   cell was added, resized or moved or if an antenna would need a diode. Its new
-   guides stay off TopMetal1. The router may move neighbouring wires as well.
+   legalizes nothing, and stops if a cell was added, resized or moved or if an
+   antenna would need a diode. It reroutes only the nets whose pins moved and
+   holds the wires of every other net. Where a held wire leaves a reconnected
+   pin no access, it frees the nets over that pin and names them in its report
+   (``tools/README.rst``). Its new guides stay off TopMetal1.
 5. Check hold at the block's ports: the port budgets hold inputs from the mean
    clock arrival, and a spare joined straight to a port has no delay cell in
    front of it. Spare buffers and gates in series give the delay.
-6. Sign-off's frozen check starts from the base's final DEF and keeps ports,
-   base layers, pins, pin order and outline. ``make gds-compare`` compares the
-   two final GDS files layer by layer and fails on any base layer, and ``make
-   check-spares`` checks the supply of every spare used.
+6. Give sign-off's frozen check the released final DEF as its start, with ports,
+   base layers, pins, pin order and outline kept. ``make gds-compare`` compares
+   two final GDS files layer by layer and fails on any base layer, ``make
+   check-spares`` checks the supply of every spare used, and ``make
+   eco-metal-hold`` shows on the final top that a metal-only list moves no wire
+   of a net that it does not name.
 7. Run ``make signoff``, as for any release.
 
-``make frozen-broken`` runs the revision stage on a copy of the top with a list
-that resizes one delay cell, and the frozen check must fail on the base layers.
-``make eco-expect-broken`` runs the ECO stage with a wrong expectation, which
-must stop it before any change.
+``make frozen-broken`` moves one pin of the top by a track in a copy of its
+final DEF, and the frozen check must fail on the pins. ``make
+eco-expect-broken`` runs the ECO stage with a wrong expectation, which must stop
+it before any change.
 
 Release 1.2 for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -290,3 +285,27 @@ Register                   Change
 ========================== ======================================================
 
 Software tells the releases apart by bits 7:0 of ``ID``.
+
+Release 1.3 for the chip
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds clock gates inside ``cls_core`` (Specification, Power and
+clock gating) and builds both levels anew from the changed RTL. The function,
+the ports, the register map and ``ID`` (0x4A420101) are those of release 1.2.
+The outline, pins, pin shapes, pin order, supply taps and the LEF abstract are
+release 1.2's: the floorplans place every pin as release 1.2's final DEF has
+it (``layout/LEVEL/release-1.2.def``, written from that DEF by
+``scripts/frozen_start.py``), and sign-off's frozen check holds the new
+layouts to it. The frame is committed rather than built, because building
+release 1.2's layout again would need release 1.1's layout and the metal
+revision on it, about a quarter of an hour and two flows that release 1.3 no
+longer uses, only to read its die, rows, macros and pins. Run the generator
+again on release 1.2's final DEF, built from commit ``192c393``, to check the
+frame. Every mask changes.
+
+For the chip, the Liberty views of the top change in their delays and power,
+and the GDS, netlists and parasitics are new. Because the abstract is the same,
+the hand-off set names its release in ``jbig2_cls.release`` (release, commit
+and register map ``ID``), which tells release 1.3's views from release 1.2's.
+Keep it with the views, and check it when a view is replaced.
+
