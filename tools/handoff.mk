@@ -15,8 +15,11 @@ HANDOFF_SDC_INPUTS := $(wildcard constraints/jbig2_cls*.sdc constraints/jbig2_cl
 
 HANDOFF_VIEWS := jbig2_cls.gds jbig2_cls.lef jbig2_cls.v jbig2_cls.upf cls_core.lef cls_core.v \
 	$(foreach corner,$(HANDOFF_CORNERS),jbig2_cls_$(corner).lib cls_core_$(corner).lib jbig2_cls_$(corner).spef cls_core_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),jbig2_cls_$(mode).sdc)
+	$(foreach mode,$(HANDOFF_MODES),jbig2_cls_$(mode).sdc) jbig2_cls.release
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+
+# Release of the set, which tells views of one layout from another's where the abstract is the same
+RELEASE := 1.3
 
 .PHONY: handoff handoff-sdc handoff-sdc-broken handoff-timing handoff-timing-broken handoff-check handoff-check-broken
 
@@ -42,6 +45,17 @@ $(eval $(call HANDOFF_COPY,cls_core.lef,$(BUILD_ROOT)/cls_core/cls_core.lef))
 $(eval $(call HANDOFF_COPY,cls_core.v,$(BUILD_ROOT)/cls_core/final.v))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_COPY,jbig2_cls_$(corner).lib,$(BUILD_ROOT)/jbig2_cls/jbig2_cls_$(corner).lib)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_COPY,cls_core_$(corner).lib,$(BUILD_ROOT)/cls_core/cls_core_$(corner).lib)))
+
+# Name the release, the commit of the checkout and whether the checkout had changes
+$(HANDOFF_DIR)/jbig2_cls.release: $(BUILD_ROOT)/jbig2_cls/final.gds $(BUILD_ROOT)/cls_core/final.gds FORCE
+	@mkdir -p $(@D)
+	@commit=$$(git rev-parse --short=7 HEAD 2>/dev/null) || { echo "no git checkout to name the commit"; exit 1; }; \
+		changes=$$(git status --porcelain --untracked-files=no -- . ':!build' | wc -l); \
+		{ echo "design jbig2_cls"; echo "release $(RELEASE)"; echo "commit $$commit"; \
+		  echo "changed_files $$changes"; echo "register_map_id 0x4A420101"; } > $@.new
+	@cmp -s $@.new $@ || mv $@.new $@
+	@rm -f $@.new
+	@cat $@
 
 # Parasitics of a corner: the flow's one extraction, with the corner's capacitance scale in its unit
 # The flow writes the extraction unscaled beside each view and times a scaled copy, so the copy in the
