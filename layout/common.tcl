@@ -939,7 +939,7 @@ proc repair_extracted {round} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.2 -repair_tns 100
-    repair_timing -hold -hold_margin 0.1
+    repair_timing -hold -hold_margin $::route_hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/route_congestion_eco.rpt
     route_in_detail
@@ -951,8 +951,10 @@ proc route_level {} {
     global build route_adjustment
 
     # Stop at an overflow that detailed routing is unlikely to clear
-    # On cls_core it cleared 613 overflowing gcell edges in under a minute.
-    set route_overflow_limit 1000
+    # On cls_core it cleared 613 overflowing gcell edges in under a minute. The clock gates of release
+    # 1.3 give the core's tree about twice the wire, and its routing stage starts at about 1,150 edges,
+    # most of them on TopMetal1 across the feature memories.
+    set route_overflow_limit 1500
     foreach {layer adjustment} $route_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
@@ -970,7 +972,7 @@ proc route_level {} {
     global_route -start_incremental
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -repair_tns 100
-    repair_timing -hold -hold_margin 0.1
+    repair_timing -hold -hold_margin $::route_hold_margin
     detailed_placement
     global_route -end_incremental -congestion_report_file $build/reports/route_congestion_repaired.rpt
     puts "Repair on global routes took [expr {[clock seconds] - $start}] s"

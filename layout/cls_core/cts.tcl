@@ -15,11 +15,14 @@ estimate_parasitics -placement
 
 # Build the tree from the clock port on the west edge
 # Leaves take at most 8 sinks, because the library's fanout limit of 8 binds clock nets too.
-# The skew bound keeps the builder from spending skew on data paths.
+# The skew bound keeps the builder from spending skew on data paths. Behind the clock gates the
+# builder left the gated registers up to 0.4 ns after the free ones at a bound of 0.15 ns, and the
+# routed core then had +0.04 ns of setup on paths from gated into free registers and from the
+# ports, which count from the mean arrival. A bound of 0.08 ns gave +0.15 ns.
 set start [clock seconds]
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.15
+    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.08
 puts "Clock tree took [expr {[clock seconds] - $start}] s"
 advance_memory_clocks
 

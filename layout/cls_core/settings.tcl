@@ -33,8 +33,11 @@ set supply_tap_size 10.0
 # by 0.37 ns. At 0.90 it left 613 tracks of overflow, which detailed routing clears, and
 # 0.06 ns of slow-corner setup slack once extracted. With the spare cells in (release 1.1) the
 # global route after placement left 276 tracks and the one of the routing stage 278, which
-# detailed routing clears, so 0.90 still serves.
-set place_density 0.90
+# detailed routing clears, so 0.90 still serves. The clock gates of release 1.3 give each gated group
+# a clock net of its own across its registers, and at 0.90 the global route after placement then
+# left 1,102 tracks of overflow and the routing stage's 1,355, beyond the stage's limit. At 0.80 the
+# placement left 723, with +0.46 ns of setup slack against +0.22.
+set place_density 0.80
 set place_timing_driven 1
 
 # Global routing capacity held back from the router on each layer
@@ -43,6 +46,11 @@ set place_timing_driven 1
 # TopMetal1 is held back by half, because its tracks lie 2.28 um apart while a wire and its spacing
 # take 3.28 um, so only every other track can carry a wire.
 set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
+
+# Hold margin of the repairs on global and extracted routes
+# The release keeps +0.125 ns of hold at the fast corner in sign-off, and at a margin of 0.1 ns
+# the routed core came out at +0.12 ns in the flow's timing.
+set route_hold_margin 0.13
 
 # Spare cells (layout/spares.tcl), about 1.5% of the standard-cell area
 # datapath: XOR, XNOR and an AOI for compare and count logic, gates, inverters, buffers and a flop
