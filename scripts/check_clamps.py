@@ -125,19 +125,24 @@ def main():
         for net_left, net_right in zip(split_bits(left), split_bits(right)):
             assigned.setdefault(net_right.strip(), []).append(net_left.strip())
 
+    # Buffers and inverters do not count against the depth, because repair strings them in series
     def fan_in_names(net, depth):
         found = set()
-        frontier = [net]
-        for _ in range(depth):
-            following = []
-            for item in frontier:
-                if item in drivers:
-                    kind, name, pins = drivers[item]
-                    found.add(name)
-                    for pin, nets in pins.items():
-                        if pin not in outputs[kind]:
-                            following.extend(nets)
-            frontier = following
+        frontier = [(net, 0)]
+        seen = set()
+        while frontier:
+            item, level = frontier.pop()
+            if item in seen or item not in drivers:
+                continue
+            seen.add(item)
+            kind, name, pins = drivers[item]
+            found.add(name)
+            step = 0 if PASS_THROUGH.fullmatch(kind) or INVERTER.fullmatch(kind) else 1
+            if level + step >= depth:
+                continue
+            for pin, nets in pins.items():
+                if pin not in outputs[kind]:
+                    frontier.extend((following, level + step) for following in nets)
         return found
 
     def enabled(nets):
