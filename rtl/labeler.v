@@ -617,19 +617,11 @@ module labeler (
 
     // Gate each set on the events that can change it
     // Every term is a state decode or a register, so the enables stay off the engine's next-state logic.
-    wire slot_free_clk;
     wire slot_open_clk;
     wire slot_clearing_clk;
     wire slot_outgrow = state == S_ADD && target_has_slot && add_outgrow;
     wire copy_last = state == S_OR_WRITE && copy_word == 4'd15;
     wire clear_last = clear_active && clear_word == 4'd15;
-
-    clock_gate u_gate_slot_free (
-        .clk(clk),
-        .enable(new_component || clear_last || slot_release),
-        .test_enable(scan_en),
-        .gated_clk(slot_free_clk)
-    );
 
     clock_gate u_gate_slot_open (
         .clk(clk),
@@ -645,7 +637,10 @@ module labeler (
         .gated_clk(slot_clearing_clk)
     );
 
-    always @(posedge slot_free_clk or negedge rst_n) begin
+    // The free set takes the clock in every cycle
+    // Behind a gate, the simulator of the sign-off bench took its edge after the loader's slot_release
+    // register had changed, so a released slot was never freed there.
+    always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             slot_free <= {64{1'b1}};
         end else begin
