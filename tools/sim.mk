@@ -133,3 +133,90 @@ enable-probe: $(SIM_DIR)/enable_probe/files.f
 	@grep -h "^enable probe: " $(SIM_DIR)/enable_probe.log
 
 .PHONY: enable-probe
+
+# Clock gate mutants of the core, each a copy of one RTL file with one gate enable held at 1 (open) or 0 (closed)
+GATE_JOBS ?= 4
+GATE_SUBDIR ?= gate_mutants
+GATE_DIR = $(SIM_DIR)/$(GATE_SUBDIR)
+GATE_SOURCE ?= rtl
+
+# List every gate statement of the core as FILE.GATE, without the top's power gate
+PAREN := (
+GATE_STATEMENTS := $(shell grep -o 'clock_gate u_[A-Za-z0-9_]* [$(PAREN)]' \
+	$(filter-out $(GATE_SOURCE)/jbig2_cls.v,$(wildcard $(GATE_SOURCE)/*.v)) | \
+	sed 's|^$(GATE_SOURCE)/\([A-Za-z0-9_]*\)\.v:clock_gate \(u_[A-Za-z0-9_]*\) [$(PAREN)]$$|\1.\2|')
+GATE_MUTANTS ?= $(addsuffix .open,$(GATE_STATEMENTS)) $(addsuffix .closed,$(GATE_STATEMENTS))
+GATE_RESULTS = $(foreach mutant,$(GATE_MUTANTS),$(GATE_DIR)/$(mutant)/result)
+
+# The broken variant's closed mutant keeps its own enable, bracketed so that exactly one line still differs
+GATE_ENABLE_open := 1'b1
+GATE_ENABLE_closed := 1'b0
+GATE_ENABLE_unchanged := (\1)
+GATE_CLOSED ?= closed
+gate_enable = $(GATE_ENABLE_$(if $(filter closed,$(1)),$(GATE_CLOSED),$(1)))
+
+# Word of a mutant name: 1 file, 2 gate statement, 3 kind
+gate_part = $(word $(1),$(subst ., ,$*))
+
+# Run one mutant: a closed one up to its first failing run, an open one through every run
+# A failing run counts only with a BENCH line in its log, so a simulator that did not run stops the target.
+$(GATE_DIR)/%/result: $(GATE_DIR)/files.f $(wildcard $(GATE_DIR)/rtl/*.v tb/*.sv tests/cases/*/*.hex)
+	@rm -f $@
+	@$(call edit_copy,/clock_gate $(call gate_part,2) [(]/$(COMMA)/[)];/s/\.enable(\(.*\))/.enable($(call gate_enable,$(call gate_part,3)))/,$(GATE_DIR)/rtl/$(call gate_part,1).v,$(@D)/$(call gate_part,1).v,the enable of $(call gate_part,2))
+	@sed 's|^$(GATE_DIR)/rtl/$(call gate_part,1).v$$|$(@D)/$(call gate_part,1).v|' $(GATE_DIR)/files.f > $(@D)/files.f && \
+		grep -qx '$(@D)/$(call gate_part,1).v' $(@D)/files.f
+	@caught=; \
+	for run in $(SIM_RUNS); do \
+		if $(call run_bench,$(GATE_SUBDIR)/$*/$$run,+test=$$run,$(@D)/files.f); then continue; fi; \
+		grep -q "^BENCH FAIL\|^BENCH PASS" $(@D)/$$run.log || \
+			{ echo "gate mutant $*: $$run did not run"; tail -5 $(@D)/$$run.log; exit 1; }; \
+		caught="$$caught $$run"; \
+		test "$(call gate_part,3)" = open || break; \
+	done; \
+	if test -n "$$caught"; then result="caught by $$(echo $$caught | tr ' ' ,)"; else result=survived; fi; \
+	echo "gate mutant $*: $$result"; \
+	printf "%-24s %-26s %-6s %s\n" rtl/$(call gate_part,1).v $(call gate_part,2) $(call gate_part,3) "$$result" > $@.new
+	@mv $@.new $@
+
+# Fail on a closed mutant that survives and on an open one that is caught
+gate-mutant-summary: $(GATE_RESULTS)
+	@test -n "$(GATE_MUTANTS)" || { echo "no clock gate statement found in $(GATE_SOURCE)/"; exit 1; }
+	@cat $(GATE_RESULTS) > $(GATE_DIR)/summary.txt
+	@cat $(GATE_DIR)/summary.txt
+	@for kind in open closed; do \
+		echo "$$kind: $$(grep -c "^[^ ]* *[^ ]* *$$kind *caught" $(GATE_DIR)/summary.txt) caught," \
+			"$$(grep -c "^[^ ]* *[^ ]* *$$kind *survived" $(GATE_DIR)/summary.txt) survived"; \
+	done
+	@failed=0; \
+	while read -r file gate kind result; do \
+		case "$$kind $$result" in \
+			"closed survived") echo "closed mutant survived: $$file $$gate"; failed=1 ;; \
+			"open caught"*) echo "open mutant caught: $$file $$gate, $$result"; failed=1 ;; \
+		esac; \
+	done < $(GATE_DIR)/summary.txt; \
+	exit $$failed
+
+# Take a copy of the RTL, then run the mutants of its gates
+# The mutants read the copy because the RTL may be edited while they run.
+gate-mutants: $(SIM_DIR)/files.f
+	@if git diff --quiet HEAD -- rtl; then echo "RTL of commit $$(git rev-parse --short HEAD)"; \
+		else echo "RTL of the working tree, changed from commit $$(git rev-parse --short HEAD)"; fi
+	@rm -rf $(GATE_DIR)/rtl && mkdir -p $(GATE_DIR)/rtl && cp -p rtl/*.v $(GATE_DIR)/rtl/
+	@sed 's|^rtl/|$(GATE_DIR)/rtl/|' $(SIM_DIR)/files.f > $(GATE_DIR)/files.f
+	@echo "gate mutants of $(GATE_DIR)/rtl, $(GATE_JOBS) at a time"
+	@$(MAKE) --no-print-directory -j $(GATE_JOBS) SIM_THREADS=1 GATE_SOURCE=$(GATE_DIR)/rtl gate-mutant-summary
+
+# Run one closed mutant that keeps its own enable, which must survive and fail the target
+GATE_BROKEN := labeler.u_gate_used.closed
+
+gate-mutants-broken: $(SIM_DIR)/files.f
+	@echo "gate mutant $(GATE_BROKEN) with its own enable, which must be reported as survived"
+	@if $(MAKE) --no-print-directory gate-mutants GATE_SUBDIR=gate_mutants_broken GATE_CLOSED=unchanged \
+		GATE_MUTANTS=$(GATE_BROKEN) > $(SIM_DIR)/gate_mutants_broken.log 2>&1; then \
+		cat $(SIM_DIR)/gate_mutants_broken.log; echo "gate-mutants passed"; exit 1; fi
+	@cat $(SIM_DIR)/gate_mutants_broken.log
+	@grep -q "^closed mutant survived: rtl/labeler.v u_gate_used$$" $(SIM_DIR)/gate_mutants_broken.log || \
+		{ echo "gate-mutants failed without reporting the survivor"; exit 1; }
+	@echo "gate-mutants reported the unchanged closed mutant as survived and failed, as it must"
+
+.PHONY: gate-mutants gate-mutant-summary gate-mutants-broken
