@@ -18,11 +18,13 @@ estimate_parasitics -placement
 # The skew bound keeps the builder from spending skew on data paths. Behind the clock gates the
 # builder left the gated registers up to 0.4 ns after the free ones at a bound of 0.15 ns, and the
 # routed core then had +0.04 ns of setup on paths from gated into free registers and from the
-# ports, which count from the mean arrival. A bound of 0.08 ns gave +0.15 ns.
+# ports, which count from the mean arrival. A bound of 0.08 ns gave +0.15 ns. With the free-slot set
+# ungated the same settings gave -0.02 ns, and a cluster diameter of 40 um in place of 60 gave
+# +0.19 ns, where bounds of 0.06 and 0.10 ns gave -0.02 and -0.34 ns.
 set start [clock seconds]
 set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
-    -sink_clustering_size 8 -sink_clustering_max_diameter 60 -max_skew 0.08
+    -sink_clustering_size 8 -sink_clustering_max_diameter 40 -max_skew 0.08
 puts "Clock tree took [expr {[clock seconds] - $start}] s"
 advance_memory_clocks
 
