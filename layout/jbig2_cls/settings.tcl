@@ -25,7 +25,9 @@ set place_timing_driven 1
 set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
 # Hold margin of the repairs on global and extracted routes
-set route_hold_margin 0.1
+# Against the gated core's views, a margin of 0.1 ns left +0.11 ns of hold at the fast corner in the
+# flow's timing, below the +0.12 ns that the release keeps.
+set route_hold_margin 0.13
 
 # Flops that keep their plain cell (glob patterns on instance names)
 # Spare flops are made after the chain is stitched and stay out of it.
