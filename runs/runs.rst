@@ -30,6 +30,7 @@ signoff-t4  1328512   sign-off     +0.734    0.00       +0.120    0          0  
 eco-2       62509ac   ECO          +0.078    0.00       +0.13     0          0       130,009    81.9%          ``runs/eco-2.rst``
 signoff-c6  192c393   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c6.rst``
 signoff-t5  192c393   sign-off     +0.724    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t5.rst``
+route-4     ae24b56   final        +0.19     0.00       +0.12     0          0       141,268    81%            ``runs/route-4.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -71,6 +72,11 @@ on them, passed every group at both levels with ``--release`` and release
 1.1's record compared, and passed every own check and gate-level simulation
 (``runs/release-1.2.rst``, ``runs/gate-level-3.rst``). Their WNS column is
 sign-off's worst of setup and recovery; the core's setup alone is +0.125 ns.
+
+Row ``route-4`` is release 1.3's gated core, built anew, with the flow's
+timing of its final layout (slow-corner setup, fast-corner hold, extracted,
+propagated clocks); its overflow and DRC are the router's counts after
+detailed routing, and utilization is at placement.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make
 record``) and holds the recorded figures; release 1.1's were written by
