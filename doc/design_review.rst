@@ -164,7 +164,7 @@ each test are in the testbench log of the run named in the last column and in
    * - R26
      - minor
      - The gate table adds up to 183 gates against the 182 of the text and the RTL: the pruner's stage and write registers have two gates (``u_gate_settings``, ``u_gate_write_entry``), not three. The new enable registers are 64 + 2 + 23 = 89 flops, not 82 (Gates and Costs). The row of the labeler's slot sets, close header, copy word and extractor holds 408 flops, not 451, and the loader's staging row 773, not 697.
-     - The specification takes the counts of the RTL: 180 gates after R25, about 14,400 gated flops and 89 new flops.
+     - The specification takes the counts of the RTL: 180 gates after R25 (179 once the free-slot set was ungated for the sign-off testbench), about 14,300 gated flops and 89 new flops.
      - Enable probe (``make enable-probe``), whose flop counts give the rows, and the placement's ``clock_gates.rpt``.
    * - R27
      - note

@@ -612,7 +612,7 @@ labeler ``used``, ``continued``,  1,024  4     their states (``S_WALK``, ``S_LIN
 ``absorbed_now``,                              ``S_MERGE_DATA``) or ``new_component``                 0.14
 ``absorbed_previous``
 labeler previous-line FIFO        128    1     ``fetch_pipe[1]`` or ``merging``                       0.12   0.8
-labeler slot sets, close header,  366    6     the states and events that write them;                 0.005 - 2.2
+labeler slot sets, close header,  302    5     the states and events that write them;                 0.005 - 1.8
 copy word, extractor                           ``pending_valid`` for the extractor's beat copy        0.20
 loader broadcast buffer           2,048  32    ``emit && emit_fill`` to the entry                     0.0028 13.6
 loader staging, sums, divider,    697    11    ``accept``, ``move``, ``read_tag2``, ``count_valid``,  0.006 - 4.7
@@ -633,8 +633,8 @@ SRAM read data (23 wrappers)      1,399  23    ``read_last``: a read in the cycl
                                                                                                       0.73
 ================================= ====== ===== ====================================================== ====== =======
 
-The gates cover about 14,400 of the core's 15,700 flops, with 180 gates. The
-predicted saving is about 83 mW at the core, against the 20.3 mW that the top's
+The gates cover about 14,300 of the core's 15,700 flops, with 179 gates. The
+predicted saving is about 82 mW at the core, against the 20.3 mW that the top's
 goal of 176.0 mW needs, because most register files are written in a few
 percent of cycles. The prediction ignores the gates' own tree branches and the
 slower clock edges of the gated branches, so the measured saving will be lower.
@@ -655,6 +655,11 @@ Left as they were:
 
 - Registers whose write enable comes from a port: the extractor's beat
   registers and the register slice's counters.
+- The labeler's free-slot set (``slot_free``, 64 flops). Behind a gate, the
+  Verilator model of sign-off's testbench took its edge after the loader's
+  ``slot_release`` register had changed, so a released slot was never freed
+  and every run stalled; an event-driven simulator ran it correctly. The set
+  takes the clock in every cycle.
 - Registers written in most cycles: the engines' state registers, the
   labeler's ``target_*`` fields (open 14%, but beside the labeler's worst
   path), the pruner's distance registers (73%), ``perf_running`` (99%) and the
@@ -676,7 +681,7 @@ Costs
   enable starts at a register or a state decode, one to four gate levels deep.
   The loader's ``accept`` and the lanes' broadcast enable, which comes from the
   decision unit across the core, are the deepest.
-- Area. 180 gate cells and 89 flops, against the multiplexers that stay.
+- Area. 179 gate cells and 89 flops, against the multiplexers that stay.
   The core keeps its outline.
 - Scan. In shift every gate is open through its test enable, so the chains
   shift as before. In capture a gate follows its functional enable, so a flop
