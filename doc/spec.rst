@@ -608,14 +608,14 @@ labeler ``root`` table            2,048  16    ``state == S_MERGE_DATA``, or ``n
                                                ``free_label`` in the gate's 16 labels
 labeler queue entries             552    8     ``push`` to the entry                                  0.0007 3.7
 labeler run FIFO entries          208    8     ``push`` to the entry                                  0.0101 1.4
-labeler ``used``, ``continued``,  1,024  4     their states (``S_WALK``, ``S_LINE_DONE``, ``S_ADD``,  0.002 - 6.6
+labeler ``used``, ``continued``,  1,024  4     their states (``S_WALK``, ``S_LINE_DONE``, ``S_ADD``,  0.002-  6.6
 ``absorbed_now``,                              ``S_MERGE_DATA``) or ``new_component``                 0.14
 ``absorbed_previous``
 labeler previous-line FIFO        128    1     ``fetch_pipe[1]`` or ``merging``                       0.12   0.8
-labeler slot sets, close header,  302    5     the states and events that write them;                 0.005 - 1.8
+labeler slot sets, close header,  302    5     the states and events that write them;                 0.005-  1.8
 copy word, extractor                           ``pending_valid`` for the extractor's beat copy        0.20
 loader broadcast buffer           2,048  32    ``emit && emit_fill`` to the entry                     0.0028 13.6
-loader staging, sums, divider,    697    11    ``accept``, ``move``, ``read_tag2``, ``count_valid``,  0.006 - 4.7
+loader staging, sums, divider,    773    11    ``accept``, ``move``, ``read_tag2``, ``count_valid``,  0.006-  4.7
 words                                          ``add_last``, ``bc_read`` and the like                 0.66
 pruner ``valid``                  512    8     ``valid_write`` to the gate's 64 entries               0.0002 3.4
 pruner ``mask0``, ``mask1``       1,024  16    ``tag3`` with ``sel3`` and ``addr3[6:4]`` of the gate  0.046  6.6
@@ -629,7 +629,7 @@ lane comparison datapath          2,048  16    ``compare_open``: a read of this 
                                                4 cycles ago
 row broadcast words               292    4     ``dw_valid`` or the round's issue, and a cycle later   0.68   0.9
 result tree and result fields     594    3     ``result_pending`` at timer 4 to 1; ``result_load``    0.16   3.5
-SRAM read data (23 wrappers)      1,399  23    ``read_last``: a read in the cycle before              0.06 - 6.6
+SRAM read data (23 wrappers)      1,399  23    ``read_last``: a read in the cycle before              0.06-  6.6
                                                                                                       0.73
 ================================= ====== ===== ====================================================== ====== =======
 

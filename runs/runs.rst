@@ -31,6 +31,7 @@ eco-2       62509ac   ECO          +0.078    0.00       +0.13     0          0  
 signoff-c6  192c393   sign-off     +0.105    0.00       +0.125    0          0       130,009    --             ``runs/signoff-c6.rst``
 signoff-t5  192c393   sign-off     +0.724    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t5.rst``
 route-4     ae24b56   final        +0.19     0.00       +0.12     0          0       141,268    81%            ``runs/route-4.rst``
+eco_check   e6e4046   sign-off     +0.166    0.00       +0.122    0          0       --         --             ``runs/signoff-c7.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -73,7 +74,9 @@ on them, passed every group at both levels with ``--release`` and release
 (``runs/release-1.2.rst``, ``runs/gate-level-3.rst``). Their WNS column is
 sign-off's worst of setup and recovery; the core's setup alone is +0.125 ns.
 
-Row ``route-4`` is release 1.3's gated core, built anew, with the flow's
+Row ``eco_check`` is sign-off's electrical and slack checks alone on that core
+after its ECO buffer, the rest of a whole run being ``signoff-c7``'s on the
+layout before it. Row ``route-4`` is release 1.3's gated core, built anew, with the flow's
 timing of its final layout (slow-corner setup, fast-corner hold, extracted,
 propagated clocks); its overflow and DRC are the router's counts after
 detailed routing, and utilization is at placement.
