@@ -53,7 +53,26 @@ The ``rtl`` check notes that 945 of its 53,411 compare points rest on 20,000
 random cycles rather than a proof, among them the label memory's ``A_MEN``
 and the labeler's ``open_count``.
 
-Not covered here: the groups mutants, gatesim, power, ir and drc had not
-ended when this record was written, so the run's power, IR drop and DRC
-figures are not given; the run ended after the record, and its figures are
-not in ``runs/signoff.csv``, which still holds release 1.2's.
+The groups gatesim (24 of 24, the bench on the synthesized and final
+netlists), power (3 of 3) and ir (2 of 2) passed after the table above. The
+power on the workload, summed by class from ``power/instances.tsv``:
+
+=============== ============== ==============
+Class           signoff-c7     signoff-c6
+                (mW)           (release 1.2)
+=============== ============== ==============
+clock           16.65          30.91
+sequential      20.86          82.61
+combinational   6.71           6.79
+macro           75.29          75.29
+total           119.50         195.58
+=============== ============== ==============
+
+The saving, 76.1 mW or 39%, comes from the flops' clock pins and the clock
+tree, against the plan's prediction of about 82 mW. The macros are unchanged, since no
+SRAM access was removed.
+
+Not covered here: the groups mutants and drc and the run's record had not
+ended when this record was written, so no DRC or mutant figure is given, the
+breakdown by unit and the gates' open shares from the run's activity were not
+made, and ``runs/signoff.csv`` still holds release 1.2's figures.
