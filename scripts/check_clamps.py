@@ -126,15 +126,16 @@ def main():
             assigned.setdefault(net_right.strip(), []).append(net_left.strip())
 
     # Buffers and inverters do not count against the depth, because repair strings them in series
+    # A net is traced again when reached at a lower depth, so the search order cannot hide a driver.
     def fan_in_names(net, depth):
         found = set()
         frontier = [(net, 0)]
-        seen = set()
+        lowest = {}
         while frontier:
             item, level = frontier.pop()
-            if item in seen or item not in drivers:
+            if item not in drivers or lowest.get(item, depth) <= level:
                 continue
-            seen.add(item)
+            lowest[item] = level
             kind, name, pins = drivers[item]
             found.add(name)
             step = 0 if PASS_THROUGH.fullmatch(kind) or INVERTER.fullmatch(kind) else 1
