@@ -141,8 +141,9 @@ GATE_DIR = $(SIM_DIR)/$(GATE_SUBDIR)
 GATE_SOURCE ?= rtl
 
 # List every gate statement of the core as FILE.GATE, without the top's power gate
+# It is expanded only by the mutant targets, so other targets do not read the RTL for it.
 PAREN := (
-GATE_STATEMENTS := $(shell grep -o 'clock_gate u_[A-Za-z0-9_]* [$(PAREN)]' \
+GATE_STATEMENTS = $(shell grep -o 'clock_gate u_[A-Za-z0-9_]* [$(PAREN)]' \
 	$(filter-out $(GATE_SOURCE)/jbig2_cls.v,$(wildcard $(GATE_SOURCE)/*.v)) | \
 	sed 's|^$(GATE_SOURCE)/\([A-Za-z0-9_]*\)\.v:clock_gate \(u_[A-Za-z0-9_]*\) [$(PAREN)]$$|\1.\2|')
 GATE_MUTANTS ?= $(addsuffix .open,$(GATE_STATEMENTS)) $(addsuffix .closed,$(GATE_STATEMENTS))
