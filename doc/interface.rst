@@ -75,8 +75,9 @@ Offset Name                 Access Reset       Fields
 0x008  ``CONTROL``          RW     0           0 ``POWER``: 1 wants VDD_CLS on; 1 ``CLEAR``:
                                                writing 1 clears the counters, reads 0
 0x00C  ``STATUS``           RO     0           1:0 power state (0 OFF, 1 powering up, 2 ON,
-                                               3 powering down); 2 core idle; 3 page open;
-                                               4 initialisation done
+                                               3 powering down); 2 core idle: no page open,
+                                               no component in progress and no record word
+                                               waiting; 3 page open; 4 initialisation done
 0x010  ``WIDTH``            RW     32          7:0 beats per line, 1 to 128
 0x014  ``HEIGHT``           RW     64          12:0 lines per page, 1 to 8,191 (0 acts as 1)
 0x018  ``TOLERANCE``        RW     see fields  9:0 ``TOL_COUNT`` (64); 15:10 ``TOL_CENTROID``
@@ -85,7 +86,7 @@ Offset Name                 Access Reset       Fields
 0x020  ``IRQ_ENABLE``       RW     0           one bit for each bit of ``IRQ_STATUS``
 0x024  ``IRQ_STATUS``       see    0           0 ``POWER``: ON or OFF reached, write 1 to clear;
                             fields             1 ``PAGE``: ``FLAGS.PAGE``; 2 ``ERROR``: any of
-                                               ``FLAGS`` 4:1
+                                               ``FLAGS`` 4:1; bits 2:1 are read-only
 0x028  ``FLAGS``            W1C    0           0 ``PAGE``: a page closed; 1 ``DROP``; 2 ``FRAME``;
                                                3 ``OVERFLOW``; 4 ``SPILL``: a generic region with
                                                cause 1 was queued; 5 ``FULL``: the dictionary
@@ -99,6 +100,9 @@ Offset Name                 Access Reset       Fields
                                                decision, see the specification
 0x048  ``DICTIONARY``       RO     0           8:0 next symbol number; 9 full (symbol 511 was written)
 ====== ==================== ====== =========== ===================================================
+
+Bits outside the listed fields read as 0 and ignore writes. Address bits 1:0
+are ignored.
 
 ``irq`` is high while any bit of ``IRQ_STATUS`` and of ``IRQ_ENABLE`` are both
 high. ``axil_rst_n`` clears ``IRQ_STATUS``, and the sequencer reaching OFF after
@@ -137,6 +141,8 @@ Case                                            Outcome
 =============================================== ===============================================
 read and write of one register in one cycle     the read returns the value before the write
 counter event and ``CONTROL.CLEAR`` together    the counter is 0 afterwards, the event is lost
+counter read and ``CONTROL.CLEAR`` together     the read returns the value before the clear
+read of a core register and ``rst_n`` together  the value before the reset, or 0
 flag event and a write of 1 to it together      the flag stays set
 ``IRQ_STATUS.POWER`` set and cleared together   the bit stays set
 write to a core register while the core is off  ignored
@@ -144,5 +150,9 @@ write to a core register while the core is off  ignored
                                                 follows the new value
 ``TOLERANCE`` or ``THRESHOLD`` written while    the component in the pruner keeps the old
 components are in flight                        value, later ones take the new one
-``WIDTH`` or ``HEIGHT`` written inside a page   takes effect at the next page
+``WIDTH`` or ``HEIGHT`` written inside a page   takes effect at the next page; a page takes
+                                                ``WIDTH`` and ``HEIGHT`` as they stand when its
+                                                first beat is taken, and a write whose
+                                                handshake is in that cycle takes effect at the
+                                                next page
 =============================================== ===============================================

@@ -121,9 +121,10 @@ model follows the same order.
 Each component in progress takes one of 256 labels. A label is in use from the
 component's first run until it closes. A label absorbed by a merge stays in use
 until the end of the line after the merge, because runs of the previous line
-still name it. A new component that finds no free label is dropped as white and
-flag ``OVERFLOW`` is set. Its run is not stored for the next line but still
-counts towards the 512 runs of its line.
+still name it. The close of a page frees every label. A new component that
+finds no free label is dropped as white and flag ``OVERFLOW`` is set. Its run
+is not stored for the next line but still counts towards the 512 runs of its
+line.
 
 Capacity
 ~~~~~~~~
@@ -853,8 +854,9 @@ while the register is 0, and cleared on the rising edge of the clear request,
 which a second spare flop delays by a cycle. The set wins when both come in one
 cycle. Both flops reset with the register slice. While the read select is high,
 bit 5 of ``reg_rdata`` carries ``FULL`` instead of the counter that the read
-address would select. A read of ``REFINEMENTS``, which shares that address, is
-not affected, because its select is low. At the top, the read of ``FLAGS``
+address would select. The core's ``reg_addr`` is bits 6 and 3:2 of the
+register's byte address. A read of ``REFINEMENTS``, which shares that address,
+is not affected, because its select is low. At the top, the read of ``FLAGS``
 waits one cycle for the core, as before, and takes bit 5 from ``reg_rdata`` in
 that cycle.
 
