@@ -108,7 +108,8 @@ are ignored.
 high. ``axil_rst_n`` clears ``IRQ_STATUS``, and the sequencer reaching OFF after
 that reset does not set ``IRQ_STATUS.POWER``. The sequencer resets into the
 last power-down step, so ``STATUS`` reads power state 3 after ``axil_rst_n``
-and moves to OFF (0) once ``pwr_ack`` is low.
+and moves to OFF (0) once ``pwr_ack`` is low. In test mode ``pwr_ack`` stays
+high, and the sequencer moves to OFF in the cycle after the reset ends.
 
 Registers from ``FLAGS`` onwards, and ``STATUS`` bits 4:2, live in ``cls_core``
 on VDD_CLS. They read as 0 while the core is off or in reset, and ``rst_n`` or a
@@ -119,9 +120,15 @@ coded as a generic region and the archive software must learn of it without
 polling. ``FLAGS.FULL`` is set in the core cycle in which ``DICTIONARY.full``
 becomes 1 and raises no interrupt. The release 1.2 revision changed metal and
 vias alone and kept the core's ports, so no core output was free to carry it to
-``IRQ_STATUS``. Poll ``FLAGS`` or ``DICTIONARY`` for it. A read of ``FLAGS``
-samples bits 4:0 at the address handshake and bit 5 one ``axil_clk`` cycle later,
-and both show the value before a write to ``FLAGS`` in the same cycle.
+``IRQ_STATUS``. Poll ``FLAGS`` or ``DICTIONARY`` for it.
+
+A read of ``FLAGS`` shows every flag that was set before the ``clk`` edge of its
+address handshake. A write of 1 to a flag clears it only if it was set before
+the edge of the write's address handshake, and an event at that edge or later
+leaves its flag set. A read and a write of 1 in the same cycle therefore never
+lose an event: each one is either shown by the read or still set afterwards.
+Bit 5 is sampled one ``clk`` cycle after bits 4:0, so a read can also show a
+``FULL`` that was set at its handshake edge, and that ``FULL`` stays set.
 
 Release 1.2 changed three things against release 1.1. ``ID`` reads 0x4A420101
 instead of 0x4A420100, ``IRQ_STATUS.ERROR`` also follows ``FLAGS.SPILL``, and

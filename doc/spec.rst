@@ -436,6 +436,10 @@ total                                          12
 Throughput
 ~~~~~~~~~~
 
+The dense-page workload is text in rows of up to about 56 glyphs of 13 to 21
+lines on a 1,024-pixel line, with 20 to 30 runs a glyph, two rows in 64 lines
+and about 100 candidates a component.
+
 ============================================================= ===============
 Item                                                          Cycles
 ============================================================= ===============
@@ -451,8 +455,10 @@ budget per component on the dense page                        200
 The register ``PERF_CYCLES`` holds the number of core clock cycles from the
 first lane start after the counters were cleared to the most recent decision.
 The testbench divides it by the sum of ``MATCHES``, ``REFINEMENTS`` and
-``NEW_SYMBOLS`` over the dense strip and prints the result as
-``FIGURE component_cycles N``. The limit is 200.
+``NEW_SYMBOLS`` over each dense strip and prints the result as
+``FIGURE component_cycles N``: the workload strip, whose glyphs have 12 to 15
+runs, and the dense case, whose glyphs have 20 to 30. The limit of 200 holds
+for each.
 
 Output packer
 ~~~~~~~~~~~~~
@@ -518,7 +524,8 @@ Reset          Alone, it does                             Minimum length
                which resets into the last power-down
                step: clamps set, core clock stopped, core
                reset held, ``pwr_req`` low; it reaches
-               OFF once ``pwr_ack`` is low
+               OFF once ``pwr_ack`` is low, or in
+               the next cycle in test mode
 ============== ========================================== ==========================================
 
 The core's reset is ``rst_n`` after its synchronizer, ANDed with the
@@ -552,6 +559,11 @@ Step    Power-up (from OFF)                            Power-down (from ON)
 An interrupt cause is set when ON or OFF is reached. A power-down waits for the
 current page to end. A page that never ends leaves the sequencer in step 1 of
 power-down, where ``STATUS`` shows it.
+
+In test mode ``pwr_req`` is forced high and the chip keeps VDD_CLS on, so
+``pwr_ack`` does not fall. The sequencer then takes step 5 of power-down, and
+its reset step, without waiting for ``pwr_ack`` low, and a power-up waits for
+``pwr_ack`` high as usual.
 
 Power and clock gating
 ----------------------
@@ -730,7 +742,10 @@ stimulus.
 Test mode does not open the raster input. The gate (``raster_open`` of the
 sequencer) is cleared by ``axil_rst_n`` and set when the sequencer reaches ON,
 so after ``axil_rst_n`` in test mode ``s_axis_tready`` is low and no beat is
-taken until ``CONTROL.POWER`` is written and ``pwr_ack`` is high. In scan
+taken until ``CONTROL.POWER`` is written and ``pwr_ack`` is high. The sequencer
+leaves its reset step for OFF without waiting for ``pwr_ack`` to fall (Power
+sequence), so that write powers the core up and the raster input opens at ON.
+In scan
 capture the gate is a flop of chain 16 like any other, so a pattern that loads
 it with 1 reaches the core's raster inputs through it, and one that loads 0
 tests the gate closed.
@@ -850,9 +865,10 @@ Both pass a clamp made of a spare NOR2 of the clamp kits, so each reads 0 at the
 core while the clamps are on. ``THRESHOLD`` bits 15:14 stay reserved and read 0.
 
 In the core, ``FULL`` is set when the next state of ``DICTIONARY.full`` is 1
-while the register is 0, and cleared on the rising edge of the clear request,
-which a second spare flop delays by a cycle. The set wins when both come in one
-cycle. Both flops reset with the register slice. While the read select is high,
+while the register is 0. It is cleared on the rising edge of the clear request,
+which a second flop delays by a cycle, but only if a third flop, which follows
+``FULL`` one cycle late, shows it set before the write's handshake edge. The set
+wins when both come in one cycle. Both flops reset with the register slice. While the read select is high,
 bit 5 of ``reg_rdata`` carries ``FULL`` instead of the counter that the read
 address would select. The core's ``reg_addr`` is bits 6 and 3:2 of the
 register's byte address. A read of ``REFINEMENTS``, which shares that address,
@@ -886,4 +902,7 @@ change to ``rtl/`` needs a reason from a report, a review or a failing test,
 named in its commit message, and repeats the whole sign-off of both levels.
 The freeze was lifted a second time for the clock gates of release 1.3 (Power
 and clock gating), which lower the power without changing what is seen at a
-port or a register, and for no other change.
+port or a register. It was lifted a third time, within release 1.3, for four
+repairs that failing testbench checks showed: the clearing of ``FLAGS`` against
+an event in the same cycle, the sequencer's reset step in test mode, the
+decision-loop assertion under back-pressure, and the throughput on dense text.

@@ -165,7 +165,8 @@ module axil_slave #(
             irq <= 1'b0;
         end else begin
             counter_clear <= write_control & write_bits[1];
-            flag_clear <= write_bits[4:0] & {5{write_flags}};
+            // Clear only flags that a read at this handshake shows, so that an event at the same edge stays set
+            flag_clear <= write_bits[4:0] & {5{write_flags}} & flags;
             power_irq <= power_event | (power_irq & ~(write_irq_status & write_bits[0]));
             irq <= |(irq_status & irq_enable);
         end

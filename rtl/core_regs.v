@@ -144,15 +144,19 @@ module core_regs #(
     generate
         if (REVISION >= 1) begin : gen_full
             reg flag;
+            reg flag_before;
             reg clear_seen;
 
+            // Clear only a flag that was set before the write's handshake edge, one edge before the clear acts
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
                     flag <= 1'b0;
+                    flag_before <= 1'b0;
                     clear_seen <= 1'b0;
                 end else begin
                     clear_seen <= full_clear;
-                    flag <= dictionary_fill | (flag & ~(full_clear & ~clear_seen));
+                    flag_before <= flag;
+                    flag <= dictionary_fill | (flag & ~(full_clear & ~clear_seen & flag_before));
                 end
             end
 

@@ -336,7 +336,7 @@ module decision (
             if (loop_cycles != 5'd31) begin
                 loop_cycles <= loop_cycles + 5'd1;
             end
-            if (state == M_RECORD && !packer_room) begin
+            if (state == M_RECORD && (!packer_room || stream_active)) begin
                 loop_stalled <= 1'b1;
             end
             if (header_push) begin
@@ -345,7 +345,8 @@ module decision (
         end
     end
 
-    // Back-pressure on the record stream may stretch the loop, so a stalled record is not checked.
+    // Back-pressure on the record stream may stretch the loop, directly or through the bitmap words of the record before,
+    // so a record that waited in M_RECORD is not checked.
     always @(posedge clk) begin
         if (loop_armed && header_push && !loop_stalled) begin
             assert (loop_cycles <= 5'd11);

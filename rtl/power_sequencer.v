@@ -118,8 +118,9 @@ module power_sequencer (
                     state <= DOWN_POWER;
                 end
 
+                // Test mode holds pwr_req high and the chip keeps VDD_CLS on, so pwr_ack never falls there
                 DOWN_POWER: begin
-                    if (!pwr_ack) begin
+                    if (!pwr_ack || test_mode) begin
                         power_event <= 1'b1;
                         state <= OFF;
                     end
@@ -127,7 +128,7 @@ module power_sequencer (
 
                 // After a register reset OFF is reached without an interrupt
                 default: begin
-                    if (!pwr_ack) begin
+                    if (!pwr_ack || test_mode) begin
                         state <= OFF;
                     end
                 end
