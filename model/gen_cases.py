@@ -39,6 +39,8 @@ class Case:
         self.beats = []
         self.warmup_beats = 0
         self.warmup_words = 0
+        self.warmup_log = 0
+        self.busiest_word = False
 
     def feed(self, beats):
         self.classifier.raster(beats)
@@ -54,6 +56,7 @@ class Case:
         expect(not self.classifier.page_open, "warm-up must end with a closed page")
         self.warmup_beats = len(self.beats)
         self.warmup_words = len(self.classifier.records)
+        self.warmup_log = len(self.classifier.log)
         self.classifier.clear_counters()
 
     def write(self):
@@ -63,6 +66,11 @@ class Case:
         setup = [c.width, c.height, c.tolerance, c.threshold, len(self.beats), len(c.records),
                  c.components, c.matches, c.refinements, c.new_symbols, c.generic_regions,
                  c.flags, c.dictionary, c.comparisons, self.warmup_beats, self.warmup_words, c.pages]
+
+        # add the busiest bank's candidates summed over the measured part
+        if self.busiest_word:
+            setup.append(sum(entry["busiest"] for entry in c.log[self.warmup_log:]))
+
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "setup.hex"), "w") as out:
@@ -618,8 +626,125 @@ def case_fill():
     return case
 
 
+# dense
+DENSE_ROW_LIMIT = 52
+DENSE_BOTTOMS = (25, 57)
+
+
+def glyph_row(rng, image, bitmaps, bottom):
+    """Place bitmaps left to right with 3 to 5 white columns between them, bottoms on one line, while they fit."""
+    left = 2
+    placed = 0
+    for bitmap in bitmaps:
+        h, w = bitmap.shape
+        if left + w > image.shape[1] - 2 or placed == DENSE_ROW_LIMIT:
+            break
+        place(image, bitmap, bottom + 1 - h, left)
+        left += w + int(rng.integers(3, 6))
+        placed += 1
+    return placed
+
+
+def screened(entries, entry, tolerance):
+    """Indices of the entries that pass the candidate screen of entry."""
+    tol_count, tol_centroid, tol_size = model.unpack_tolerance(tolerance)
+    diff = np.abs(np.asarray(entries).reshape(-1, 5) - entry)
+    return np.nonzero((diff[:, 0] <= tol_size) & (diff[:, 1] <= tol_size) & (diff[:, 2] <= tol_count)
+                      & (diff[:, 3] <= tol_centroid) & (diff[:, 4] <= tol_centroid))[0]
+
+
+def compact_font(rng, count, tolerance, refine):
+    """Compact characters, each above refine against every earlier one that it screens, so that each is new."""
+    font = []
+    entries = []
+    rows = []
+    while len(font) < count:
+        bitmap = glyphs.make_compact_character(rng)
+        h, w = bitmap.shape
+        entry = np.array(model.features(bitmap, w, h))
+        frame = np.zeros((32, 32), dtype=np.uint8)
+        frame[:h, :w] = bitmap
+        words = model.row_words(frame)
+        candidates = screened(entries, entry, tolerance)
+        if len(candidates):
+            weighted, _ = model.scores(words, np.array(rows)[candidates])
+            if weighted.min() <= refine:
+                continue
+        font.append(bitmap)
+        entries.append(entry)
+        rows.append(words)
+    return font
+
+
+def case_dense():
+    rng = np.random.default_rng(4096)
+    case = Case("dense")
+    c = case.classifier
+    case.busiest_word = True
+
+    # A case holds one set of register values, so the warm-up runs at the reset thresholds, and every character lies
+    # above REFINE against the earlier ones that it screens.
+    font = compact_font(rng, model.SYMBOLS, c.tolerance, model.unpack_threshold(c.threshold)[1])
+
+    # warm-up: the characters in order, two rows a page, every one a new symbol
+    index = 0
+    while index < model.SYMBOLS:
+        image = blank(c.height, c.width)
+        for bottom in DENSE_BOTTOMS:
+            index += glyph_row(rng, image, font[index:], bottom)
+        log = case.page(image)
+        expect(all(entry["kind"] == model.KIND_NEW_SYMBOL for entry in log), "warm-up characters must all be new")
+    expect(c.full and c.next_symbol == 0 and c.generic_regions == 0, "the warm-up must fill the dictionary")
+    warmup_pages = c.pages
+    case.end_warmup()
+
+    # strip: two rows of stored characters, each with up to two pixels added beside its strokes
+    image = blank(c.height, c.width)
+    counts = []
+    for bottom in DENSE_BOTTOMS:
+        bitmaps = [glyphs.add_dots(rng, font[int(rng.integers(model.SYMBOLS))], int(rng.integers(0, 3)))
+                   for _ in range(DENSE_ROW_LIMIT)]
+        counts.append(glyph_row(rng, image, bitmaps, bottom))
+    log = case.page(image)
+    expect(c.generic_regions == 0 and len(log) == sum(counts), "the strip must classify every character")
+    candidates = np.array([entry["candidates"] for entry in log])
+    busiest = np.array([entry["busiest"] for entry in log])
+    print(f"  warm-up: {warmup_pages} pages; strip: rows of {counts[0]} and {counts[1]}, {c.matches} matches, "
+          f"{c.refinements} refinements, {c.new_symbols} new, peak {c.peak_open} in progress")
+    print(f"  strip: mean candidates {candidates.mean():.1f}, busiest bank mean {busiest.mean():.2f}, "
+          f"estimated {(16 * busiest + 11).mean():.1f} cycles per component")
+    expect(80 <= candidates.mean() <= 130, "mean candidate count out of range")
+    return case
+
+
+# stalls
+STALLS_TOLERANCE = model.pack_tolerance(1023, 63, 31)
+
+
+def case_stalls():
+    # every symbol is a candidate, and noisy copies of a small font give all three decisions
+    rng = np.random.default_rng(5)
+    case = Case("stalls", width=16, height=20, tolerance=STALLS_TOLERANCE)
+    c = case.classifier
+    font = []
+    while len(font) < 8:
+        bitmap = glyphs.make_character(rng, int(rng.integers(14, 18)))
+        if glyphs.count_components(bitmap) == 1:
+            font.append(bitmap)
+
+    # pages of six characters side by side
+    for _ in range(10):
+        image = blank(c.height, c.width)
+        for slot in range(6):
+            bitmap = glyphs.add_noise(rng, font[int(rng.integers(len(font)))], int(rng.integers(0, 16)))
+            place(image, bitmap, 1, 4 + 84 * slot)
+        log = case.page(image)
+        expect(len(log) == 6, "six components a page")
+    expect(c.matches >= 20 and c.refinements >= 5 and c.new_symbols >= 5, "all three decisions")
+    return case
+
 CASE_BUILDERS = [case_workload, case_strip, case_pages, case_capacity, case_rotation, case_bypass,
-                 case_saturation, case_limits, case_screen, case_fill]
+                 case_saturation, case_limits, case_screen, case_fill, case_dense, case_stalls]
 
 
 def main():

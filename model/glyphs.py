@@ -152,3 +152,62 @@ def text_document(rng, font, lines, width_px, pitch, advance, first_top, choose,
                 continue
             image[y:y + size, x:x + size] |= glyph
     return image
+
+
+def count_runs(bitmap):
+    padded = np.pad(np.asarray(bitmap, dtype=np.uint8), ((0, 0), (1, 0)))
+    return int(((padded[:, 1:] == 1) & (padded[:, :-1] == 0)).sum())
+
+
+def compact_strokes(rng, width, height, pen):
+    """A stem down the full height, bars across it (one the full width) and one to three strokes from a bar."""
+    canvas = np.zeros((height, width), dtype=np.uint8)
+    stem = int(rng.integers(width // 4, 3 * width // 4 + 1))
+    draw_stroke(canvas, [(0, stem), (height - pen, stem)], pen)
+    rows = sorted(rng.choice(np.arange(0, height - pen + 1, pen + 2), size=int(rng.integers(2, 4)), replace=False))
+    full = int(rng.integers(len(rows)))
+    for index, row in enumerate(rows):
+        row = int(row)
+        if index == full:
+            left, right = 0, width - pen
+        else:
+            left = int(rng.integers(0, stem + 1))
+            right = int(rng.integers(stem, width - pen + 1))
+        draw_stroke(canvas, [(row, left), (row, right)], pen)
+    for _ in range(int(rng.integers(1, 4))):
+        top = int(rows[int(rng.integers(len(rows)))])
+        kind = int(rng.integers(3))
+        if kind == 0:
+            x = int(rng.integers(0, width - pen + 1))
+            draw_stroke(canvas, [(top, x), (int(rng.integers(top, height - pen + 1)), x)], pen)
+        else:
+            bottom = min(int(rng.integers(top + 3, height + 3)), height - pen)
+            x = int(rng.integers(0, stem)) if kind == 1 else int(rng.integers(stem + 1, width))
+            draw_stroke(canvas, [(top, stem), (bottom, x)], pen)
+    return canvas
+
+
+def make_compact_character(rng, runs=(20, 30)):
+    """One 8-connected character of 1 or 2 pixel strokes in a box of 10 to 18 x 13 to 21 pixels."""
+    while True:
+        width = int(rng.integers(10, 19))
+        height = int(rng.integers(13, 22))
+        pen = int(rng.integers(1, 3))
+
+        # retry the strokes at this size, so that the sizes stay evenly spread
+        for _ in range(50):
+            canvas = compact_strokes(rng, width, height, pen)
+            if runs[0] <= count_runs(canvas) <= runs[1] and count_components(canvas) == 1:
+                return canvas
+
+
+def add_dots(rng, bitmap, count):
+    """Set count white pixels beside the strokes and inside the box, which keeps the box and its corner."""
+    dotted = bitmap.copy()
+    padded = np.pad(bitmap, 1)
+    black_neighbours = sum(np.roll(np.roll(padded, dy, 0), dx, 1) for dy, dx in NEIGHBOURS)[1:-1, 1:-1]
+    beside = np.argwhere((bitmap == 0) & (black_neighbours > 0))
+    for index in rng.choice(len(beside), size=count, replace=False):
+        y, x = beside[index]
+        dotted[y, x] = 1
+    return dotted

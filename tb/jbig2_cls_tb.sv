@@ -201,7 +201,7 @@ module jbig2_cls_tb;
   // Case files
   string case_dir = "tests/cases";
   string case_name = "";
-  logic [31:0] setup_words [0:16];
+  logic [31:0] setup_words [0:17];
   logic [33:0] raster [0:MAX_BEATS-1];
   logic [66:0] records [0:MAX_WORDS-1];
 
@@ -229,7 +229,7 @@ module jbig2_cls_tb;
 
     path = {case_dir, "/", name};
     case_name = name;
-    for (int i = 0; i <= 16; i++) setup_words[i] = 32'hDEAD_BEEF;
+    for (int i = 0; i <= 17; i++) setup_words[i] = 32'hDEAD_BEEF;
     clear_arrays();
     $readmemh({path, "/setup.hex"}, setup_words);
     $readmemh({path, "/raster.hex"}, raster);
@@ -656,12 +656,20 @@ module jbig2_cls_tb;
     end
   end
 
-  // Record back-pressure
+  // Record back-pressure, optionally held low for 40 to 120 cycles after the first word of every record
   int ready_percent = 100;
   bit ready_hold = 1'b0;
+  bit hold_after_first = 1'b0;
+  int first_hold = 0;
+  int first_holds = 0;
 
   always @(posedge clk) begin
-    if (ready_hold) m_axis_tready <= 1'b0;
+    if (first_hold > 0) first_hold--;
+    if (hold_after_first && m_axis_tvalid === 1'b1 && m_axis_tready && record_start) begin
+      first_hold = 40 + random_below(81);
+      first_holds++;
+    end
+    if (ready_hold || first_hold > 0) m_axis_tready <= 1'b0;
     else if (ready_percent >= 100) m_axis_tready <= 1'b1;
     else m_axis_tready <= (random_below(100) < ready_percent);
   end
@@ -937,10 +945,10 @@ module jbig2_cls_tb;
     end
   end
 
-  // Change test_mode by the rule: both resets held for 4 axil_clk cycles before and after the change
+  // Change test_mode by the rule: both resets held for 4 axil_clk cycles before the change and hold cycles after it
   // +break_test_mode_rule=high changes it before the resets fall, =short releases them a cycle after it,
   // and =unknown drives it unknown instead of the value.
-  task automatic change_test_mode(input bit value);
+  task automatic change_test_mode(input bit value, input int hold = 4);
     string broken;
 
     broken = "";
@@ -959,7 +967,7 @@ module jbig2_cls_tb;
     axil_reset_window = 1'b1;
     @(axil_point);
     test_mode = (broken == "unknown") ? 1'bx : value;
-    repeat ((broken == "short") ? 1 : 4) @(axil_point);
+    repeat ((broken == "short") ? 1 : hold) @(axil_point);
     core_reset_window = 1'b0;
     axil_reset_window = 1'b0;
     rst_n = 1'b1;
@@ -1193,16 +1201,13 @@ module jbig2_cls_tb;
     end
   endtask
 
-  // Tests
-  task automatic test_workload();
-    logic [31:0] perf;
+  // Cycles per decision of the measured part, from the counters
+  task automatic component_cycles(output logic [31:0] perf);
     logic [31:0] match_count;
     logic [31:0] refinements;
     logic [31:0] new_symbols;
     longint unsigned decisions;
 
-    power_up();
-    run_case("workload");
     axil_read(REG_PERF_CYCLES, perf);
     axil_read(REG_MATCHES, match_count);
     axil_read(REG_REFINEMENTS, refinements);
@@ -1211,6 +1216,15 @@ module jbig2_cls_tb;
     if (decisions == 0 || perf == 0) fail("no decisions counted for the figure");
     note($sformatf("PERF_CYCLES %0d over %0d decisions", perf, decisions));
     $display("FIGURE component_cycles %0d", rounded_quotient(perf, decisions));
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    logic [31:0] perf;
+
+    power_up();
+    run_case("workload");
+    component_cycles(perf);
 
     // Print the sustained rate under its own name, or sign-off would take comparisons_per_cycle_x100 from this run
     if (setup_words[13] == 0) fail("no comparisons counted for the figure");
@@ -1221,6 +1235,8 @@ module jbig2_cls_tb;
 
   task automatic test_saturation();
     logic [31:0] perf;
+    longint unsigned decisions;
+
     power_up();
     run_case("saturation");
     axil_read(REG_PERF_CYCLES, perf);
@@ -1232,6 +1248,18 @@ module jbig2_cls_tb;
     core_reset();
     wait_core_ready();
     run_case("screen");
+
+    // Dense strip on a dictionary of 512 compact characters. Sign-off takes the last figure of a name in each run, so
+    // the dense figure stands in this run and the workload run keeps its own.
+    note("dense strip");
+    core_reset();
+    wait_core_ready();
+    run_case("dense");
+    component_cycles(perf);
+    decisions = longint'(setup_words[7]) + longint'(setup_words[8]) + longint'(setup_words[9]);
+    if (setup_words[17] === 32'hDEAD_BEEF || decisions == 0) fail("case dense: no busiest-bank count in setup.hex");
+    note($sformatf("dense: %0.1f candidates a component, %0.2f in the busiest bank, from the model",
+                   real'(setup_words[13]) / real'(decisions), real'(setup_words[17]) / real'(decisions)));
   endtask
 
   task automatic test_capacity();
@@ -1532,6 +1560,60 @@ module jbig2_cls_tb;
     dot_page(6);
   endtask
 
+  // Poll STATUS in test mode until a power state, for at most 2,400 clk cycles
+  task automatic wait_test_mode_state(input logic [1:0] state, input string what);
+    logic [31:0] status;
+    longint unsigned start;
+
+    start = clk_count;
+    do begin
+      read_status(status);
+      if (clk_count - start > 2400)
+        fail($sformatf("%s: STATUS 0x%08h in test mode, power state %0d for %0d clk cycles, expected %0d", what,
+                       status, status[1:0], clk_count - start, state));
+    end while (status[1:0] != state);
+    note($sformatf("%s: power state %0d in test mode after %0d clk cycles", what, state, clk_count - start));
+  endtask
+
+  // pwr_ack must stay high while the supply is on in test mode
+  bit ack_fall_watch = 1'b0;
+  bit ack_fell = 1'b0;
+
+  always @(negedge pwr_ack) if (ack_fall_watch) ack_fell = 1'b1;
+
+  // From ON into test mode with pwr_ack high all along: CONTROL.POWER powers up, a beat is taken, and a power-down
+  // reaches OFF with the power interrupt cause
+  task automatic test_mode_power_cycle();
+    note("test mode with the supply on all along");
+    power_up();
+
+    // Hold the supply on through the resets, which lower pwr_req until test_mode rises
+    ack_delay = 100000;
+    ack_fell = 1'b0;
+    ack_fall_watch = 1'b1;
+    change_test_mode(1'b1, 6);
+    repeat (4) @(axil_point);
+    axil_write(REG_CONTROL, 32'h1);
+    wait_test_mode_state(2'd2, "CONTROL.POWER written in test mode");
+    read_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS at ON in test mode");
+    clear_power_cause();
+    expect_records(0);
+    forget_dictionary();
+    dot_page(8);
+    note("power-down in test mode");
+    axil_write(REG_CONTROL, 32'h0);
+    wait_test_mode_state(2'd0, "CONTROL.POWER cleared in test mode");
+    read_expect(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS.POWER at OFF in test mode", 32'h1);
+    clear_power_cause();
+    ack_fall_watch = 1'b0;
+    if (ack_fell || pwr_ack !== 1'b1) fail("pwr_ack fell in test mode");
+    ack_delay = 3;
+    change_test_mode(1'b0);
+    wait_power_state(2'd0);
+    check_reset_values("after test_mode fell");
+    forget_dictionary();
+  endtask
+
   task automatic test_test_mode();
     logic [66:0] held;
     longint unsigned beats_before;
@@ -1542,17 +1624,19 @@ module jbig2_cls_tb;
     forget_dictionary();
     dot_page(0);
 
-    // From ON the supply stays on, so the sequencer waits in its reset step until pwr_ack falls
+    // From ON the supply stays on, and the sequencer leaves its reset step for OFF without pwr_ack falling
     change_test_mode(1'b1);
     if (pwr_req !== 1'b1) fail("pwr_req low in test mode");
-    check_reset_values("after test_mode rose from ON", 32'h3, 32'hB);
+    wait_test_mode_state(2'd0, "after test_mode rose from ON");
+    check_reset_values("after test_mode rose from ON", 32'h0, 32'hB);
     expect_raster_closed(200);
     change_test_mode(1'b0);
     wait_power_state(2'd0);
     check_reset_values("after test_mode fell");
     forget_dictionary();
+    test_mode_power_cycle();
 
-    // From OFF a slow supply lets the sequencer reach OFF, and the raster input opens only at ON
+    // From OFF with a slow supply the sequencer reaches OFF too, and the raster input opens only at ON
     ack_delay_min = 40;
     ack_delay_max = 40;
     ack_delay = 40;
@@ -2108,6 +2192,7 @@ module jbig2_cls_tb;
     clear_power_cause();
     ack_delay_min = 3;
     ack_delay_max = 3;
+    flags_meet_clear();
     power_cause_meets_clear();
     full_meets_clear();
   endtask
@@ -2122,6 +2207,7 @@ module jbig2_cls_tb;
     longint unsigned last_rise;
     longint rel;
     logic [31:0] value;
+    logic [31:0] shown;
     bit met;
 
     note("IRQ_STATUS.POWER set and cleared together");
@@ -2152,10 +2238,19 @@ module jbig2_cls_tb;
       wait (ack_rise_cycle != last_rise);
       target = ack_rise_cycle + on_latency - clear_latency;
       while (longint'(axil_count + call_latency) < longint'(target) + longint'(offset)) @(axil_point);
-      axil_write(REG_IRQ_STATUS, 32'h1);
+      fork
+        axil_write(REG_IRQ_STATUS, 32'h1);
+        axil_read(REG_IRQ_STATUS, shown);
+      join
+      if (read_accept_cycle != write_accept_cycle) fail("a read and a write requested together were taken apart");
       rel = longint'(write_accept_cycle) - longint'(target);
       wait_power_state(2'd2);
       axil_read(REG_IRQ_STATUS, value);
+
+      // The read taken with the W1C shows the cause or leaves it set, never both
+      if (shown[0] == value[0])
+        fail($sformatf("IRQ_STATUS.POWER %b from a read taken with a W1C %0d cycles from the ON event, %b after",
+                       shown[0], rel, value[0]));
       if (value[0] != (rel <= 0))
         fail($sformatf("W1C %0d cycles from the ON event leaves IRQ_STATUS.POWER %b", rel, value[0]));
       if (rel == 0) met = 1'b1;
@@ -2208,8 +2303,8 @@ module jbig2_cls_tb;
   // FLAGS.FULL on the fill case, whose first page fills the dictionary and whose second wraps the numbering again
   // Every pass over the first page starts from rst_n, so the core repeats its cycles from the first beat on. Symbol
   // 511 is the last record of that page, so later passes stop the raster in its blank lines once the record has left.
-  // DICTIONARY and FLAGS.FULL come from the core in the same cycle of a read, so a read of DICTIONARY taken with a
-  // write of 1 to FULL shows whether FULL was set before the write.
+  // A read of FLAGS samples FULL one clk cycle after its handshake edge, so the first read taken with a write of 1 that
+  // shows FULL meets the edge at which FULL set, and that FULL stays set.
   longint unsigned fill_start;
   longint unsigned pair_latency;
   longint fill_header;
@@ -2281,7 +2376,7 @@ module jbig2_cls_tb;
     read_expect(REG_FLAGS, 32'h1, "FLAGS after the numbering wrapped again");
   endtask
 
-  // A write of 1 to FULL and a read of DICTIONARY taken in one cycle, offset clk cycles after the first beat
+  // A write of 1 to FULL and a read of FLAGS taken in one cycle, offset clk cycles after the first beat
   task automatic full_pair_pass(input longint offset, output bit found, output bit kept);
     logic [31:0] value;
     longint unsigned target;
@@ -2294,7 +2389,7 @@ module jbig2_cls_tb;
         wait_to_request(target);
         fork
           axil_write(REG_FLAGS, 32'h1 << FLAG_FULL);
-          axil_read(REG_DICTIONARY, value);
+          axil_read(REG_FLAGS, value);
         join
         if (write_accept_clk != target || read_accept_clk != target)
           fail($sformatf("write taken in clk cycle %0d and read in %0d, wanted %0d", write_accept_clk,
@@ -2306,15 +2401,11 @@ module jbig2_cls_tb;
       end
     join
     driver_stop = 1'b0;
-    found = value[9];
+    found = value[FLAG_FULL];
     axil_read(REG_FLAGS, value);
     kept = value[FLAG_FULL];
-    note($sformatf("write of 1 to FULL %0d cycles after the first beat: DICTIONARY.full %0d with it, FULL %0d after",
+    note($sformatf("write of 1 to FULL %0d cycles after the first beat: FULL %0d with it, %0d after",
                    offset, found, kept));
-
-    // FULL set before the write is cleared, and one set in the cycle in which the clear arrives or later stays
-    if (kept == found)
-      fail($sformatf("FLAGS.FULL %0d after a write of 1 taken with a read of DICTIONARY.full %0d", kept, found));
     if (value[4:1] != 4'h0) fail($sformatf("FLAGS 0x%08h after a write of 1 to FULL", value));
   endtask
 
@@ -2326,6 +2417,8 @@ module jbig2_cls_tb;
     bit found;
     bit kept;
     int passes;
+    longint offsets [0:7];
+    bit kept_at [0:7];
 
     note("FLAGS.FULL on the fill case");
     load_case("fill");
@@ -2342,6 +2435,8 @@ module jbig2_cls_tb;
     while (lowest_set - highest_clear != 1) begin
       if (++passes > 8) fail("the write did not find the cycle in which the dictionary fills");
       full_pair_pass(offset, found, kept);
+      offsets[passes - 1] = offset;
+      kept_at[passes - 1] = kept;
       if (found) begin
         if (offset < lowest_set) lowest_set = offset;
         offset--;
@@ -2349,13 +2444,119 @@ module jbig2_cls_tb;
         if (offset > highest_clear) highest_clear = offset;
         offset++;
       end
-      if (lowest_set <= highest_clear) fail("DICTIONARY.full read 1 before a cycle in which it read 0");
+      if (lowest_set <= highest_clear) fail("FLAGS.FULL read 1 before a cycle in which it read 0");
     end
-    note($sformatf("FULL set with DICTIONARY.full %0d cycles after the first beat, kept by a write that meets it",
-                   lowest_set));
+
+    // FULL set before the write's edge is cleared, and one set at that edge or later stays
+    for (int pass = 0; pass < passes; pass++) begin
+      if (offsets[pass] < lowest_set && !kept_at[pass])
+        fail($sformatf("FLAGS.FULL lost: neither a read nor a write of 1 taken %0d cycles after the first beat shows it",
+                       offsets[pass]));
+      if (offsets[pass] == lowest_set && !kept_at[pass])
+        fail($sformatf("FLAGS.FULL set at the edge of a write of 1 taken %0d cycles after the first beat was cleared",
+                       offsets[pass]));
+      if (offsets[pass] > lowest_set && kept_at[pass])
+        fail($sformatf("FLAGS.FULL shown by a read %0d cycles after the first beat and still set after the write with it",
+                       offsets[pass]));
+    end
+    note($sformatf("FULL set at the edge %0d cycles after the first beat, kept by a write that meets it", lowest_set));
     core_reset();
     wait_core_ready();
     check_core_registers_zero("core registers after rst_n with FULL set");
+  endtask
+
+  // A read of FLAGS and a write of 1 to one flag, both taken at the clk edge k cycles after the edge at which the raster
+  // input takes a beat that sets the flag. Counts are taken before the edges, as write_accept_clk is.
+  task automatic flag_pair(input string name, input int flag, input logic [33:0] beat, input int k,
+                         output bit shown, output bit kept);
+    logic [31:0] value;
+    longint unsigned request;
+    longint unsigned beat_edge;
+    longint unsigned taken;
+
+    read_expect(REG_FLAGS, 32'h0, "FLAGS before a flag event");
+    @(axil_point);
+    request = clk_count + 48;
+    beat_edge = longint'(request) - longint'(k);
+    fork
+      begin
+        wait_to_request(request);
+        fork
+          axil_write(REG_FLAGS, 32'h1 << flag);
+          axil_read(REG_FLAGS, value);
+        join
+      end
+      begin
+        while (clk_count < beat_edge) @(clk_point);
+        s_axis_tdata  = beat[31:0];
+        s_axis_tlast  = beat[32];
+        s_axis_tuser  = beat[33];
+        s_axis_tvalid = 1'b1;
+        settle();
+        if (s_axis_tready !== 1'b1) fail($sformatf("raster input not ready for the beat of %s", name));
+        taken = clk_count;
+        @(clk_point);
+        s_axis_tvalid = 1'b0;
+      end
+    join
+    if (write_accept_clk != request || read_accept_clk != request || taken != beat_edge)
+      fail($sformatf("write taken in clk cycle %0d, read in %0d, beat in %0d; wanted %0d, %0d and %0d", write_accept_clk,
+                     read_accept_clk, taken, request, request, beat_edge));
+    shown = value[flag];
+    repeat (20) @(posedge axil_clk);
+    axil_read(REG_FLAGS, value);
+    kept = value[flag];
+    note($sformatf("%s: read and write of 1 taken %0d clk cycles after the beat, %s shown %0d, set after %0d",
+                   name, k, name, shown, kept));
+    if (!shown && !kept)
+      fail($sformatf("%s lost: neither a read nor a write of 1 taken %0d clk cycles after its beat shows it", name, k));
+    if (shown && kept)
+      fail($sformatf("%s shown by a read %0d clk cycles after its beat and still set after the write with it", name, k));
+    if (value & ~(32'h1 << flag)) fail($sformatf("FLAGS 0x%08h after the beat of %s", value, name));
+    axil_write(REG_FLAGS, 32'h1 << flag);
+  endtask
+
+  // Walk the pair from before the flag sets until three reads in a row have shown it
+  task automatic flag_meets_clear(input string name, input int flag, input logic [33:0] beat, input int first);
+    bit shown;
+    bit kept;
+    bit missed;
+    int run;
+
+    missed = 1'b0;
+    run = 0;
+    for (int k = first; run < 3; k++) begin
+      if (k > first + 40) fail($sformatf("%s: no read shows it within 40 clk cycles of its beat", name));
+      flag_pair(name, flag, beat, k, shown, kept);
+      if (!shown) missed = 1'b1;
+      run = shown ? run + 1 : 0;
+    end
+    if (!missed) fail($sformatf("%s: the first read already showed it, so the walk never met the event", name));
+  endtask
+
+  task automatic flags_meet_clear();
+    logic [31:0] value;
+    longint unsigned cycle;
+
+    note("FLAGS read and W1C meeting the DROP and PAGE events");
+    power_up();
+    axil_write(REG_FLAGS, 32'h3F);
+    read_expect(REG_FLAGS, 32'h0, "FLAGS before the DROP and PAGE walks");
+    @(axil_point);
+    cycle = clk_count;
+    fork
+      axil_write(REG_FLAGS, 32'h0);
+      axil_read(REG_FLAGS, value);
+    join
+    if (read_accept_clk != write_accept_clk) fail("a read and a write requested together were taken apart");
+    pair_latency = write_accept_clk - cycle;
+
+    // A first beat without tuser outside a page, then a page of one blank beat
+    flag_meets_clear("DROP", FLAG_DROP, {1'b0, 1'b1, 32'h0}, -2);
+    set_size(1, 1);
+    flag_meets_clear("PAGE", FLAG_PAGE, {1'b1, 1'b1, 32'h0}, -2);
+    set_size(WIDTH_RESET, HEIGHT_RESET);
+    power_down();
   endtask
 
   // Dashes before the TOLERANCE write refine symbol 0, the first after it is a new symbol
@@ -2408,6 +2609,17 @@ module jbig2_cls_tb;
     gap_percent = 0;
     ready_percent = 100;
     axil_random = 1'b0;
+
+    // Long holds behind every first word; the decision unit's loop-bound assertion must stay quiet
+    note("records held after their first word, every symbol a candidate");
+    core_reset();
+    wait_core_ready();
+    first_holds = 0;
+    hold_after_first = 1'b1;
+    run_case("stalls");
+    hold_after_first = 1'b0;
+    if (first_holds != int'(setup_words[6])) fail($sformatf("%0d holds for %0d records", first_holds, setup_words[6]));
+    note($sformatf("stalls: m_axis_tready held low after the first word of each of %0d records", first_holds));
   endtask
 
   // Main sequence
