@@ -590,12 +590,20 @@ proc block_instances {} {
     return $blocks
 }
 
-# Drive each SRAM clock pin from the branch above its own leaf buffer
+# Drive the clock pins of the SRAMs that match one of the patterns from the branch above their own leaf buffers
 # The tree builder gives every SRAM a leaf of its own, which reached the clock pin about 0.6 ns after the clock of the
 # SRAM's output registers and left the read path no room. Removing that leaf makes the SRAM clock early instead.
-proc advance_memory_clocks {} {
+proc advance_memory_clocks {patterns} {
     set advanced 0
     foreach inst [block_instances] {
+        set master [[$inst getMaster] getName]
+        set matched 0
+        foreach pattern $patterns {
+            if {[string match $pattern $master]} { set matched 1 }
+        }
+        if {!$matched} {
+            continue
+        }
         set pin [$inst findITerm A_CLK]
         if {$pin eq "NULL" || $pin eq ""} {
             continue

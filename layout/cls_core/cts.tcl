@@ -26,7 +26,12 @@ set tree_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -buf_list $tree_buffers -root_buf sg13g2_buf_16 \
     -sink_clustering_size 8 -sink_clustering_max_diameter 40 -max_skew 0.08
 puts "Clock tree took [expr {[clock seconds] - $start}] s"
-advance_memory_clocks
+
+# Clock the slow-reading SRAMs early
+# The 512x64 and 512x32 memories take 6.4 to 6.6 ns from clock to output at the slow corner, and their
+# read registers need the early clock. The 256x64 memories take 5.2 to 5.3 ns, so they keep their leaves,
+# which gives the label table's enable, fed by the labeler's gated next-state registers, about 0.3 ns more.
+advance_memory_clocks {RM_IHPSG13_1P_512x64_* RM_IHPSG13_1P_512x32_*}
 
 # Budget the ports again from the built tree
 set clock_tree_built 1
