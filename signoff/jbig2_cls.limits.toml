@@ -82,6 +82,11 @@ load_ff = 20
 figure = "bench_component_cycles"
 max = 200
 
+# The same bound on every run that measures a dense strip
+[[goal]]
+figure = "bench_max_component_cycles"
+max = 200
+
 # Outline at 62% starting utilization, from the synthesized cell area at RTL freeze (about 4,832 x 1,381 um)
 [[goal]]
 figure = "die_area_um2"
