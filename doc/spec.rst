@@ -136,8 +136,14 @@ holds about 62 components in progress, which is within the 64 slots. The 65th
 component in progress at one time is sent as a generic region. While a closed
 component holds a slot and none is free, the labeler holds ``s_axis_tready``
 low instead of spilling, because closed components free their slots without
-more input. The records therefore depend on the raster alone, never on the
-pacing of either stream.
+more input. The same holds while the component queue is full. The records
+therefore depend on the raster alone, never on the pacing of either stream.
+
+A row of dense text closes about 52 components after one line, more than the
+16 entries of the component queue, so the closing walk waits for the loader.
+This costs no throughput, because the next row cannot open all of its
+components before the lanes have nearly finished the previous row (see
+Throughput).
 
 Slot scheme
 ~~~~~~~~~~~
@@ -339,15 +345,48 @@ from the other. The two swap at the end of every line.
 
 Label roots are kept in flip-flops, so that every label names its root
 directly after each merge and a lookup takes no SRAM access. The label table
-holds each root's box, black count (11 bits, saturating), slot and flags, and
-is read and written once for each run.
+holds each root's box, black count (11 bits, saturating), slot and flags. The
+entry of the component being extended is held in flip-flops. It is read once
+when a run moves to that component and written back in the cycle after the next
+read is issued, so a run of the same component as the run before needs no
+access.
+
+While one run is added, the labeler looks at the next run and at the first two
+previous-line runs that it has not passed. The cost of a run in cycles is:
+
+============================================================== ======
+Run                                                            Cycles
+============================================================== ======
+joins the component of the run before, and no other            1
+joins another component                                        2
+each further previous-line run that it joins                   1
+a previous-line run that no run continues, unless it lies      1
+directly before the first run that the next run joins and
+that run belongs to another component
+starts a new component                                         3
+============================================================== ======
+
+A merge takes 3 cycles and, when the merged component keeps its slot, a copy of
+the absorbed part's slot words from its top row to the current line. A word
+takes 3 cycles, and every word after the first takes 2 when the two slots are
+in different slot SRAMs. A dense line of 1,024 pixels, about 77 runs of about
+52 components, takes about 170 cycles.
+
+Run pixels go to their slot SRAM through a write queue of four entries for each
+slot SRAM, so an add waits only while the queue of its SRAM is full. A close, a
+copy and the start of a slot clear wait until both queues are empty, so that
+every pixel of a component is in its slot before the slot is read or cleared.
+A run that outgrows 32 x 32 still writes its pixels, and the slot is cleared
+after them.
 
 After the last run of a line, the labeler walks the previous line's runs in
 order and closes every root that no run of the current line continued. Each
-closed component enters the component queue, eight entries deep, as a header:
-the box, the black count, the cause, whether it is a generic region, and for a
-symbol its slot. A closed symbol keeps its slot until the loader has read it.
-The labeler waits while the queue is full.
+closed component enters the component queue, 16 entries deep, as a header: the
+box, the black count, the cause, whether it is a generic region, and for a
+symbol its slot. A symbol's entry holds the slot, the width minus 1 and the
+height minus 1 in place of the right and bottom edges, and the queue restores
+the edges as the header leaves it. A closed symbol keeps its slot until the
+loader has read it. The labeler waits while the queue is full.
 
 At the end of a page, the walk after line ``HEIGHT - 1`` first closes the
 components that this line did not continue, as after any line. Then every
@@ -364,9 +403,11 @@ and their column and row sums and divides for ``CX`` and ``CY`` (six quotient
 bits each), so the pruner can screen the component before a half is free. The
 second pass, once a half is free, rotates the words into the normalised bitmap
 and writes them into the half. The loader then clears the slot with 16 writes
-and frees it. Its slot accesses take priority, and the labeler waits for them.
-A generic region takes a half as well, needs no pruning and no rounds, and is
-passed to the packer in its turn.
+and frees it. Its reads take priority over the labeler. A clear write waits in
+every cycle in which the labeler has a pixel write or a copy word for the same
+slot SRAM, so a clear can take more than 16 cycles. A generic region takes a
+half as well, needs no pruning and no rounds, and is passed to the packer in
+its turn.
 
 Pruner
 ~~~~~~
@@ -451,6 +492,27 @@ decision after the last round, before the next round starts   11
 new symbol: 16-word bank write, lanes stalled                 17
 budget per component on the dense page                        200
 ============================================================= ===============
+
+Within a row of dense text the lanes do not wait for the loader. They wait at
+each change of row, because the 64 slots hold the closed components of one row
+until the loader moves them into a broadcast half, and the open components of
+the next row (about 56 at its widest line). The next row can therefore pass its
+widest line only when the lanes have about eight components of the previous
+row left. Its last ten or so lines then take about 170 cycles each, and its
+first component needs the closing walk, the loader's first pass and 128 cycles
+of pruning before its first round. The lanes wait about 600 cycles on average
+at each change of row.
+
+================================================= =========== ========
+Raster                                            Lanes alone Measured
+================================================= =========== ========
+dense strip, two rows (``tests/cases/dense``)     about 187   194
+dense page, eight rows (``HEIGHT`` 256) [#]_      about 183   196
+workload strip                                                178
+================================================= =========== ========
+
+.. [#] A page of eight rows made by the generator of the dense case, measured
+   once in the simulator. It is not a testbench run.
 
 The register ``PERF_CYCLES`` holds the number of core clock cycles from the
 first lane start after the counters were cleared to the most recent decision.
@@ -619,13 +681,14 @@ Group                             Flops  Gates Enable                           
 ================================= ====== ===== ====================================================== ====== =======
 labeler ``root`` table            2,048  16    ``state == S_MERGE_DATA``, or ``new_component`` with   0.0018 13.7
                                                ``free_label`` in the gate's 16 labels
-labeler queue entries             552    8     ``push`` to the entry                                  0.0007 3.7
+labeler queue entries             1,008  16    ``push`` to the entry                                  0.0004 6.7
+labeler pixel queue entries       336    8     ``push`` to the entry                                  0.011  2.2
 labeler run FIFO entries          208    8     ``push`` to the entry                                  0.0101 1.4
 labeler ``used``, ``continued``,  1,024  4     their states (``S_WALK``, ``S_LINE_DONE``, ``S_ADD``,  0.002-  6.6
 ``absorbed_now``,                              ``S_MERGE_DATA``) or ``new_component``                 0.14
 ``absorbed_previous``
 labeler previous-line FIFO        128    1     ``fetch_pipe[1]`` or ``merging``                       0.12   0.8
-labeler slot sets, close header,  302    5     the states and events that write them;                 0.005-  1.8
+labeler slot sets, close header,  296    5     the states and events that write them;                 0.004-  1.7
 copy word, extractor                           ``pending_valid`` for the extractor's beat copy        0.20
 loader broadcast buffer           2,048  32    ``emit && emit_fill`` to the entry                     0.0028 13.6
 loader staging, sums, divider,    773    11    ``accept``, ``move``, ``read_tag2``, ``count_valid``,  0.006-  4.7
@@ -646,8 +709,8 @@ SRAM read data (23 wrappers)      1,399  23    ``read_last``: a read in the cycl
                                                                                                       0.73
 ================================= ====== ===== ====================================================== ====== =======
 
-The gates cover about 14,300 of the core's 15,700 flops, with 179 gates. The
-predicted saving is about 82 mW at the core, against the 20.3 mW that the top's
+The gates cover about 15,100 of the core's 16,500 flops, with 195 gates. The
+predicted saving is about 87 mW at the core, against the 20.3 mW that the top's
 goal of 176.0 mW needs, because most register files are written in a few
 percent of cycles. The prediction ignores the gates' own tree branches and the
 slower clock edges of the gated branches, so the measured saving will be lower.
@@ -694,7 +757,7 @@ Costs
   enable starts at a register or a state decode, one to four gate levels deep.
   The loader's ``accept`` and the lanes' broadcast enable, which comes from the
   decision unit across the core, are the deepest.
-- Area. 179 gate cells and 89 flops, against the multiplexers that stay.
+- Area. 195 gate cells and 89 flops, against the multiplexers that stay.
   The core keeps its outline.
 - Scan. In shift every gate is open through its test enable, so the chains
   shift as before. In capture a gate follows its functional enable, so a flop

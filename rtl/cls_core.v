@@ -110,6 +110,7 @@ module cls_core #(
     wire        slot_we;
     wire [9:0]  slot_addr;
     wire [63:0] slot_rdata;
+    wire        slot_yield;
     wire        slot_release;
     wire [5:0]  slot_release_id;
 
@@ -137,6 +138,7 @@ module cls_core #(
         .slot_we(slot_we),
         .slot_addr(slot_addr),
         .slot_rdata(slot_rdata),
+        .slot_yield(slot_yield),
         .slot_release(slot_release),
         .slot_release_id(slot_release_id)
     );
@@ -173,6 +175,7 @@ module cls_core #(
         .slot_we(slot_we),
         .slot_addr(slot_addr),
         .slot_rdata(slot_rdata),
+        .slot_yield(slot_yield),
         .slot_release(slot_release),
         .slot_release_id(slot_release_id),
         .stage_ready(stage_ready),

@@ -24,16 +24,15 @@ module labeler (
     input  wire        slot_we,
     input  wire [9:0]  slot_addr,
     output wire [63:0] slot_rdata,
+    output wire        slot_yield,
     input  wire        slot_release,
     input  wire [5:0]  slot_release_id
 );
 
     localparam S_IDLE        = 5'd0;
     localparam S_JOIN        = 5'd1;
-    localparam S_LOAD        = 5'd3;
     localparam S_LOAD_WAIT   = 5'd4;
     localparam S_LOAD_DATA   = 5'd5;
-    localparam S_MERGE       = 5'd6;
     localparam S_MERGE_WAIT  = 5'd7;
     localparam S_MERGE_DATA  = 5'd8;
     localparam S_OR_READ     = 5'd9;
@@ -143,14 +142,16 @@ module labeler (
     reg  [10:0] target_count;
     reg  [5:0]  target_slot;
     reg         target_has_slot;
+    reg         target_loading;
 
     reg  [7:0]  load_root;
     wire [63:0] label_read_data;
     reg  [7:0]  merge_root;
     reg  [5:0]  copy_source;
     reg  [3:0]  copy_word;
+    reg  [3:0]  copy_end;
     reg  [63:0] copy_data;
-    reg  [68:0] close_header;
+    reg  [62:0] close_header;
 
     // Label roots and label sets
     wire [7:0]   root [0:255];
@@ -294,13 +295,27 @@ module labeler (
     // Start the label read for the next run while adding this one
     wire [12:0] next_left = {1'b0, run_head[11:0]};
     wire [12:0] next_right = {1'b0, run_head[23:12]};
-    wire        early_load = state == S_ADD && run_pop && !run_head[24] && previous_not_empty && !head_is_target && !({1'b0, head_right} + 13'd1 < next_left) && !({1'b0, head_left} > next_right + 13'd1);
+    wire        next_hit = previous_not_empty && !({1'b0, head_right} + 13'd1 < next_left) && !({1'b0, head_left} > next_right + 13'd1);
+    wire        early_load = state == S_ADD && run_pop && !run_head[24] && next_hit && !head_is_target;
 
     // Look past the head to end a scan early
     wire [1:0]  second_pointer = previous_read_pointer + 2'd1;
-    wire        second_after = previous_level >= 3'd2 && {1'b0, previous_left[second_pointer]} > {1'b0, run_right} + 13'd1;
+    wire [11:0] second_left = previous_left[second_pointer];
+    wire [11:0] second_right = previous_right[second_pointer];
+    wire [7:0]  second_root = previous_root[second_pointer];
+    wire        second_after = previous_level >= 3'd2 && {1'b0, second_left} > {1'b0, run_right} + 13'd1;
     wire        head_is_last = fetch_index == previous_count && fetch_outstanding == 3'd1;
     wire        scan_ends = head_extends || second_after || head_is_last;
+
+    // The next run joins the head of the target and nothing past it
+    wire        next_extends = {1'b0, head_right} > next_right;
+    wire        next_second_after = previous_level >= 3'd2 && {1'b0, second_left} > next_right + 13'd1;
+    wire        early_same = state == S_ADD && run_pop && !run_head[24] && next_hit && head_is_target && (next_extends || next_second_after || head_is_last);
+
+    // Drop a head that ends before the next run, and load the root of the run behind it
+    wire        next_before = previous_not_empty && {1'b0, head_right} + 13'd1 < next_left;
+    wire        second_hit = previous_level >= 3'd2 && !({1'b0, second_right} + 13'd1 < next_left) && !({1'b0, second_left} > next_right + 13'd1);
+    wire        skip_load = state == S_ADD && run_pop && !run_head[24] && next_before && second_hit && !(target_valid && target_root == second_root);
 
     // Register the allocation candidates
     // Every change of the label and slot sets lies two or more cycles before S_NEW, so the registered values are exact there.
@@ -348,19 +363,28 @@ module labeler (
 
     wire        new_component = state == S_NEW && label_available && (slot_available || all_slots_open);
 
+    // Target fields, from the label read data in the add that follows a load
+    wire [11:0] base_left = target_loading ? label_read_data[11:0] : target_left;
+    wire [11:0] base_right = target_loading ? label_read_data[23:12] : target_right;
+    wire [12:0] base_top = target_loading ? label_read_data[36:24] : target_top;
+    wire [10:0] base_count = target_loading ? label_read_data[47:37] : target_count;
+    wire [5:0]  base_slot = target_loading ? label_read_data[53:48] : target_slot;
+    wire        base_has_slot = target_loading ? label_read_data[54] : target_has_slot;
+
     // Run added to the target
-    wire [11:0] add_left = (run_left < target_left) ? run_left : target_left;
-    wire [11:0] add_right = (run_right > target_right) ? run_right : target_right;
+    wire [11:0] add_left = (run_left < base_left) ? run_left : base_left;
+    wire [11:0] add_right = (run_right > base_right) ? run_right : base_right;
     wire [12:0] run_length = {1'b0, run_right} - {1'b0, run_left} + 13'd1;
-    wire [12:0] add_sum = {2'b00, target_count} + run_length;
+    wire [12:0] add_sum = {2'b00, base_count} + run_length;
     wire [10:0] add_count = (add_sum > 13'd2047) ? 11'd2047 : add_sum[10:0];
 
     // Test for outgrowing one cycle ahead
     // S_ADD decides the run write on it, so it is registered in S_JOIN, S_LOAD_DATA or S_NEW from the entry being loaded.
+    // An add straight after S_LOAD_WAIT has no such cycle and tests the label read data directly.
     wire        box_loading = state == S_LOAD_DATA;
-    wire [11:0] box_left = box_loading ? label_read_data[11:0] : target_left;
-    wire [11:0] box_right = box_loading ? label_read_data[23:12] : target_right;
-    wire [12:0] box_top = box_loading ? label_read_data[36:24] : target_top;
+    wire [11:0] box_left = box_loading ? label_read_data[11:0] : base_left;
+    wire [11:0] box_right = box_loading ? label_read_data[23:12] : base_right;
+    wire [12:0] box_top = box_loading ? label_read_data[36:24] : base_top;
     wire [12:0] span_box = {1'b0, box_right} - {1'b0, box_left};
     wire [12:0] span_right = {1'b0, box_right} - {1'b0, run_left};
     wire [12:0] span_left = {1'b0, run_right} - {1'b0, box_left};
@@ -370,19 +394,32 @@ module labeler (
     wire        wide_left = !span_left[12] && span_left >= 13'd32;
     wire        wide_run = span_run >= 13'd32;
     wire [12:0] add_height = line - box_top;
+    wire        grow_test = wide_box || wide_right || wide_left || wide_run || add_height >= 13'd32;
     reg         add_outgrow;
+
+    // Box after this add, grown by the next run, which starts right of this one
+    wire [12:0] same_span_box = {1'b0, base_right} - {1'b0, base_left};
+    wire [12:0] same_span_run = {1'b0, base_right} - {1'b0, run_left};
+    wire [12:0] same_span_next = next_right - {1'b0, base_left};
+    wire [12:0] same_span_both = next_right - {1'b0, run_left};
+    wire        same_wide = (!same_span_box[12] && same_span_box >= 13'd32) || (!same_span_run[12] && same_span_run >= 13'd32) ||
+                            (!same_span_next[12] && same_span_next >= 13'd32) || same_span_both >= 13'd32;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             add_outgrow <= 1'b0;
         end else if (state == S_NEW) begin
             add_outgrow <= wide_run;
-        end else if (state != S_ADD) begin
-            add_outgrow <= wide_box || wide_right || wide_left || wide_run || add_height >= 13'd32;
+        end else if (early_same) begin
+            add_outgrow <= same_wide || add_height >= 13'd32;
+        end else if (state != S_ADD || target_loading) begin
+            add_outgrow <= grow_test;
         end
     end
 
-    wire        add_pixels = target_has_slot && !add_outgrow;
+    // An add straight after a load writes its pixels before the outgrow test, into a slot that is then cleared
+    wire        add_grows = target_loading ? grow_test : add_outgrow;
+    wire        add_pixels = target_loading ? label_read_data[54] : (target_has_slot && !add_outgrow);
 
     // Run pixels in the slot row, wrapping at bit 31
     wire [31:0] from_left = 32'hFFFF_FFFF << run_left[4:0];
@@ -398,8 +435,8 @@ module labeler (
     // Write the old target back while a load waits for its data
     // The read data register samples the macro output at the same edge as this write, so the load still sees its own word.
     assign label_write = target_valid && target_dirty && (state == S_EOL || new_component || state == S_LOAD_WAIT);
-    assign label_enable = label_write || state == S_LOAD || state == S_MERGE || early_load || (state == S_WALK && walk_close);
-    assign label_address = label_write ? target_root : ((state == S_LOAD) ? load_root : ((state == S_MERGE) ? merge_root : head_root));
+    assign label_enable = label_write || early_load || skip_load || (state == S_JOIN && (join_load || join_merge)) || (state == S_WALK && walk_close);
+    assign label_address = label_write ? target_root : (skip_load ? second_root : head_root);
 
     sram_sp #(
         .WORDS(256),
@@ -437,19 +474,60 @@ module labeler (
     wire        merge_fits = !merge_wide && !wide_box && add_height < 13'd32;
     wire        merge_keep = target_has_slot && entry_has_slot && merge_fits;
 
+    // Words of the absorbed rows, from its top word to the word of this line
+    wire [5:0]  copy_span = {1'b0, merge_height[4:0]} + {5'd0, entry_top[0]};
+    wire [3:0]  copy_words = (copy_span[5:1] >= 5'd15) ? 4'd15 : copy_span[4:1];
+
     // Closing walk
     wire [11:0] close_width = entry_right - entry_left;
     wire [12:0] close_height = walk_bottom - entry_top;
     wire close_large = close_width >= 12'd32 || close_height >= 13'd32;
 
+    // Keep a symbol's slot, width - 1 and height - 1 in place of its right and bottom edges
+    wire [11:0] close_right = entry_has_slot ? {1'b0, entry_slot, close_width[4:0]} : entry_right;
+    wire [12:0] close_bottom = entry_has_slot ? {8'd0, close_height[4:0]} : walk_bottom;
+
+    // Run pixels wait here for their slot SRAM, so that an add does not wait for the loader
+    // A close, a copy and the start of a slot clear wait until every queued pixel write is in its slot.
+    wire [1:0]  pixel_push;
+    wire [1:0]  pixel_pop;
+    wire [1:0]  pixel_full;
+    wire [1:0]  pixel_not_empty;
+    wire [41:0] pixel_head [0:1];
+    wire        pixels_waiting = |pixel_not_empty;
+    wire        add_blocked = add_pixels && pixel_full[base_slot[5]];
+
+    genvar side;
+    generate
+        for (side = 0; side < 2; side = side + 1) begin : gen_pixels
+            assign pixel_push[side] = state == S_ADD && add_pixels && base_slot[5] == side && !pixel_full[side];
+
+            labeler_fifo #(
+                .WIDTH(42),
+                .DEPTH_LOG2(2)
+            ) u_pixels (
+                .clk(clk),
+                .scan_en(scan_en),
+                .rst_n(rst_n),
+                .push(pixel_push[side]),
+                .push_data({base_slot[4:0], line[4:0], row_bits}),
+                .pop(pixel_pop[side]),
+                .not_empty(pixel_not_empty[side]),
+                .full(pixel_full[side]),
+                .head(pixel_head[side])
+            );
+        end
+    endgenerate
+
     // Component queue
     wire queue_full;
     wire queue_not_empty;
-    wire queue_push = state == S_CLOSE_PUSH && !queue_full;
+    wire queue_push = state == S_CLOSE_PUSH && !queue_full && !pixels_waiting;
+    wire [62:0] queue_head;
 
     labeler_fifo #(
-        .WIDTH(69),
-        .DEPTH_LOG2(3)
+        .WIDTH(63),
+        .DEPTH_LOG2(4)
     ) u_queue (
         .clk(clk),
         .scan_en(scan_en),
@@ -459,12 +537,20 @@ module labeler (
         .pop(cq_valid && cq_ready),
         .not_empty(queue_not_empty),
         .full(queue_full),
-        .head(cq_header)
+        .head(queue_head)
     );
 
+    // Restore the header at the queue head
+    wire        queue_generic = queue_head[62];
+    wire [5:0]  queue_slot = queue_generic ? 6'd0 : queue_head[35:30];
+    wire [11:0] queue_right = queue_generic ? queue_head[36:25] : queue_head[11:0] + {7'd0, queue_head[29:25]};
+    wire [12:0] queue_bottom = queue_generic ? queue_head[49:37] : queue_head[24:12] + {8'd0, queue_head[41:37]};
+
+    assign cq_header = {queue_slot, queue_head[62:50], queue_bottom, queue_right, queue_head[24:0]};
     assign cq_valid = queue_not_empty;
 
     // Engine slot accesses
+    wire [63:0] slot_read_data [0:1];
     reg         engine_slot_request;
     reg         engine_slot_sram;
     reg         engine_slot_write;
@@ -475,32 +561,39 @@ module labeler (
         engine_slot_request = 1'b0;
         engine_slot_sram = target_slot[5];
         engine_slot_write = 1'b1;
-        engine_slot_address = {target_slot[4:0], line[4:1]};
-        engine_slot_data = line[0] ? {row_bits, 32'd0} : {32'd0, row_bits};
-        if (state == S_ADD && add_pixels) begin
-            engine_slot_request = 1'b1;
-        end
-        if (state == S_OR_READ) begin
+        engine_slot_address = {target_slot[4:0], copy_word};
+        engine_slot_data = copy_data;
+        if (state == S_OR_READ && !pixels_waiting) begin
             engine_slot_request = 1'b1;
             engine_slot_sram = copy_source[5];
             engine_slot_write = 1'b0;
             engine_slot_address = {copy_source[4:0], copy_word};
         end
-        if (state == S_OR_WRITE) begin
+        if (state == S_OR_CAPTURE && !pixels_waiting) begin
             engine_slot_request = 1'b1;
-            engine_slot_address = {target_slot[4:0], copy_word};
-            engine_slot_data = copy_data;
+            engine_slot_data = slot_read_data[copy_source[5]];
+        end
+        if (state == S_OR_WRITE && !pixels_waiting) begin
+            engine_slot_request = 1'b1;
         end
     end
 
+    // Read the next word of the absorbed slot while this one is written, when the two slots sit in different SRAMs
+    wire        copy_ahead = state == S_OR_CAPTURE && !pixels_waiting && copy_source[5] != target_slot[5] && copy_word != copy_end;
+    wire [3:0]  copy_next = copy_word + 4'd1;
+
     // Slot SRAM ports, the loader first
-    wire [63:0] slot_read_data [0:1];
     wire [1:0]  loader_hit;
     wire [1:0]  engine_hit;
     wire [1:0]  clear_hit;
-    wire        engine_granted = init_finished && !loader_hit[engine_slot_sram];
-    wire        clear_granted = init_finished && !loader_hit[clear_slot[5]] && !engine_hit[clear_slot[5]];
+    wire        engine_granted = init_finished && !loader_hit[engine_slot_sram] && !pixels_waiting;
+    wire        ahead_granted = init_finished && !loader_hit[copy_source[5]];
+    wire        clear_granted = init_finished && !loader_hit[clear_slot[5]] && !engine_hit[clear_slot[5]] && !pixel_not_empty[clear_slot[5]];
     reg  [1:0]  loader_read_sram;
+
+    // Hold the loader's clear writes while run pixels or a copy wait for the same SRAM
+    // Only writes give way, because the loader's reads return at a fixed latency.
+    assign slot_yield = slot_req && slot_we && (pixel_not_empty[slot_addr[9]] || (engine_slot_request && engine_slot_sram == slot_addr[9]) || (copy_ahead && copy_source[5] == slot_addr[9]));
 
     genvar bank;
     generate
@@ -511,14 +604,28 @@ module labeler (
             wire [63:0] data;
             wire [63:0] mask;
 
-            assign loader_hit[bank] = slot_req && slot_addr[9] == bank;
-            assign engine_hit[bank] = engine_slot_request && engine_slot_sram == bank;
+            wire        pixel_hit;
+            wire        ahead_hit;
+            wire [63:0] pixel_data;
+            wire [63:0] engine_data;
+            wire [8:0]  engine_address;
+
+            assign loader_hit[bank] = slot_req && slot_addr[9] == bank && !slot_yield;
+
+            // Drain this side's pixel writes first, the copy runs only once both sides are empty
+            assign pixel_hit = init_finished && pixel_not_empty[bank];
+            assign pixel_pop[bank] = pixel_hit && !loader_hit[bank];
+            assign pixel_data = pixel_head[bank][32] ? {pixel_head[bank][31:0], 32'd0} : {32'd0, pixel_head[bank][31:0]};
+            assign ahead_hit = copy_ahead && copy_source[5] == bank;
+            assign engine_hit[bank] = pixel_hit || ahead_hit || (engine_slot_request && engine_slot_sram == bank);
+            assign engine_data = pixel_hit ? pixel_data : engine_slot_data;
+            assign engine_address = pixel_hit ? pixel_head[bank][41:33] : (ahead_hit ? {copy_source[4:0], copy_next} : engine_slot_address);
             assign clear_hit[bank] = clear_active && clear_slot[5] == bank;
             assign enable = !init_finished || loader_hit[bank] || engine_hit[bank] || clear_hit[bank];
-            assign write = !init_finished || (loader_hit[bank] ? slot_we : (engine_hit[bank] ? engine_slot_write : 1'b1));
-            assign address = !init_finished ? init_count[8:0] : (loader_hit[bank] ? slot_addr[8:0] : (engine_hit[bank] ? engine_slot_address : {clear_slot[4:0], clear_word}));
-            assign data = (!init_finished || loader_hit[bank] || !engine_hit[bank]) ? 64'd0 : engine_slot_data;
-            assign mask = (!init_finished || loader_hit[bank] || !engine_hit[bank]) ? 64'hFFFF_FFFF_FFFF_FFFF : engine_slot_data;
+            assign write = !init_finished || (loader_hit[bank] ? slot_we : (engine_hit[bank] ? (pixel_hit || (!ahead_hit && engine_slot_write)) : 1'b1));
+            assign address = !init_finished ? init_count[8:0] : (loader_hit[bank] ? slot_addr[8:0] : (engine_hit[bank] ? engine_address : {clear_slot[4:0], clear_word}));
+            assign data = (!init_finished || loader_hit[bank] || !engine_hit[bank]) ? 64'd0 : engine_data;
+            assign mask = (!init_finished || loader_hit[bank] || !engine_hit[bank]) ? 64'hFFFF_FFFF_FFFF_FFFF : engine_data;
 
             sram_sp #(
                 .WORDS(512),
@@ -543,7 +650,7 @@ module labeler (
     assign slot_rdata = slot_read_data[loader_read_sram[1]];
 
     // Line-run SRAMs
-    wire runs_write = state == S_ADD && !(add_pixels && !engine_granted);
+    wire runs_write = state == S_ADD && !add_blocked;
 
     generate
         for (bank = 0; bank < 2; bank = bank + 1) begin : gen_runs
@@ -585,9 +692,9 @@ module labeler (
             free_clear[free_slot] = 1'b1;
             open_set[free_slot] = 1'b1;
         end
-        if (state == S_ADD && runs_write && target_has_slot && add_outgrow) begin
-            open_clear[target_slot] = 1'b1;
-            clearing_set[target_slot] = 1'b1;
+        if (state == S_ADD && runs_write && base_has_slot && add_grows) begin
+            open_clear[base_slot] = 1'b1;
+            clearing_set[base_slot] = 1'b1;
         end
         if (state == S_MERGE_DATA && !merge_keep) begin
             if (target_has_slot) begin
@@ -599,12 +706,12 @@ module labeler (
                 clearing_set[entry_slot] = 1'b1;
             end
         end
-        if (state == S_OR_WRITE && engine_granted && copy_word == 4'd15) begin
+        if ((state == S_OR_CAPTURE || state == S_OR_WRITE) && engine_granted && copy_word == copy_end) begin
             open_clear[copy_source] = 1'b1;
             clearing_set[copy_source] = 1'b1;
         end
         if (queue_push && !close_header[62]) begin
-            open_clear[close_header[68:63]] = 1'b1;
+            open_clear[close_header[35:30]] = 1'b1;
         end
         if (clear_done) begin
             clearing_clear[clear_slot] = 1'b1;
@@ -619,8 +726,8 @@ module labeler (
     // Every term is a state decode or a register, so the enables stay off the engine's next-state logic.
     wire slot_open_clk;
     wire slot_clearing_clk;
-    wire slot_outgrow = state == S_ADD && target_has_slot && add_outgrow;
-    wire copy_last = state == S_OR_WRITE && copy_word == 4'd15;
+    wire slot_outgrow = state == S_ADD && (target_loading ? label_read_data[54] : (target_has_slot && add_outgrow));
+    wire copy_last = (state == S_OR_CAPTURE || state == S_OR_WRITE) && copy_word == copy_end;
     wire clear_last = clear_active && clear_word == 4'd15;
 
     clock_gate u_gate_slot_open (
@@ -682,7 +789,7 @@ module labeler (
             clear_slot <= 6'd0;
             clear_word <= 4'd0;
         end else if (!clear_active) begin
-            if (next_clear_found) begin
+            if (next_clear_found && !pixels_waiting) begin
                 clear_active <= 1'b1;
                 clear_slot <= next_clear;
                 clear_word <= 4'd0;
@@ -697,7 +804,7 @@ module labeler (
 
     // Engine
     assign run_pop = (state == S_IDLE || (state == S_ADD && runs_write)) && run_not_empty;
-    assign previous_pop = (state == S_JOIN && previous_not_empty && (head_before || (join_same && !head_extends))) || (state == S_LOAD_DATA && !head_extends) || (state == S_WALK && previous_not_empty);
+    assign previous_pop = (state == S_JOIN && previous_not_empty && (head_before || (join_same && !head_extends))) || ((state == S_LOAD_DATA || (state == S_LOAD_WAIT && scan_ends)) && !head_extends) || (early_same && !next_extends) || skip_load || (state == S_WALK && previous_not_empty);
     assign page_done = state == S_LINE_DONE && final_walk;
 
     always @(posedge clk or negedge rst_n) begin
@@ -721,12 +828,14 @@ module labeler (
             target_count <= 11'd0;
             target_slot <= 6'd0;
             target_has_slot <= 1'b0;
+            target_loading <= 1'b0;
             run_left <= 12'd0;
             run_right <= 12'd0;
             load_root <= 8'd0;
             merge_root <= 8'd0;
             copy_source <= 6'd0;
             copy_word <= 4'd0;
+            copy_end <= 4'd0;
             page_event <= 1'b0;
             overflow_event <= 1'b0;
             spill_event <= 1'b0;
@@ -754,19 +863,24 @@ module labeler (
                         end
                     end else if (join_load) begin
                         load_root <= head_root;
-                        state <= S_LOAD;
+                        state <= S_LOAD_WAIT;
                     end else if (join_merge) begin
                         merge_root <= head_root;
-                        state <= S_MERGE;
+                        state <= S_MERGE_WAIT;
                     end
                 end
 
-                S_LOAD: begin
-                    state <= S_LOAD_WAIT;
-                end
-
                 S_LOAD_WAIT: begin
-                    state <= S_LOAD_DATA;
+                    if (scan_ends) begin
+                        target_valid <= 1'b1;
+                        target_dirty <= 1'b0;
+                        target_root <= load_root;
+                        target_loading <= 1'b1;
+                        joined <= 1'b1;
+                        state <= S_ADD;
+                    end else begin
+                        state <= S_LOAD_DATA;
+                    end
                 end
 
                 S_LOAD_DATA: begin
@@ -787,10 +901,6 @@ module labeler (
                     end
                 end
 
-                S_MERGE: begin
-                    state <= S_MERGE_WAIT;
-                end
-
                 S_MERGE_WAIT: begin
                     state <= S_MERGE_DATA;
                 end
@@ -803,7 +913,8 @@ module labeler (
                     target_count <= merge_count;
                     target_has_slot <= merge_keep;
                     copy_source <= entry_slot;
-                    copy_word <= 4'd0;
+                    copy_word <= entry_top[4:1];
+                    copy_end <= entry_top[4:1] + copy_words;
                     if (merge_keep) begin
                         state <= S_OR_READ;
                     end else begin
@@ -822,13 +933,24 @@ module labeler (
                 end
 
                 S_OR_CAPTURE: begin
-                    state <= S_OR_WRITE;
+                    if (engine_granted) begin
+                        copy_word <= copy_word + 4'd1;
+                        if (copy_word == copy_end) begin
+                            state <= S_JOIN;
+                        end else if (copy_ahead && ahead_granted) begin
+                            state <= S_OR_WAIT;
+                        end else begin
+                            state <= S_OR_READ;
+                        end
+                    end else begin
+                        state <= S_OR_WRITE;
+                    end
                 end
 
                 S_OR_WRITE: begin
                     if (engine_granted) begin
                         copy_word <= copy_word + 4'd1;
-                        if (copy_word == 4'd15) begin
+                        if (copy_word == copy_end) begin
                             state <= S_JOIN;
                         end else begin
                             state <= S_OR_READ;
@@ -855,12 +977,21 @@ module labeler (
                 end
 
                 S_ADD: begin
+                    target_loading <= 1'b0;
+                    if (target_loading) begin
+                        target_left <= entry_left;
+                        target_right <= entry_right;
+                        target_top <= entry_top;
+                        target_count <= entry_count;
+                        target_slot <= entry_slot;
+                        target_has_slot <= entry_has_slot;
+                    end
                     if (runs_write) begin
                         target_dirty <= 1'b1;
                         target_left <= add_left;
                         target_right <= add_right;
                         target_count <= add_count;
-                        if (add_outgrow) begin
+                        if (add_grows) begin
                             target_has_slot <= 1'b0;
                         end
                         current_count <= current_count + 10'd1;
@@ -948,6 +1079,12 @@ module labeler (
                     if (early_load) begin
                         load_root <= head_root;
                         state <= S_LOAD_WAIT;
+                    end else if (skip_load) begin
+                        load_root <= second_root;
+                        state <= S_LOAD_WAIT;
+                    end else if (early_same) begin
+                        joined <= 1'b1;
+                        state <= S_ADD;
                     end else begin
                         state <= S_JOIN;
                     end
@@ -1102,7 +1239,7 @@ module labeler (
 
     always @(posedge close_header_clk) begin
         if (state == S_CLOSE_DATA) begin
-            close_header <= {entry_slot, !entry_has_slot, entry_count, !entry_has_slot && !close_large, walk_bottom, entry_right, entry_top, entry_left};
+            close_header <= {!entry_has_slot, entry_count, !entry_has_slot && !close_large, close_bottom, close_right, entry_top, entry_left};
         end
     end
 
@@ -1144,6 +1281,6 @@ module labeler (
     endgenerate
 
     assign events = {spill_event, overflow_event | run_overflow_event, frame_event, drop_event, page_event};
-    assign labeler_idle = !page_open && !queue_not_empty && slot_clearing == 64'd0;
+    assign labeler_idle = !page_open && !queue_not_empty && !pixels_waiting && slot_clearing == 64'd0;
 
 endmodule

@@ -13,6 +13,7 @@ module loader (
     output reg         slot_we,
     output reg  [9:0]  slot_addr,
     input  wire [63:0] slot_rdata,
+    input  wire        slot_yield,
     output reg         slot_release,
     output reg  [5:0]  slot_release_id,
 
@@ -168,15 +169,17 @@ module loader (
                     end
                 end
                 S_CLEAR: begin
-                    step <= step + 4'd1;
-                    if (step == 4'd15) begin
-                        state <= S_IDLE;
-                        slot_req <= 1'b0;
-                        slot_we <= 1'b0;
-                        slot_release <= 1'b1;
-                        slot_release_id <= cur_slot;
-                    end else begin
-                        slot_addr <= {cur_slot, step + 4'd1};
+                    if (!slot_yield) begin
+                        step <= step + 4'd1;
+                        if (step == 4'd15) begin
+                            state <= S_IDLE;
+                            slot_req <= 1'b0;
+                            slot_we <= 1'b0;
+                            slot_release <= 1'b1;
+                            slot_release_id <= cur_slot;
+                        end else begin
+                            slot_addr <= {cur_slot, step + 4'd1};
+                        end
                     end
                 end
                 default: begin

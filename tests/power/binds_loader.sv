@@ -36,5 +36,4 @@ bind decision enable_probe #(.NAME("decision round"), .WIDTH(1), .FLOPS(87)) u_p
 bind decision enable_probe #(.NAME("decision feature_entry"), .WIDTH(1), .FLOPS(41)) u_probe_feature_entry (.clk(clk), .enable(u_gate_feature_entry.enable));
 
 // Register slice
-bind core_regs enable_probe #(.NAME("regs counters"), .WIDTH(1), .FLOPS(192)) u_probe_counters (.clk(clk), .enable(u_gate_counters.enable));
 bind core_regs enable_probe #(.NAME("regs perf_running (not gated)"), .WIDTH(1), .FLOPS(33)) u_probe_perf_running (.clk(clk), .enable(clear || perf_on || lane_start));
