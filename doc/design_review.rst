@@ -14,7 +14,7 @@ RTL and release 1.1's final netlists, before the change lists were written.
 That reading also worked every changed register's next state against the RTL
 in every state, the functions and loads of the nets named, the spares' cells,
 kits, places and clocks, the clamps, and the meeting cases of the plan, and
-found them correct. Rows R24 onwards come from a reading of the clock-gating
+found them correct. Rows R24 to R32 come from a reading of the clock-gating
 plan of release 1.3 against the specification and the RTL, which worked the
 enable of each of the 182 gates of the plan through every state of its unit (the stall and
 bank write of a new symbol, spills, refinements, the last row of a candidate,
@@ -25,7 +25,12 @@ held reset, and the 12-cycle decision loop unchanged. A trace of release 1.2's
 RTL against release 1.3's at the ports of ``cls_core`` and ``jbig2_cls`` on
 every ``clk`` edge of the twelve testbench runs was identical. The results of
 each test are in the testbench log of the run named in the last column and in
-``runs/``.
+``runs/``. Rows R33 onwards come from a reading of the plan alone, against the
+requirements, after the repairs of release 1.3 (the labeler's queues and
+engine for dense text, the clearing of ``FLAGS`` and the test-mode power
+sequence). That reading found no deadlock and no record that depends on the
+pacing of either stream, and found the merge copies, the clears after pixel
+writes and the page end with pixel writes queued consistent.
 
 .. list-table::
    :header-rows: 1
@@ -194,5 +199,55 @@ each test are in the testbench log of the run named in the last column and in
    * - R32
      - minor
      - The third cycle of the lanes' comparison window is not tested. A mutant whose ``compare_open`` drops ``read_delay[2]`` (``rtl/lane.v`` line 116, ``|read_delay[1:0]``) passed all twelve bench runs. It loses the totals' last addition, word 15 (rows 30 and 31 with their pairs to row 29), for the last candidate of each lane in a component's last round, which matters only where a component and that candidate differ in rows 30 or 31. No case has such a pair. The RTL as written opens the gate for reads 2 to 4 cycles ago and is correct.
-     - Open. A bench case is needed: components 31 or 32 rows tall whose best candidate, compared in the last round, differs from them only in rows 30 and 31, so that ``X`` and the Hamming distance of the record depend on word 15. The testbench and its cases are locked for release 1.3, so the case was not added, and the miss is listed in the README.
+     - Open. A bench case is needed: components 31 or 32 rows tall whose best candidate, compared in the last round, differs from them only in rows 30 and 31, so that ``X`` and the Hamming distance of the record depend on word 15. The case has not been added, and the miss is listed in the README.
      - The mutant above on the twelve bench runs, which must then fail. Run for this review, it survived, while eight other hand mutants of the enables (a dropped term of ``used``, ``absorbed_now``, ``slot_free``, the previous-line FIFO and the counters, a short tree window, the far broadcast a cycle early) each failed the ``workload`` run.
+   * - R33
+     - minor
+     - ``STATUS.idle`` read as "no page open, no component in progress and no record word waiting", where "in progress" elsewhere means an open component. A page that ends with 16 headers queued and a record stream idle between one-word records would then read idle, and a power-down would cut off about 19 records.
+     - The RTL's idle already needs every unit empty (labeler with its queues, loader, pruner, lanes, decision, packer). ``doc/interface.rst`` now says "no component in progress, queued or being classified".
+     - No run powers down with headers queued. The idle term was read from ``rtl/cls_core.v``.
+   * - R34
+     - minor
+     - Nothing said whether beats are taken while the core clears its slots after ``rst_n``. A beat in the first cycle after the reset would race the clearing of the slot words.
+     - The extractor is enabled by initialisation-done. ``doc/interface.rst`` now says that ``s_axis_tready`` stays low after every core reset until initialisation is done.
+     - No run offers a beat during the clearing. The rule was read from ``rtl/labeler.v`` (the extractor's enable).
+   * - R35
+     - minor
+     - Entering test mode: the core's reset in test mode, the supply when test mode is entered from OFF, and the short power-off request that ``axil_rst_n`` makes from ON were left to the reader.
+     - ``doc/integration.rst`` (Test) says that the core's reset is the ``rst_n`` port alone in test mode, to hold it until ``pwr_ack`` is high, and to keep ``VDD_CLS`` on across the short request.
+     - ``test_mode`` run: from ON and from OFF, power-up and power-down in test mode with ``pwr_ack`` held high.
+   * - R36
+     - minor
+     - The plan gave about 600 cycles of lane wait at each change of row and three different component counts, while its own measured figures imply about 730 to 770 cycles.
+     - The specification derives the wait from the measured figures and explains the count at the widest line.
+     - ``saturation`` run (dense strip, 194 cycles a component) and ``runs/throughput-1.rst``.
+   * - R37
+     - note
+     - The 170 cycles of a dense line left out the walk after each line, which would add up to one cycle a previous-line run.
+     - The specification says that the walk ends once every component not continued has closed, so inside a row of text it takes a few cycles.
+     - As R36.
+   * - R38
+     - note
+     - The gating table's savings add up to 90.3 mW, and the text said about 87.
+     - The text gives the table's sum, about 90 mW.
+     - The power record of release 1.3's sign-off.
+   * - R39
+     - minor
+     - The ``FLAGS`` rule said both that a write clears only flags set before its edge and that an event at that edge leaves its flag set, which conflict for a flag that was already set when a second event came at the edge.
+     - ``doc/interface.rst`` says that such an event merges with the earlier one, which the read shows.
+     - ``registers`` run: the ``FLAGS`` walks of ``DROP`` and ``PAGE`` against a read and a write of 1, each from a cleared flag. No run sends a second event to a flag that is already set.
+   * - R40
+     - note
+     - Clears act on the rising edge of the clear request, so two writes of 1 in consecutive ``axil_clk`` cycles would give one edge.
+     - The write channel accepts at most one write every three ``axil_clk`` cycles, which ``doc/interface.rst`` now states.
+     - None; read from ``rtl/axil_slave.v``.
+   * - R41
+     - note
+     - The plan named only the loader's slot clear and did not say what clears the slots freed by a merge or by outgrowing 32 x 32, or whether that clear can wait behind the labeler.
+     - The specification says that a clear engine beside the labeler's state machine clears them whenever the loader and the labeler's own writes leave the port free, so a wait for a slot cannot block it.
+     - The runs whose cases hold spills and outgrown components (``capacity``, ``bypass``), with every record compared.
+   * - R42
+     - note
+     - The Capacity text sent "the 65th component in progress" to a generic region, which is wrong when an open component has outgrown 32 x 32 and holds no slot.
+     - The text now says a component that starts while all 64 slots are held by open components.
+     - ``capacity`` run.

@@ -202,6 +202,12 @@ is high and both resets act straight from their ports.
 Change ``test_mode`` only while ``rst_n`` and ``axil_rst_n`` are both low, and
 hold both low for at least 4 cycles of their clocks before and after the
 change. The reset bypasses are plain multiplexers and can glitch otherwise.
+In test mode the core's reset is the ``rst_n`` port alone, so keep ``rst_n``
+low until ``VDD_CLS`` is on and ``pwr_ack`` is high. The raised ``pwr_req``
+asks for the supply if it was off. ``axil_rst_n`` lowers ``pwr_req`` while it is
+held with ``test_mode`` still 0, as it does outside test mode, so keep
+``VDD_CLS`` on across that short request for power-off when you enter test
+mode from ON.
 
 Test mode does not open the raster input. After ``axil_rst_n`` the input stays
 closed until the sequencer reaches ON, as in normal operation. In scan capture

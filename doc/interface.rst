@@ -54,7 +54,8 @@ Port                             Dir   Clock      Description
 Every stream port follows AXI4-Stream: a transfer takes place at a rising edge of
 ``clk`` where valid and ready are both high, and a valid word is held unchanged
 until it is taken. While ``cls_core`` is in reset or off, ``s_axis_tready`` and
-``m_axis_tvalid`` are low. The clamps also hold ``m_axis_tdata``, ``tlast`` and
+``m_axis_tvalid`` are low, and after every core reset ``s_axis_tready`` stays
+low until initialisation is done (``STATUS`` bit 4). The clamps also hold ``m_axis_tdata``, ``tlast`` and
 ``tuser`` at 0 while the core is off.
 
 Registers
@@ -62,7 +63,8 @@ Registers
 
 The AXI4-Lite slave has a 12-bit byte address and 32-bit registers at
 word-aligned addresses. It serves one write and one read at a time. A write
-needs its address and data together, and both are accepted in the same cycle.
+needs its address and data together, and both are accepted in the same cycle,
+at most one write every three ``axil_clk`` cycles.
 Every response is OKAY. An address that names no register reads as 0 and
 ignores writes. Writes honour ``wstrb`` byte by byte.
 
@@ -76,8 +78,9 @@ Offset Name                 Access Reset       Fields
                                                writing 1 clears the counters, reads 0
 0x00C  ``STATUS``           RO     0           1:0 power state (0 OFF, 1 powering up, 2 ON,
                                                3 powering down); 2 core idle: no page open,
-                                               no component in progress and no record word
-                                               waiting; 3 page open; 4 initialisation done
+                                               no component in progress, queued or being
+                                               classified, and no record word waiting; 3 page
+                                               open; 4 initialisation done
 0x010  ``WIDTH``            RW     32          7:0 beats per line, 1 to 128
 0x014  ``HEIGHT``           RW     64          12:0 lines per page, 1 to 8,191 (0 acts as 1)
 0x018  ``TOLERANCE``        RW     see fields  9:0 ``TOL_COUNT`` (64); 15:10 ``TOL_CENTROID``
@@ -125,8 +128,10 @@ vias alone and kept the core's ports, so no core output was free to carry it to
 A read of ``FLAGS`` shows every flag that was set before the ``clk`` edge of its
 address handshake. A write of 1 to a flag clears it only if it was set before
 the edge of the write's address handshake, and an event at that edge or later
-leaves its flag set. A read and a write of 1 in the same cycle therefore never
-lose an event: each one is either shown by the read or still set afterwards.
+leaves a cleared flag set. An event of a flag that is already set merges with
+the earlier one, which the read shows. A read and a write of 1 in the same
+cycle therefore never lose an event: each one is either shown by the read or
+still set afterwards.
 Bit 5 is sampled one ``clk`` cycle after bits 4:0, so a read can also show a
 ``FULL`` that was set at its handshake edge, and that ``FULL`` stays set.
 

@@ -114,8 +114,10 @@ run:
    slot is freed. While the component holds a slot, the run's pixels are set in
    it.
 
-A freed slot is cleared before it is reused. Slot rules use the state at the
-moment of each step, so the order above decides every spill. The reference
+A freed slot is cleared before it is reused, by a clear engine of the labeler
+that runs beside its state machine and takes the slot port whenever neither
+the loader nor the labeler's own writes need it. Slot rules use the state at
+the moment of each step, so the order above decides every spill. The reference
 model follows the same order.
 
 Each component in progress takes one of 256 labels. A label is in use from the
@@ -132,8 +134,9 @@ Capacity
 From the memories, the densest raster that is classified in full has lines of
 up to 4,096 pixels and 512 runs, at most 64 components in progress at once that
 fit 32 x 32, and at most 256 labels in use. A 1,024-pixel line of CJK text
-holds about 62 components in progress, which is within the 64 slots. The 65th
-component in progress at one time is sent as a generic region. While a closed
+holds about 62 components in progress, which is within the 64 slots. A
+component that starts while all 64 slots are held by open components is sent
+as a generic region. While a closed
 component holds a slot and none is free, the labeler holds ``s_axis_tready``
 low instead of spilling, because closed components free their slots without
 more input. The same holds while the component queue is full. The records
@@ -369,8 +372,10 @@ starts a new component                                         3
 A merge takes 3 cycles and, when the merged component keeps its slot, a copy of
 the absorbed part's slot words from its top row to the current line. A word
 takes 3 cycles, and every word after the first takes 2 when the two slots are
-in different slot SRAMs. A dense line of 1,024 pixels, about 77 runs of about
-52 components, takes about 170 cycles.
+in different slot SRAMs. The walk after a line (below) stops once every
+component that the line did not continue has closed, so inside a row of text,
+where every glyph continues, it takes a few cycles. A dense line of 1,024
+pixels, about 77 runs of about 52 components, takes about 170 cycles.
 
 Run pixels go to their slot SRAM through a write queue of four entries for each
 slot SRAM, so an add waits only while the queue of its SRAM is full. A close, a
@@ -496,12 +501,14 @@ budget per component on the dense page                        200
 Within a row of dense text the lanes do not wait for the loader. They wait at
 each change of row, because the 64 slots hold the closed components of one row
 until the loader moves them into a broadcast half, and the open components of
-the next row (about 56 at its widest line). The next row can therefore pass its
-widest line only when the lanes have about eight components of the previous
-row left. Its last ten or so lines then take about 170 cycles each, and its
-first component needs the closing walk, the loader's first pass and 128 cycles
-of pruning before its first round. The lanes wait about 600 cycles on average
-at each change of row.
+the next row (up to about 56 at its widest line, where some glyphs' strokes
+have not yet merged). The next row can therefore pass its widest line only
+when the lanes have a few components of the previous row left. Its last ten or
+so lines then take about 170 cycles each, and its first component needs the
+closing walk, the loader's first pass and 128 cycles of pruning before its
+first round. From the figures below, the lanes wait about 730 to 770 cycles at
+each change of row: (194 - 187) x 104 cycles over the strip's one change, and
+(196 - 183) x 416 cycles over the page's seven.
 
 ================================================= =========== ========
 Raster                                            Lanes alone Measured
@@ -710,7 +717,7 @@ SRAM read data (23 wrappers)      1,399  23    ``read_last``: a read in the cycl
 ================================= ====== ===== ====================================================== ====== =======
 
 The gates cover about 15,100 of the core's 16,500 flops, with 195 gates. The
-predicted saving is about 87 mW at the core, against the 20.3 mW that the top's
+predicted saving, the sum of the table, is about 90 mW at the core, against the 20.3 mW that the top's
 goal of 176.0 mW needs, because most register files are written in a few
 percent of cycles. The prediction ignores the gates' own tree branches and the
 slower clock edges of the gated branches, so the measured saving will be lower.
