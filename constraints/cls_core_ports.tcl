@@ -28,22 +28,26 @@ set outside [at_mean_arrival clk]
 
 # Budget the ports as shares of the period
 # Ports that pass straight to top-level ports get half the period, because the top spends about 40% outside
-# and the clamp and its buffers take the rest of their share. Ports to and from top-level flops get 40%.
+# and the clamp and its buffers take the rest of their share. Outputs to top-level flops get 40%.
+# Inputs from top-level flops, each behind one clamp, get 30%: on the routed top they reached the core's
+# pins 1.4 to 2.0 ns after the mean clock arrival at the slow corner (rst_n the earliest, cfg_tolerance
+# the latest), within the 2.34 ns of that share.
 set stream_delay [expr {0.5 * $clk_period}]
 set register_delay [expr {0.4 * $clk_period}]
+set register_input_delay [expr {0.3 * $clk_period}]
 
 set_input_delay {*}$outside -max $stream_delay [concat $stream_inputs $test_inputs]
 set_input_delay {*}$outside -min 0.0 [concat $stream_inputs $test_inputs]
 set_output_delay {*}$outside -max $stream_delay [concat $stream_outputs $test_outputs]
 set_output_delay {*}$outside -min 0.0 [concat $stream_outputs $test_outputs]
 
-set_input_delay {*}$outside -max $register_delay $register_inputs
+set_input_delay {*}$outside -max $register_input_delay $register_inputs
 set_input_delay {*}$outside -min 0.0 $register_inputs
 set_output_delay {*}$outside -max $register_delay $register_outputs
 set_output_delay {*}$outside -min 0.0 $register_outputs
 
 # Budget raster_stop at a fifth of the period
 # It comes from the sequencer flop through one clamp and reaches s_axis_tready through gates alone, so the
-# 40% budget of the other register inputs would leave that path under a nanosecond.
+# share of the other register inputs would leave that path under a nanosecond.
 set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] $stop_input
 set_input_delay {*}$outside -min 0.0 $stop_input

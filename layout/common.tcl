@@ -595,6 +595,7 @@ proc block_instances {} {
 # SRAM's output registers and left the read path no room. Removing that leaf makes the SRAM clock early instead.
 proc advance_memory_clocks {patterns} {
     set advanced 0
+    set moved {}
     foreach inst [block_instances] {
         set master [[$inst getMaster] getName]
         set matched 0
@@ -624,11 +625,33 @@ proc advance_memory_clocks {patterns} {
         set upstream [[$driver findITerm A] getNet]
         $pin disconnect
         $pin connect $upstream
+        lappend moved "[$inst getName]/A_CLK"
         odb::dbInst_destroy $driver
         odb::dbNet_destroy $net
         incr advanced
     }
     puts "Moved $advanced SRAM clock pins above their leaf buffers"
+
+    # Give a moved pin a buffer of its own where the branch above would reach it slowly
+    # The branch above a leaf can span several hundred um, and on one core the west slot memory's
+    # clock pin, hung on such a branch, reached a slew of 1.07 ns once routed, which put 1.14 ns of
+    # setup time on its data pins. A buffer beside the pin costs one buffer delay of the advance.
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set buffered 0
+    foreach pin $moved {
+        set slew [get_property [get_pins $pin] slew_max]
+        if {$slew > $::memory_clock_slew} {
+            set name memclk_$buffered
+            insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
+            puts [format "Buffered the clock of %s at an estimated slew of %.3f ns" $pin $slew]
+            incr buffered
+        }
+    }
+    if {$buffered > 0} {
+        detailed_placement
+        estimate_parasitics -placement
+    }
 }
 
 # Put each memory output register beside the pin that it samples

@@ -66,6 +66,28 @@ input_pct = [0, 50]
 name = "raster_stop"
 input_pct = [0, 20]
 
+# Register block's configuration, clears and read address, and the synchronized core reset: top-level
+# flops, each through one clamp, which reach the core 1.4 to 2.0 ns after the mean clock arrival
+[[timing.port]]
+name = "cfg_*"
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "counter_clear"
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "flag_clear*"
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "reg_addr*"
+input_pct = [0, 30]
+
+[[timing.port]]
+name = "rst_n"
+input_pct = [0, 30]
+
 # Ports to and from top-level flops
 [[timing.port]]
 name = "*"

@@ -36,8 +36,11 @@ set supply_tap_size 10.0
 # detailed routing clears, so 0.90 still serves. The clock gates of release 1.3 give each gated group
 # a clock net of its own across its registers, and at 0.90 the global route after placement then
 # left 1,102 tracks of overflow and the routing stage's 1,355, beyond the stage's limit. At 0.80 the
-# placement left 723, with +0.46 ns of setup slack against +0.22.
-set place_density 0.80
+# placement left 723, with +0.46 ns of setup slack against +0.22. The dense-text labeler adds about
+# 4,500 cells, and on its netlists the routing stage left 1,542 to 2,135 gcell edges over capacity at
+# 0.80 and 0.76 and about 1,660 at 0.72 and 0.74, but 993 at 0.70, with +0.34 ns of setup slack at
+# placement.
+set place_density 0.70
 set place_timing_driven 1
 
 # Global routing capacity held back from the router on each layer
@@ -46,6 +49,9 @@ set place_timing_driven 1
 # TopMetal1 is held back by half, because its tracks lie 2.28 um apart while a wire and its spacing
 # take 3.28 um, so only every other track can carry a wire.
 set route_adjustment {Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.5}
+
+# Slew above which an advanced SRAM clock pin gets a buffer of its own (layout/common.tcl)
+set memory_clock_slew 0.3
 
 # Hold margin of the repairs on global and extracted routes
 # The release keeps +0.125 ns of hold at the fast corner in sign-off, and at a margin of 0.1 ns
