@@ -11,7 +11,9 @@ import sys
 # Targets of the floorplan
 KEEPOUT_PIN = 10.0
 KEEPOUT_OTHER = 5.0
-MAX_UTILIZATION = {"cls_core": 70.0, "jbig2_cls": 70.0}
+# Placed cells over the free row area: the outline's 62% starting utilization plus 10 points for the scan
+# flops, taps, ties, spares and the placement's repair buffers
+MAX_UTILIZATION = {"cls_core": 72.0, "jbig2_cls": 72.0}
 ALLOWED_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
 SUPPLY_TAPS = {"cls_core": {"VDD_CLS": 6, "VSS": 6}, "jbig2_cls": {"VDD": 4, "VDD_CLS": 6, "VSS": 6}}
 ALWAYS_ON_COLUMN = 80.0
