@@ -169,17 +169,20 @@ inputs.
 
 The timing views carry the block's own clock insertion, so you balance the
 ``clk`` and ``axil_clk`` pins with the latencies below and add no ideal
-latency of your own. The core's registers lie at the same mean latency as the
-top's, because the top's trees are delayed to the core's mean behind its clock
-pin. The table gives release 1.1's figures: the top's from the clock check of
-``signoff-t3``, the core's from the core's views (``cls_core_CORNER.latency``).
+latency of your own. The core's registers lie at about the same mean latency as
+the top's, because the top's trees are delayed to the core's mean behind its
+clock pin. The table gives release 1.3's figures, from the final layouts of
+commit ``765d0ee``: the top's from its final database timed with the
+extracted wires of each corner, the core's from the core's views
+(``cls_core_CORNER.latency``), to which the top adds 0.40, 0.26 and 0.17 ns up
+to ``u_core/clk``.
 
 =============================================== ============ ============ ============
 Mean clock latency from the pin to registers    slow         typ          fast
 =============================================== ============ ============ ============
-``clk``, registers of the top                   2.43 ns      1.51 ns      1.02 ns
-``axil_clk``, registers of the top              2.52 ns      1.57 ns      1.06 ns
-``cls_core`` registers behind ``u_core/clk``    2.13 ns      1.40 ns      0.98 ns
+``clk``, registers of the top                   4.76 ns      2.95 ns      2.00 ns
+``axil_clk``, registers of the top              4.84 ns      2.99 ns      2.02 ns
+``cls_core`` registers behind ``u_core/clk``    4.24 ns      2.74 ns      1.89 ns
 =============================================== ============ ============ ============
 
 Ports
@@ -296,8 +299,18 @@ Release 1.3 for the chip
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 adds clock gates inside ``cls_core`` (Specification, Power and
-clock gating) and builds both levels anew from the changed RTL. The function,
-the ports, the register map and ``ID`` (0x4A420101) are those of release 1.2.
+clock gating), repairs four faults, and builds both levels anew from the
+changed RTL. The ports, the register map and ``ID`` (0x4A420101) are those of
+release 1.2. Three of the repairs change what software and the tester see. A
+write of 1 to ``FLAGS`` clears only flags that were set before its handshake
+edge, so an event at that edge is kept (``doc/interface.rst``). In test mode
+the sequencer leaves its reset step and the last power-down step without
+waiting for ``pwr_ack`` to fall. Dense text takes at most 200 cycles a
+component (194 on the dense case). The fourth, the decision unit's assertion
+under back-pressure, concerns simulation alone. The gated core's clock latency rose from release
+1.1's 2.13 ns to 4.24 ns at the slow corner, and the top's trees follow it
+(Clocks, table above): budget the ``clk`` and ``axil_clk`` pins with the new
+figures.
 The outline, pins, pin shapes, pin order, supply taps and the LEF abstract are
 release 1.2's: the floorplans place every pin as release 1.2's final DEF has
 it (``layout/LEVEL/release-1.2.def``, written from that DEF by
