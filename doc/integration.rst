@@ -172,7 +172,7 @@ The timing views carry the block's own clock insertion, so you balance the
 latency of your own. The core's registers lie at about the same mean latency as
 the top's, because the top's trees are delayed to the core's mean behind its
 clock pin. The table gives release 1.3's figures, from the final layouts of
-commit ``765d0ee``: the top's from its final database timed with the
+commit ``1d62451``: the top's from its final database timed with the
 extracted wires of each corner, the core's from the core's views
 (``cls_core_CORNER.latency``), to which the top adds 0.40, 0.26 and 0.17 ns up
 to ``u_core/clk``.
