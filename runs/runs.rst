@@ -32,6 +32,9 @@ signoff-c6  192c393   sign-off     +0.105    0.00       +0.125    0          0  
 signoff-t5  192c393   sign-off     +0.724    0.00       +0.120    0          0       1,938      --             ``runs/signoff-t5.rst``
 route-4     ae24b56   final        +0.19     0.00       +0.12     0          0       141,268    81%            ``runs/route-4.rst``
 eco_check   e6e4046   sign-off     +0.166    0.00       +0.122    0          0       --         --             ``runs/signoff-c7.rst``
+route-5     cea70bf   final        +0.13     0.00       +0.05     0          0       151,065    71.1%          ``runs/route-5.rst``
+signoff-c8  1d62451   sign-off     +0.140    0.00       +0.124    0          --      --         --             ``runs/signoff-c8.rst``
+signoff-t6  1c15f22   sign-off     +0.682    0.00       +0.066    0          --      1,997      --             ``runs/signoff-c8.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -79,7 +82,8 @@ after its ECO buffer, the rest of a whole run being ``signoff-c7``'s on the
 layout before it. Row ``route-4`` is release 1.3's gated core, built anew, with the flow's
 timing of its final layout (slow-corner setup, fast-corner hold, extracted,
 propagated clocks); its overflow and DRC are the router's counts after
-detailed routing, and utilization is at placement.
+detailed routing, and utilization is at placement. Row ``route-5`` is the
+same for the layout of release 1.3's repaired RTL (``runs/route-5.rst``).
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make
 record``) and holds the recorded figures; release 1.1's were written by
