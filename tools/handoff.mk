@@ -15,7 +15,7 @@ HANDOFF_SDC_INPUTS := $(wildcard constraints/jbig2_cls*.sdc constraints/jbig2_cl
 
 HANDOFF_VIEWS := jbig2_cls.gds jbig2_cls.lef jbig2_cls.v jbig2_cls.upf cls_core.lef cls_core.v \
 	$(foreach corner,$(HANDOFF_CORNERS),jbig2_cls_$(corner).lib cls_core_$(corner).lib jbig2_cls_$(corner).spef cls_core_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),jbig2_cls_$(mode).sdc) jbig2_cls.release
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),jbig2_cls_$(mode)_$(corner).sdc)) jbig2_cls.release
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 
 # Release of the set, which tells views of one layout from another's where the abstract is the same
@@ -76,25 +76,35 @@ $(HANDOFF_DIR)/cls_core_%.spef: $(BUILD_ROOT)/cls_core/cls_core_%.lib layout/com
 	@$(call handoff_spef,cls_core,$*,$@)
 	@echo "wrote $@ with capacitance scaled by $(call handoff_scale,$*)"
 
-# Stand-alone SDC of a mode, written at every corner, which must agree
-$(HANDOFF_DIR)/jbig2_cls_%.sdc: $(BUILD_ROOT)/jbig2_cls/final.def $(BUILD_ROOT)/cls_core/cls_core.lef \
-		$(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/cls_core/cls_core_$(corner).lib) $(HANDOFF_SDC_INPUTS) scripts/handoff_sdc.tcl
-	@test -n "$(HANDOFF_SDC_$*)" || { echo "no SDC of mode $*"; exit 1; }
-	@mkdir -p $(HANDOFF_WORK)/sdc $(@D)
+# Stand-alone SDC of a mode at each corner
+# Each port budget counts from the register nearest the mean clock arrival at the corner, as the flow
+# and sign-off time it, so that register may differ between corners. The files of one mode must
+# otherwise agree: each is compared with the slow corner's with the reference pins left out.
+define HANDOFF_SDC
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jbig2_cls_$(1)_$(corner).sdc) &: $(BUILD_ROOT)/jbig2_cls/final.def \
+		$(BUILD_ROOT)/cls_core/cls_core.lef $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_ROOT)/cls_core/cls_core_$(corner).lib) \
+		$(HANDOFF_SDC_INPUTS) scripts/handoff_sdc.tcl
+	@test -n "$(HANDOFF_SDC_$(1))" || { echo "no SDC of mode $(1)"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)/sdc $(HANDOFF_DIR)
 	@for corner in $(HANDOFF_CORNERS); do \
-		echo "handoff sdc $* $$corner"; \
-		env MODE=$* CORNER=$$corner SDC=$(abspath $(HANDOFF_SDC_$*)) DEF=$(abspath $(BUILD_ROOT)/jbig2_cls/final.def) \
-			BLOCK_LEF=$(abspath $(BUILD_ROOT)/cls_core/cls_core.lef) BLOCK_LIB=$(abspath $(BUILD_ROOT)/cls_core)/cls_core_$$corner.lib \
-			OUTPUT=$(HANDOFF_WORK)/sdc/jbig2_cls_$*.$$corner.sdc \
-			$(HANDOFF_LAYPNR) -log $(HANDOFF_WORK)/sdc/$*.$$corner.log scripts/handoff_sdc.tcl > /dev/null 2>&1 \
-			|| { tail -20 $(HANDOFF_WORK)/sdc/$*.$$corner.log; exit 1; }; \
-		cmp -s $(HANDOFF_WORK)/sdc/jbig2_cls_$*.slow.sdc $(HANDOFF_WORK)/sdc/jbig2_cls_$*.$$corner.sdc || { \
-			echo "the $* constraints written at the $$corner corner differ from the slow corner's"; \
-			diff $(HANDOFF_WORK)/sdc/jbig2_cls_$*.slow.sdc $(HANDOFF_WORK)/sdc/jbig2_cls_$*.$$corner.sdc | head -10; exit 1; }; \
+		echo "handoff sdc $(1) $$$$corner"; \
+		env MODE=$(1) CORNER=$$$$corner SDC=$(abspath $(HANDOFF_SDC_$(1))) DEF=$(abspath $(BUILD_ROOT)/jbig2_cls/final.def) \
+			BLOCK_LEF=$(abspath $(BUILD_ROOT)/cls_core/cls_core.lef) BLOCK_LIB=$(abspath $(BUILD_ROOT)/cls_core)/cls_core_$$$$corner.lib \
+			OUTPUT=$(HANDOFF_WORK)/sdc/jbig2_cls_$(1)_$$$$corner.sdc \
+			$(HANDOFF_LAYPNR) -log $(HANDOFF_WORK)/sdc/$(1).$$$$corner.log scripts/handoff_sdc.tcl > /dev/null 2>&1 \
+			|| { tail -20 $(HANDOFF_WORK)/sdc/$(1).$$$$corner.log; exit 1; }; \
+		sed 's/-reference_pin \[get_pins {[^}]*}\]/-reference_pin REGISTER/' $(HANDOFF_WORK)/sdc/jbig2_cls_$(1)_$$$$corner.sdc \
+			> $(HANDOFF_WORK)/sdc/jbig2_cls_$(1)_$$$$corner.unpinned; \
+		cmp -s $(HANDOFF_WORK)/sdc/jbig2_cls_$(1)_slow.unpinned $(HANDOFF_WORK)/sdc/jbig2_cls_$(1)_$$$$corner.unpinned || { \
+			echo "the $(1) constraints written at the $$$$corner corner differ from the slow corner's in more than reference pins"; \
+			diff $(HANDOFF_WORK)/sdc/jbig2_cls_$(1)_slow.unpinned $(HANDOFF_WORK)/sdc/jbig2_cls_$(1)_$$$$corner.unpinned | head -10; exit 1; }; \
+		grep -o 'reference_pin \[get_pins {[^}]*}\]' $(HANDOFF_WORK)/sdc/jbig2_cls_$(1)_$$$$corner.sdc | sort | uniq -c | sed 's/^/  /'; \
 	done
-	cp $(HANDOFF_WORK)/sdc/jbig2_cls_$*.slow.sdc $@
+	@for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_WORK)/sdc/jbig2_cls_$(1)_$$$$corner.sdc $(HANDOFF_DIR)/; done
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call HANDOFF_SDC,$(mode))))
 
-handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/jbig2_cls_$(mode).sdc)
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/jbig2_cls_$(mode)_$(corner).sdc))
 
 # Write the functional constraints with a false path added, which the step must refuse
 handoff-sdc-broken: $(BUILD_ROOT)/jbig2_cls/final.def $(BUILD_ROOT)/cls_core/cls_core.lef $(BUILD_ROOT)/cls_core/cls_core_slow.lib \
@@ -104,7 +114,7 @@ handoff-sdc-broken: $(BUILD_ROOT)/jbig2_cls/final.def $(BUILD_ROOT)/cls_core/cls
 	@echo "handoff sdc with a false path"
 	@if env MODE=func CORNER=slow SDC=$(abspath $(HANDOFF_WORK)/broken_sdc/exception.sdc) DEF=$(abspath $(BUILD_ROOT)/jbig2_cls/final.def) \
 		BLOCK_LEF=$(abspath $(BUILD_ROOT)/cls_core/cls_core.lef) BLOCK_LIB=$(abspath $(BUILD_ROOT)/cls_core/cls_core_slow.lib) \
-		OUTPUT=$(HANDOFF_WORK)/broken_sdc/jbig2_cls_func.sdc \
+		OUTPUT=$(HANDOFF_WORK)/broken_sdc/jbig2_cls_func_slow.sdc \
 		$(HANDOFF_LAYPNR) -log $(HANDOFF_WORK)/broken_sdc/func.log scripts/handoff_sdc.tcl > /dev/null 2>&1; then \
 		echo "the step wrote constraints with an exception that was not reviewed"; exit 1; fi
 	@grep '^Error' $(HANDOFF_WORK)/broken_sdc/func.log
@@ -130,8 +140,8 @@ endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(eval $(call HANDOFF_FLOW,$(mode),$(corner)))))
 
 HANDOFF_REFERENCES := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_TIMING_CORNERS),$(HANDOFF_WORK)/flow_$(mode)/reports/final_$(corner).rpt))
-HANDOFF_TIMING_VIEWS := $(addprefix $(HANDOFF_DIR)/,jbig2_cls.v cls_core.lef $(foreach mode,$(HANDOFF_MODES),jbig2_cls_$(mode).sdc) \
-	$(foreach corner,$(HANDOFF_TIMING_CORNERS),cls_core_$(corner).lib jbig2_cls_$(corner).spef))
+HANDOFF_TIMING_VIEWS := $(addprefix $(HANDOFF_DIR)/,jbig2_cls.v cls_core.lef \
+	$(foreach corner,$(HANDOFF_TIMING_CORNERS),cls_core_$(corner).lib jbig2_cls_$(corner).spef $(foreach mode,$(HANDOFF_MODES),jbig2_cls_$(mode)_$(corner).sdc)))
 
 # Time the set of a folder in one mode and corner against the flow: folder, mode, corner, run name
 handoff_time = env HANDOFF_DIR=$(abspath $(1)) MODE=$(2) CORNER=$(3) \
@@ -160,13 +170,13 @@ handoff-timing-broken: $(HANDOFF_TIMING_VIEWS) $(HANDOFF_WORK)/flow_func/reports
 			ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_WORK)/broken_timing/$$fault/$$view; done; \
 	done
 	@sed 's/^set_load -pin_load \(.*\) \[get_ports {irq}\]$$/set_load -pin_load \1 [get_ports {irq_renamed}]/' \
-		$(HANDOFF_DIR)/jbig2_cls_func.sdc > $(HANDOFF_WORK)/broken_timing/port/jbig2_cls_func.sdc
+		$(HANDOFF_DIR)/jbig2_cls_func_slow.sdc > $(HANDOFF_WORK)/broken_timing/port/jbig2_cls_func_slow.sdc
 	@sed '0,/reference_pin \[get_pins {\([^}]*\)\/CLK}\]/ s//reference_pin [get_pins {\1_renamed\/CLK}]/' \
-		$(HANDOFF_DIR)/jbig2_cls_func.sdc > $(HANDOFF_WORK)/broken_timing/pin/jbig2_cls_func.sdc
+		$(HANDOFF_DIR)/jbig2_cls_func_slow.sdc > $(HANDOFF_WORK)/broken_timing/pin/jbig2_cls_func_slow.sdc
 	@sed 's/^set_timing_derate -late -cell_delay 1.050000$$/set_timing_derate -late -cell_delay 1.060000/' \
-		$(HANDOFF_DIR)/jbig2_cls_func.sdc > $(HANDOFF_WORK)/broken_timing/derate/jbig2_cls_func.sdc
+		$(HANDOFF_DIR)/jbig2_cls_func_slow.sdc > $(HANDOFF_WORK)/broken_timing/derate/jbig2_cls_func_slow.sdc
 	@failed=0; for fault in $(HANDOFF_FAULTS); do \
-		if cmp -s $(HANDOFF_DIR)/jbig2_cls_func.sdc $(HANDOFF_WORK)/broken_timing/$$fault/jbig2_cls_func.sdc; then \
+		if cmp -s $(HANDOFF_DIR)/jbig2_cls_func_slow.sdc $(HANDOFF_WORK)/broken_timing/$$fault/jbig2_cls_func_slow.sdc; then \
 			echo "the SDC with the $$fault fault equals the original"; exit 1; fi; \
 		echo "hand-off timing with the $$fault fault"; \
 		if $(call handoff_time,$(HANDOFF_WORK)/broken_timing/$$fault,func,slow,broken_$$fault); then \
@@ -185,24 +195,26 @@ HANDOFF_CHECK = $(PYTHON_EXE) scripts/check_handoff.py --map $(PLATFORM_DIR)/sg1
 handoff-check: $(HANDOFF_FILES) scripts/check_handoff.py
 	$(HANDOFF_CHECK) --dir $(HANDOFF_DIR)
 
-# Check a copy of the set with faults in the LEF and the fast Liberty, which must fail on each of them
-# The LEF renames pin irq to irq_n, puts the VDD ports on Metal5 and grows 4 um wider, and the
-# Liberty turns pwr_req into an input.
+# Check a copy of the set with faults in the LEF, the fast Liberty and the release, which must fail on each
+# The LEF renames pin irq to irq_n, puts the VDD ports on Metal5 and grows 4 um wider, the Liberty turns
+# pwr_req into an input, and the release loses its commit line.
 handoff-check-broken: $(HANDOFF_FILES) scripts/check_handoff.py
 	@rm -rf $(HANDOFF_WORK)/broken && mkdir -p $(HANDOFF_WORK)/broken
-	@for view in $(filter-out jbig2_cls.lef jbig2_cls_fast.lib,$(HANDOFF_VIEWS)); do \
+	@for view in $(filter-out jbig2_cls.lef jbig2_cls_fast.lib jbig2_cls.release,$(HANDOFF_VIEWS)); do \
 		ln -s $(abspath $(HANDOFF_DIR))/$$view $(HANDOFF_WORK)/broken/$$view; done
 	@sed -e 's/^  PIN irq$$/  PIN irq_n/' -e 's/^  END irq$$/  END irq_n/' \
 		-e '/^  PIN VDD$$/,/^  END VDD$$/ s/LAYER TopMetal1 ;/LAYER Metal5 ;/' $(HANDOFF_DIR)/jbig2_cls.lef \
 		| awk '$$1 == "SIZE" { $$2 += 4 } { print }' > $(HANDOFF_WORK)/broken/jbig2_cls.lef
 	@sed '/^    pin("pwr_req") {$$/,/direction/ s/direction : output;/direction : input;/' \
 		$(HANDOFF_DIR)/jbig2_cls_fast.lib > $(HANDOFF_WORK)/broken/jbig2_cls_fast.lib
+	@sed '/^commit /d' $(HANDOFF_DIR)/jbig2_cls.release > $(HANDOFF_WORK)/broken/jbig2_cls.release
 	@for edit in 'PIN irq_n' 'LAYER Metal5'; do grep -q "$$edit" $(HANDOFF_WORK)/broken/jbig2_cls.lef || { echo "the broken LEF lacks '$$edit'"; exit 1; }; done
 	@! cmp -s $(HANDOFF_DIR)/jbig2_cls_fast.lib $(HANDOFF_WORK)/broken/jbig2_cls_fast.lib || { echo "the broken Liberty equals the original"; exit 1; }
 	@if $(HANDOFF_CHECK) --dir $(HANDOFF_WORK)/broken > $(HANDOFF_WORK)/broken.log 2>&1; then \
 		cat $(HANDOFF_WORK)/broken.log; echo "the check passed a broken set"; exit 1; fi
 	@grep -E 'FAIL|FAILED' $(HANDOFF_WORK)/broken.log
 	@for fault in 'pin irq_n is missing from the netlist' 'has pin irq, which the LEF lacks' \
-		'pin pwr_req is output in the LEF and input in the fast Liberty' 'no label VDD on Metal5' 'GDS: jbig2_cls spans'; do \
+		'pin pwr_req is output in the LEF and input in the fast Liberty' 'no label VDD on Metal5' 'GDS: jbig2_cls spans' \
+		'jbig2_cls.release: no commit'; do \
 		grep -q "$$fault" $(HANDOFF_WORK)/broken.log || { echo "the check missed the fault '$$fault'"; exit 1; }; done
 	@echo "the hand-off check failed on every fault of the broken set, as it must"
