@@ -12,8 +12,9 @@ Views
 ``make handoff`` builds both levels and collects their views in
 ``build/handoff/``. ``make handoff-check`` then checks that they agree: the
 LEF pins, the top netlist's ports and every Liberty view's pins are the same
-set with the same directions, and the GDS top cell has the LEF's size and
-supply pins.
+set with the same directions, the GDS top cell has the LEF's size and
+supply pins, every SDC names only ports and instances of the netlist, and the
+release file names the design, release, commit and register map ID.
 
 ======================================= ============== ===============================================
 File                                    Corner, mode   Contents
@@ -27,8 +28,10 @@ File                                    Corner, mode   Contents
 ``cls_core_{slow,typ,fast}.lib``        one each       timing views of the core, to time the top netlist
 ``jbig2_cls_{slow,typ,fast}.spef``,     one each       parasitics of each level, with the corner's
 ``cls_core_{slow,typ,fast}.spef``                      capacitance scale (1.12, 1.0, 0.88) in ``*C_UNIT``
-``jbig2_cls_{func,standby,shift}.sdc``  one each       stand-alone constraints of each mode
+``jbig2_cls_<mode>_<corner>.sdc``       one each       stand-alone constraints of each mode (``func``,
+                                                       ``standby``, ``shift``) at each corner
 ``jbig2_cls.upf``                       all            power intent of both domains
+``jbig2_cls.release``                   all            release, commit, changed files and register map ID
 ======================================= ============== ===============================================
 
 Each timing view was written in a session with only its own corner loaded and
@@ -38,13 +41,16 @@ files, reading the core's with ``-path u_core``. ``make flat-timing`` does so in
 every mode at the slow and fast corners.
 
 The SDC files are written from the final database by the timing tool, one for
-each mode, and hold only numbers and object names of the netlist. Each port
-delay counts from the clock arrival at one register of the block
-(``-reference_pin``), the register nearest the mean arrival of its clock, so
-the budgets follow the clock tree at every corner. Note that timers read a
-reference pin differently: the layout tool takes the early arrival there for
-an output delay and OpenSTA the late one, which gives up to 0.27 ns more setup
-slack at an output in OpenSTA. ``make handoff-timing`` times the hand-off
+each mode and corner, and hold only numbers and object names of the netlist.
+Each port delay counts from the clock arrival at one register of the block
+(``-reference_pin``), the register nearest the mean arrival of its clock at
+that corner, so the budgets follow the clock tree at every corner. That
+register may differ between corners, as it does in the flow's and sign-off's
+timing, which load one corner at a time; the files of one mode differ in
+nothing else, which ``make handoff`` checks. Time each corner with its own
+file. Note that timers read a reference pin differently: the layout tool takes
+the early arrival there for an output delay and OpenSTA the late one, which
+gives up to 0.27 ns more setup slack at an output in OpenSTA. ``make handoff-timing`` times the hand-off
 folder alone in every mode at the slow and fast corners and holds its worst
 setup and hold slack to the flow's own final timing, within 1 ps.
 
@@ -326,5 +332,9 @@ For the chip, the Liberty views of the top change in their delays and power,
 and the GDS, netlists and parasitics are new. Because the abstract is the same,
 the hand-off set names its release in ``jbig2_cls.release`` (release, commit
 and register map ``ID``), which tells release 1.3's views from release 1.2's.
-Keep it with the views, and check it when a view is replaced.
+Keep it with the views, and check it when a view is replaced. The stand-alone
+constraints come in one file for each mode and corner
+(``jbig2_cls_<mode>_<corner>.sdc``) in place of one for each mode, since the
+register from which the port budgets count is the one nearest the mean clock
+arrival at each corner (Views, above).
 

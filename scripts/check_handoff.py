@@ -386,6 +386,34 @@ def check_spef(failures, path, level):
         failures.add(f"{path.name}: design {design} and capacitance unit {unit}, expected design {level}")
 
 
+def check_release(failures, path, top):
+    """The release file names the design, release, commit, changed files and register map ID once each."""
+    fields = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        parts = line.split()
+        if len(parts) != 2 or parts[0] in fields:
+            failures.add(f"{path.name}:{number}: not one new key and one value: {line.strip()}")
+            continue
+        fields[parts[0]] = parts[1]
+    print(f"  {path.name}: " + ", ".join(f"{key} {value}" for key, value in fields.items()))
+    keys = ["design", "release", "commit", "changed_files", "register_map_id"]
+    for key in keys:
+        if key not in fields:
+            failures.add(f"{path.name}: no {key}")
+    for key in sorted(set(fields) - set(keys)):
+        failures.add(f"{path.name}: unknown key {key}")
+    if fields.get("design", top) != top:
+        failures.add(f"{path.name}: design {fields['design']}, expected {top}")
+    if "release" in fields and not re.fullmatch(r"\d+\.\d+", fields["release"]):
+        failures.add(f"{path.name}: release {fields['release']} is not MAJOR.MINOR")
+    if "commit" in fields and not re.fullmatch(r"[0-9a-f]{7,40}", fields["commit"]):
+        failures.add(f"{path.name}: commit {fields['commit']} is no commit hash")
+    if "changed_files" in fields and not fields["changed_files"].isdigit():
+        failures.add(f"{path.name}: changed_files {fields['changed_files']} is no count")
+    if "register_map_id" in fields and not re.fullmatch(r"0x[0-9A-Fa-f]{8}", fields["register_map_id"]):
+        failures.add(f"{path.name}: register_map_id {fields['register_map_id']} is no 32-bit hexadecimal value")
+
+
 def check_sdc(failures, path, ports, instances):
     text = path.read_text()
     for number, line in enumerate(text.splitlines(), 1):
@@ -416,10 +444,10 @@ def main():
     failures = Failures()
 
     # Files of the set, and nothing else
-    expected = {f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.upf", f"{block}.lef", f"{block}.v"}
+    expected = {f"{top}.gds", f"{top}.lef", f"{top}.v", f"{top}.upf", f"{top}.release", f"{block}.lef", f"{block}.v"}
     for corner in args.corners:
         expected |= {f"{level}_{corner}.{kind}" for level in (top, block) for kind in ("lib", "spef")}
-    expected |= {f"{top}_{mode}.sdc" for mode in args.modes}
+    expected |= {f"{top}_{mode}_{corner}.sdc" for mode in args.modes for corner in args.corners}
     present = {path.name for path in folder.iterdir()} if folder.is_dir() else set()
     print(f"Hand-off set in {folder}: {len(present)} files, {len(expected)} expected", flush=True)
     for name in sorted(expected - present):
@@ -446,13 +474,18 @@ def main():
     if upf != set(supplies):
         failures.add(f"UPF supply ports {sorted(upf)} differ from the LEF supply pins {sorted(supplies)}")
 
+    # Release
+    print(f"{top}: release", flush=True)
+    check_release(failures, folder / f"{top}.release", top)
+
     # Parasitics and constraints
     print("Parasitics and constraints", flush=True)
     for corner in args.corners:
         for level in (top, block):
             check_spef(failures, folder / f"{level}_{corner}.spef", level)
     for mode in args.modes:
-        check_sdc(failures, folder / f"{top}_{mode}.sdc", ports, instances)
+        for corner in args.corners:
+            check_sdc(failures, folder / f"{top}_{mode}_{corner}.sdc", ports, instances)
 
     # Layout against the abstract
     print(f"{top}: GDS against the LEF", flush=True)

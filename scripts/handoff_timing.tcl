@@ -49,7 +49,7 @@ if {[info commands read_lef] ne ""} {
 read_verilog $handoff/jbig2_cls.v
 link_design jbig2_cls
 quietly "parasitics" { read_spef $handoff/jbig2_cls_$corner.spef }
-quietly "constraints" { read_sdc $handoff/jbig2_cls_$mode.sdc }
+quietly "constraints" { read_sdc $handoff/jbig2_cls_${mode}_$corner.sdc }
 
 # Report the worst paths
 report_worst_slack -max -digits 4 > $report
