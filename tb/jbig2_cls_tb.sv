@@ -1168,6 +1168,19 @@ module jbig2_cls_tb;
     return data;
   endfunction
 
+  function automatic logic [66:0] generic_word(input int left, input int top, input int right, input int bottom,
+                                               input bit cause, input int pixels);
+    logic [63:0] data;
+    data = '0;
+    data[11:0] = 12'(left);
+    data[24:12] = 13'(top);
+    data[36:25] = 12'(right);
+    data[49:37] = 13'(bottom);
+    data[50] = cause;
+    data[61:51] = 11'(pixels > 2047 ? 2047 : pixels);
+    return {2'd3, 1'b1, data};
+  endfunction
+
   int dot_symbol = -1;
   int next_symbol = 0;
 
@@ -1784,6 +1797,53 @@ module jbig2_cls_tb;
     repeat (2) @(posedge axil_clk);
     if (irq !== 1'b0) fail("irq high after DROP cleared");
     axil_write(REG_IRQ_ENABLE, 32'h0);
+    comb_rate();
+  endtask
+
+  // Time pages of one comb, a full first line over lines of one-pixel teeth
+  // Each tooth after the first of a line joins the component of the run before and no other, which costs the
+  // labeler one cycle. Two combs with 16 and 8 teeth a beat give the cost of a tooth without the line's own cycles.
+  localparam int COMB_BEATS = 4;
+  localparam int COMB_LINES = 16;
+
+  task automatic comb_page(input logic [31:0] teeth, output int runs, output longint unsigned cycles);
+    longint unsigned started;
+
+    set_size(COMB_BEATS, COMB_LINES);
+    for (int line = 0; line < COMB_LINES; line++)
+      for (int beat = 0; beat < COMB_BEATS; beat++)
+        local_beats[COMB_BEATS * line + beat] = {line == 0 && beat == 0, beat == COMB_BEATS - 1,
+                                                 line == 0 ? 32'hFFFF_FFFF : teeth};
+    runs = $countones(teeth) * COMB_BEATS * (COMB_LINES - 1);
+    expect_records(0);
+    push_word(generic_word(0, 0, 32 * COMB_BEATS - 1, COMB_LINES - 1, 1'b0, 32 * COMB_BEATS + runs));
+
+    // Count from the first beat to the last one taken
+    started = clk_count;
+    drive_local(COMB_BEATS * COMB_LINES);
+    cycles = clk_count - started;
+    wait_words(expect_count);
+    wait_idle();
+    note($sformatf("comb of %0d teeth a line: taken in %0d cycles", runs / (COMB_LINES - 1), cycles));
+  endtask
+
+  task automatic comb_rate();
+    int dense_runs;
+    int sparse_runs;
+    longint unsigned dense_cycles;
+    longint unsigned sparse_cycles;
+
+    note("labeler rate on two combs");
+    comb_page(32'h5555_5555, dense_runs, dense_cycles);
+    comb_page(32'h1111_1111, sparse_runs, sparse_cycles);
+    note($sformatf("comb: %0d more teeth took %0d more cycles", dense_runs - sparse_runs,
+                   longint'(dense_cycles) - longint'(sparse_cycles)));
+
+    // Allow 1.5 cycles a tooth against the one of the run cost table, because the RTL takes 1.25; a run that
+    // loses its early join to the run before takes two
+    if (2 * (longint'(dense_cycles) - longint'(sparse_cycles)) > 3 * (dense_runs - sparse_runs))
+      fail($sformatf("comb: %0d more teeth took %0d more cycles, over 1.5 a tooth", dense_runs - sparse_runs,
+                     longint'(dense_cycles) - longint'(sparse_cycles)));
   endtask
 
   task automatic test_resets();
