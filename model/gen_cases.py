@@ -256,25 +256,6 @@ def case_capacity():
     waited = [entry for entry in log if entry["left"] == 168 and entry["top"] == 24]
     expect(waited and waited[0]["kind"] != model.KIND_GENERIC, "the second dot waits for a slot")
     expect(c.flags & model.FLAG_SPILL, "spill flag")
-
-    # 32 U shapes, whose right strokes start a line after the left ones and so take the later labels
-    image = blank(64, 32)
-    for index in range(32):
-        left = 4 + 30 * index
-        bottom, stroke = (11, 9) if index == 31 else (12, 5)
-        image[2:bottom, left:left + 2] = 1
-        image[3:bottom, left + stroke:left + stroke + 2] = 1
-        image[bottom, left:left + stroke + 2] = 1
-
-    # Each bottom merges a right stroke into its left one. The last U is a line shorter, so it closes after the
-    # merge line and the closing walk passes every absorbed run.
-    log = case.page(image)
-    lefts = [entry["left"] for entry in log]
-    expect(c.peak_open == 64 + 1 and c.flags == model.FLAG_PAGE | model.FLAG_SPILL, "no spill on the U page")
-    expect(lefts == [4 + 30 * 31] + [4 + 30 * index for index in range(31)], "the short U closes first")
-    expect(kinds(log[:2]) == [model.KIND_NEW_SYMBOL] * 2, "the short U and the first U are new")
-    expect(all(entry["kind"] == model.KIND_INSTANCE and entry["best"][0] == 0 for entry in log[2:]),
-           "every later U matches the first")
     return case
 
 
@@ -310,20 +291,6 @@ def case_rotation():
     expect(kinds(log[:32]) == [model.KIND_NEW_SYMBOL] + [model.KIND_INSTANCE] * 31, "every residue matches")
     expect(all(entry["best"][0] == 0 for entry in log[1:32]), "every residue matches exactly")
     expect(kinds(log[32:]) == [model.KIND_NEW_SYMBOL] * 2, "block and small glyph are new")
-
-    # three blocks put a 4 x 30 bar in bank 6, then a copy of the bar lacks columns 27 and 28 of row 1
-    image = blank(346, 8)
-    wide = np.ones((4, 30), np.uint8)
-    left = 4
-    for bitmap in [np.ones((10, 10), np.uint8), np.ones((14, 14), np.uint8), np.ones((18, 18), np.uint8),
-                   wide, holes(wide, [(1, 27), (1, 28)])]:
-        h, w = bitmap.shape
-        place(image, bitmap, 30 - h, left)
-        left += w + 6
-    log = case.page(image)
-    expect([entry.get("number") for entry in log[:4]] == [3, 4, 5, 6], "the bar is symbol 6")
-    expect(log[4]["kind"] == model.KIND_INSTANCE and log[4]["candidates"] == 1 and log[4]["best"] == (4, 2, 6),
-           "an odd-row pair in columns 27 and 28 weighs 4")
     return case
 
 
@@ -455,17 +422,10 @@ def case_limits():
     image[28:39, 500:504] = 1
     image[34, 600:4096] = 1
     image[35, 600:4096:2] = 1
-
-    # a copy of the largest symbol without 12 pixels of its last two rows, which alone give its weighted XOR
-    image[1:33, 50:82] = 1
-    image[31:33, 54:60] = 0
     log = case.page(image)
     expect(c.flags & model.FLAG_OVERFLOW, "overflow")
     lefts = [entry["left"] for entry in log]
     expect(lefts[-2:] == [500, 400], "page end closes the walk first")
-    block, copy = log[lefts.index(10)], log[lefts.index(50)]
-    expect(block["kind"] == model.KIND_NEW_SYMBOL and copy["kind"] == model.KIND_REFINEMENT, "the copy refines")
-    expect(copy["candidates"] == 1 and copy["best"] == (64, 12, block["number"]), "the last two rows weigh 64")
     generic = [entry for entry in log if entry["kind"] == model.KIND_GENERIC]
     expect(len(generic) == 2 and all(entry["count"] > 2047 for entry in generic), "saturated counts")
     case.feed([(0x1, 1, 0)])
@@ -588,14 +548,8 @@ def case_screen():
 
     # a new component on the third line needs one of the freed labels
     image[2, 38] = 1
-
-    # Bars 253 and 254 merge on the third line, while every other label is still in use. Their runs are looked up
-    # again in the walk after the fourth line.
-    image[2, 1012:1017] = 1
     log = case.page(image)
-    expect(len(log) == 256 and not c.flags & model.FLAG_OVERFLOW, "a freed label taken again")
-    merged = [entry for entry in log if entry["left"] == 1012]
-    expect(len(merged) == 1 and merged[0]["count"] == 9 and merged[0]["cause"] == 1, "bars 253 and 254 merge")
+    expect(len(log) == 257 and not c.flags & model.FLAG_OVERFLOW, "a freed label taken again")
 
     # combs up to past symbol 251, leaving out comb 225, which is a symbol already
     first = c.next_symbol

@@ -10,6 +10,13 @@ the ``capacity``, ``limits``, ``rotation`` and ``screen`` cases, which
 ``model/gen_cases.py`` writes, and by a rate check of the labeler in the limits
 run. Four cannot be seen at the ports of ``jbig2_cls``.
 
+The pages of the capacity, limits, rotation and screen cases were first
+written into those cases, whose files are locked with the limits, so sign-off's
+lock check failed on them (``fail files: 12 of 32 locked files are missing or
+changed``) and they were taken out again. Until they stand in cases of their
+own, only the comb check of mutant 92, which the testbench drives itself, is in
+the runs.
+
 Survivors of the top's draw
 ---------------------------
 
