@@ -743,8 +743,78 @@ def case_stalls():
     expect(c.matches >= 20 and c.refinements >= 5 and c.new_symbols >= 5, "all three decisions")
     return case
 
+
+# merges
+def case_merges():
+    case = Case("merges", height=40)
+    c = case.classifier
+
+    # 32 U shapes, whose right strokes start a line after the left ones and so take labels 32 to 63
+    image = blank(40, 32)
+    for index in range(32):
+        left = 4 + 30 * index
+        bottom, stroke = (11, 9) if index == 31 else (12, 5)
+        image[2:bottom, left:left + 2] = 1
+        image[3:bottom, left + stroke:left + stroke + 2] = 1
+        image[bottom, left:left + stroke + 2] = 1
+
+    # Each bottom merges a right stroke into its left one. The last U is a line shorter, so it closes after the
+    # merge line and the closing walk passes every absorbed run.
+    log = case.page(image)
+    lefts = [entry["left"] for entry in log]
+    expect(c.peak_open == 64 and c.flags == model.FLAG_PAGE, "every stroke of the U page has a slot")
+    expect(lefts == [4 + 30 * 31] + [4 + 30 * index for index in range(31)], "the short U closes first")
+    expect(kinds(log[:2]) == [model.KIND_NEW_SYMBOL] * 2, "the short U and the first U are new")
+    expect(all(entry["kind"] == model.KIND_INSTANCE and entry["best"][0] == 0 for entry in log[2:]),
+           "every later U matches the first")
+
+    # all 256 labels taken on the first line, then labels 8 to 11 freed while 12 to 15 stay in use
+    image = blank(40, 32)
+    image[0:3, 0:1024:4] = 1
+    image[1:3, 32:48:4] = 0
+
+    # A new component on the third line takes a freed label, and bars 253 and 254 merge on that line while every
+    # other label is in use. Their runs are looked up again in the walk after the fourth line.
+    image[2, 38] = 1
+    image[2, 1012:1017] = 1
+    log = case.page(image)
+    expect(len(log) == 256 and not c.flags & model.FLAG_OVERFLOW, "a freed label taken again")
+    merged = [entry for entry in log if entry["left"] == 1012]
+    expect(len(merged) == 1 and merged[0]["count"] == 9 and merged[0]["cause"] == 1, "bars 253 and 254 merge")
+    return case
+
+
+# refinements
+def case_refinements():
+    case = Case("refinements", width=8, height=40)
+
+    # a 32 x 32 block, then a copy without 12 pixels of its last two rows, which alone give its weighted XOR
+    image = blank(40, 8)
+    image[1:33, 10:42] = 1
+    image[1:33, 50:82] = 1
+    image[31:33, 54:60] = 0
+    log = case.page(image)
+    expect(kinds(log) == [model.KIND_NEW_SYMBOL, model.KIND_REFINEMENT], "the copy refines")
+    expect(log[1]["candidates"] == 1 and log[1]["best"] == (64, 12, 0), "the last two rows weigh 64")
+
+    # five blocks put a 4 x 30 bar in bank 6, then a copy of the bar lacks columns 27 and 28 of row 1
+    image = blank(40, 8)
+    wide = np.ones((4, 30), np.uint8)
+    left = 4
+    for bitmap in [np.ones((size, size), np.uint8) for size in (6, 10, 14, 18, 22)] + \
+                  [wide, holes(wide, [(1, 27), (1, 28)])]:
+        h, w = bitmap.shape
+        place(image, bitmap, 30 - h, left)
+        left += w + 6
+    log = case.page(image)
+    expect([entry.get("number") for entry in log[:6]] == [1, 2, 3, 4, 5, 6], "the bar is symbol 6")
+    expect(log[6]["kind"] == model.KIND_INSTANCE and log[6]["candidates"] == 1 and log[6]["best"] == (4, 2, 6),
+           "an odd-row pair in columns 27 and 28 weighs 4")
+    return case
+
 CASE_BUILDERS = [case_workload, case_strip, case_pages, case_capacity, case_rotation, case_bypass,
-                 case_saturation, case_limits, case_screen, case_fill, case_dense, case_stalls]
+                 case_saturation, case_limits, case_screen, case_fill, case_dense, case_stalls,
+                 case_merges, case_refinements]
 
 
 def main():

@@ -1299,6 +1299,11 @@ module jbig2_cls_tb;
     if (irq_rise_cycle == last_rise || irq !== 1'b1) fail("no irq from the spill with IRQ_ENABLE bit 2 set");
     read_expect(REG_IRQ_STATUS, 32'h6, "IRQ_STATUS after the spill with ERROR enabled");
     axil_write(REG_IRQ_ENABLE, 32'h0);
+
+    // Label merges on an empty dictionary
+    core_reset();
+    wait_core_ready();
+    run_case("merges");
   endtask
 
   // SPILL alone holds IRQ_STATUS.ERROR, which reaches irq only through IRQ_ENABLE bit 2
@@ -1326,9 +1331,14 @@ module jbig2_cls_tb;
     axil_write(REG_IRQ_ENABLE, 32'h0);
   endtask
 
-  task automatic test_plain_case(input string name);
+  task automatic test_rotation();
     power_up();
-    run_case(name);
+    run_case("rotation");
+
+    // Refinements on an empty dictionary
+    core_reset();
+    wait_core_ready();
+    run_case("refinements");
   endtask
 
   // The bypass case fills the dictionary, so FLAGS.FULL is set at its end
@@ -2699,7 +2709,7 @@ module jbig2_cls_tb;
       "workload":     test_workload();
       "saturation":   test_saturation();
       "capacity":     test_capacity();
-      "rotation":     test_plain_case("rotation");
+      "rotation":     test_rotation();
       "bypass":       test_bypass();
       "power":        test_power();
       "axil_reset":   test_axil_reset();
