@@ -199,8 +199,8 @@ writes and the page end with pixel writes queued consistent.
    * - R32
      - minor
      - The third cycle of the lanes' comparison window is not tested. A mutant whose ``compare_open`` drops ``read_delay[2]`` (``rtl/lane.v`` line 116, ``|read_delay[1:0]``) passed all twelve bench runs. It loses the totals' last addition, word 15 (rows 30 and 31 with their pairs to row 29), for the last candidate of each lane in a component's last round, which matters only where a component and that candidate differ in rows 30 or 31. The RTL as written opens the gate for reads 2 to 4 cycles ago and is correct.
-     - The limits case holds a copy of its 32 x 32 block without 12 pixels of rows 30 and 31, whose only candidate is the block, so ``X`` (64) and the Hamming distance (12) of its refinement record depend on word 15 alone. No case has a 31-row component, or such a best candidate among several rounds.
-     - The mutant above fails the ``limits`` run with the new case, in Verilator and in the simulator, and passes with the old one (``runs/mutants-5.rst``). Before the case it survived, while eight other hand mutants of the enables (a dropped term of ``used``, ``absorbed_now``, ``slot_free``, the previous-line FIFO and the counters, a short tree window, the far broadcast a cycle early) each failed the ``workload`` run.
+     - The ``refinements`` case holds a 32 x 32 block and its copy without 12 pixels of rows 30 and 31, whose only candidate is the block, so ``X`` (64) and the Hamming distance (12) of its refinement record depend on word 15 alone. No case has a 31-row component, or such a best candidate among several rounds.
+     - The mutant above fails the ``rotation`` run, which plays the new case, in Verilator and in the simulator, and passes it without the case (``runs/mutants-5.rst``). Before the case it survived, while eight other hand mutants of the enables (a dropped term of ``used``, ``absorbed_now``, ``slot_free``, the previous-line FIFO and the counters, a short tree window, the far broadcast a cycle early) each failed the ``workload`` run.
    * - R33
      - minor
      - ``STATUS.idle`` read as "no page open, no component in progress and no record word waiting", where "in progress" elsewhere means an open component. A page that ends with 16 headers queued and a record stream idle between one-word records would then read idle, and a power-down would cut off about 19 records.
