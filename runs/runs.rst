@@ -35,6 +35,8 @@ eco_check   e6e4046   sign-off     +0.166    0.00       +0.122    0          0  
 route-5     cea70bf   final        +0.13     0.00       +0.05     0          0       151,065    71.1%          ``runs/route-5.rst``
 signoff-c8  1d62451   sign-off     +0.140    0.00       +0.124    0          --      --         --             ``runs/signoff-c8.rst``
 signoff-t6  1c15f22   sign-off     +0.682    0.00       +0.066    0          --      1,997      --             ``runs/signoff-c8.rst``
+signoff-c9  8ad8fc0   sign-off     +0.140    0.00       +0.124    0          0       --         --             ``runs/signoff-c9.rst``
+signoff-t7  08fadb1   sign-off     +0.682    0.00       +0.066    0          0       1,997      --             ``runs/signoff-c9.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
