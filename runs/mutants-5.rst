@@ -113,6 +113,30 @@ Copies with any of these four faults passed all twelve runs. The other
 survivors (core 4, 105 and 110; top 13, 93, 98 and 100) are release 1.1's, with
 the reasons of ``runs/mutants-2.rst`` and ``runs/mutants-3.rst``.
 
+Sign-off's draws with the new checks
+------------------------------------
+
+The bench, coverage and mutation checks of each level ran again on commit
+``4f0a0c3`` (``signoff run signoff/LEVEL.toml --only
+lock,design,bench,coverage,mutants -j 4``, each with its own ``--out``,
+``build/signoff/LEVEL.mutants5``), side by side on 2026-12-25 from 19:19 UTC.
+Both passed every check they ran:
+
+======================== ====================== ======================
+Draw                     ``signoff-c9/t7``      ``mutants-5``
+======================== ====================== ======================
+``cls_core``, all        26 of 30               27 of 30
+``cls_core``, control    16 of 20               18 of 20
+``jbig2_cls``, all       28 of 30               29 of 30
+``jbig2_cls``, control   15 of 20               15 of 20
+======================== ====================== ======================
+
+Coverage stayed at 99.0% of lines and 96.3% of branches in the core, and
+99.1% and 96.4% at the top. The survivors are those named above as invisible
+or as release 1.1's: core 4, 13, 17, 105 and 110; top 13, 93, 94, 97 (98 in
+``signoff-t7``), 99 (100) and 107. The bench runs took 70 s (core) and 77 s
+(top) in all.
+
 Run times
 ---------
 
@@ -144,6 +168,6 @@ What is left
 - The leaf check covers one lane and one leaf; the other carry terms are
   covered as far as the other cases reach them.
 - Mutants 94 and 107 of the top and 13 and 17 of the core still count as
-  survivors in sign-off's draws.
+  survivors in sign-off's draws, as do the older survivors.
 - The faulted copies are not kept as inputs that must fail, as
   ``make sim-clock-broken`` keeps the clock probe's.
