@@ -20,16 +20,16 @@ plays ``merges`` after its own case, and the rotation run plays
 ``refinements`` after its own. The locked cases are written byte for byte as
 before, and ``signoff lock`` passes.
 
-========== ============ ================================================================
-Case       Run          Pages
-========== ============ ================================================================
-merges     capacity     32 U shapes whose right strokes take labels 32 to 63 and merge
-                        on the bottom line, the last U a line shorter; all 256 labels
-                        taken and bars 253 and 254 joined on line 2
-refinements rotation    a 32 x 32 block and its copy without 12 pixels of rows 30 and
-                        31; squares of 6 to 22, a 4 x 30 bar as symbol 6 and its copy
-                        without columns 27 and 28 of row 1
-========== ============ ================================================================
+=========== ============ ================================================================
+Case        Run          Pages
+=========== ============ ================================================================
+merges      capacity     32 U shapes whose right strokes take labels 32 to 63 and merge
+                         on the bottom line, the last U a line shorter; all 256 labels
+                         taken and bars 253 and 254 joined on line 2
+refinements rotation     a 32 x 32 block and its copy without 12 pixels of rows 30 and
+                         31; squares of 6 to 22, a 4 x 30 bar as symbol 6 and its copy
+                         without columns 27 and 28 of row 1
+=========== ============ ================================================================
 
 Caught
 ------
