@@ -452,6 +452,17 @@ def case_limits():
 
 
 # screen
+def freed_labels_page():
+    # all 256 labels taken on the first line, then labels 8 to 11 freed while 12 to 15 stay in use
+    image = blank(40, 32)
+    image[0:3, 0:1024:4] = 1
+    image[1:3, 32:48:4] = 0
+
+    # a new component on the third line needs one of the freed labels
+    image[2, 38] = 1
+    return image
+
+
 def case_screen():
     case = Case("screen", height=40, tolerance=model.pack_tolerance(8, 2, 2),
                 threshold=model.pack_threshold(4, 6))
@@ -541,13 +552,7 @@ def case_screen():
     expect(len(log) == 145 and c.generic_regions == 140 - 64 + 5 and c.flags == model.FLAG_PAGE | model.FLAG_SPILL,
            "bars and dots, most without a slot")
 
-    # all 256 labels taken on the first line, then labels 8 to 11 freed while 12 to 15 stay in use
-    image = blank(40, 32)
-    image[0:3, 0:1024:4] = 1
-    image[1:3, 32:48:4] = 0
-
-    # a new component on the third line needs one of the freed labels
-    image[2, 38] = 1
+    image = freed_labels_page()
     log = case.page(image)
     expect(len(log) == 257 and not c.flags & model.FLAG_OVERFLOW, "a freed label taken again")
 
@@ -768,14 +773,9 @@ def case_merges():
     expect(all(entry["kind"] == model.KIND_INSTANCE and entry["best"][0] == 0 for entry in log[2:]),
            "every later U matches the first")
 
-    # all 256 labels taken on the first line, then labels 8 to 11 freed while 12 to 15 stay in use
-    image = blank(40, 32)
-    image[0:3, 0:1024:4] = 1
-    image[1:3, 32:48:4] = 0
-
-    # A new component on the third line takes a freed label, and bars 253 and 254 merge on that line while every
-    # other label is in use. Their runs are looked up again in the walk after the fourth line.
-    image[2, 38] = 1
+    # Bars 253 and 254 merge on the third line while every other label is in use. Their runs are looked up again
+    # in the walk after the fourth line.
+    image = freed_labels_page()
     image[2, 1012:1017] = 1
     log = case.page(image)
     expect(len(log) == 256 and not c.flags & model.FLAG_OVERFLOW, "a freed label taken again")
