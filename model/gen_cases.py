@@ -633,19 +633,19 @@ def case_fill():
 
 # dense
 DENSE_ROW_LIMIT = 52
-DENSE_BOTTOMS = (25, 57)
+DENSE_GAPS = (3, 5)
 
 
-def glyph_row(rng, image, bitmaps, bottom):
-    """Place bitmaps left to right with 3 to 5 white columns between them, bottoms on one line, while they fit."""
+def glyph_row(rng, image, bitmaps, bottom, gaps, limit):
+    """Place bitmaps left to right, bottoms on one line, gaps white columns apart, while they fit and up to limit."""
     left = 2
     placed = 0
     for bitmap in bitmaps:
         h, w = bitmap.shape
-        if left + w > image.shape[1] - 2 or placed == DENSE_ROW_LIMIT:
+        if left + w > image.shape[1] - 2 or placed == limit:
             break
         place(image, bitmap, bottom + 1 - h, left)
-        left += w + int(rng.integers(3, 6))
+        left += w + int(rng.integers(gaps[0], gaps[1] + 1))
         placed += 1
     return placed
 
@@ -681,45 +681,67 @@ def compact_font(rng, count, tolerance, refine):
     return font
 
 
-def case_dense():
-    rng = np.random.default_rng(4096)
-    case = Case("dense")
+def glyph_rows(name, seed, gaps, limit, height=64):
+    """Warm-up of 512 compact characters, then one page of rows of stored characters with bottoms 32 lines apart."""
+    rng = np.random.default_rng(seed)
+    case = Case(name, height=height)
     c = case.classifier
     case.busiest_word = True
+    bottoms = range(25, height, 32)
 
     # A case holds one set of register values, so the warm-up runs at the reset thresholds, and every character lies
     # above REFINE against the earlier ones that it screens.
     font = compact_font(rng, model.SYMBOLS, c.tolerance, model.unpack_threshold(c.threshold)[1])
 
-    # warm-up: the characters in order, two rows a page, every one a new symbol
+    # warm-up: the characters in order, every one a new symbol
     index = 0
     while index < model.SYMBOLS:
         image = blank(c.height, c.width)
-        for bottom in DENSE_BOTTOMS:
-            index += glyph_row(rng, image, font[index:], bottom)
+        for bottom in bottoms:
+            index += glyph_row(rng, image, font[index:], bottom, gaps, limit)
         log = case.page(image)
         expect(all(entry["kind"] == model.KIND_NEW_SYMBOL for entry in log), "warm-up characters must all be new")
     expect(c.full and c.next_symbol == 0 and c.generic_regions == 0, "the warm-up must fill the dictionary")
     warmup_pages = c.pages
     case.end_warmup()
 
-    # strip: two rows of stored characters, each with up to two pixels added beside its strokes
+    # Draw enough characters for a row of the narrowest ones, 10 pixels wide, when the row has no limit.
+    drawn = limit or (32 * c.width - 4) // (10 + gaps[0]) + 1
+
+    # measured page: rows of stored characters, each with up to two pixels added beside its strokes
     image = blank(c.height, c.width)
     counts = []
-    for bottom in DENSE_BOTTOMS:
+    for bottom in bottoms:
         bitmaps = [glyphs.add_dots(rng, font[int(rng.integers(model.SYMBOLS))], int(rng.integers(0, 3)))
-                   for _ in range(DENSE_ROW_LIMIT)]
-        counts.append(glyph_row(rng, image, bitmaps, bottom))
+                   for _ in range(drawn)]
+        counts.append(glyph_row(rng, image, bitmaps, bottom, gaps, limit))
     log = case.page(image)
-    expect(c.generic_regions == 0 and len(log) == sum(counts), "the strip must classify every character")
+    expect(c.generic_regions == 0 and len(log) == sum(counts), "the page must classify every character")
     candidates = np.array([entry["candidates"] for entry in log])
     busiest = np.array([entry["busiest"] for entry in log])
-    print(f"  warm-up: {warmup_pages} pages; strip: rows of {counts[0]} and {counts[1]}, {c.matches} matches, "
+    print(f"  warm-up: {warmup_pages} pages; measured: rows of {', '.join(map(str, counts))}, {c.matches} matches, "
           f"{c.refinements} refinements, {c.new_symbols} new, peak {c.peak_open} in progress")
-    print(f"  strip: mean candidates {candidates.mean():.1f}, busiest bank mean {busiest.mean():.2f}, "
+    print(f"  measured: mean candidates {candidates.mean():.1f}, busiest bank mean {busiest.mean():.2f}, "
           f"estimated {(16 * busiest + 11).mean():.1f} cycles per component")
     expect(80 <= candidates.mean() <= 130, "mean candidate count out of range")
     return case
+
+
+def case_dense():
+    return glyph_rows("dense", 4096, DENSE_GAPS, DENSE_ROW_LIMIT)
+
+
+# rows56, rows48 and page8
+def case_rows56():
+    return glyph_rows("rows56", 5600, (3, 5), None)
+
+
+def case_rows48():
+    return glyph_rows("rows48", 4800, (6, 8), None)
+
+
+def case_page8():
+    return glyph_rows("page8", 5600, (3, 5), None, height=256)
 
 
 # stalls
@@ -814,7 +836,7 @@ def case_refinements():
 
 CASE_BUILDERS = [case_workload, case_strip, case_pages, case_capacity, case_rotation, case_bypass,
                  case_saturation, case_limits, case_screen, case_fill, case_dense, case_stalls,
-                 case_merges, case_refinements]
+                 case_merges, case_refinements, case_rows56, case_rows48, case_page8]
 
 
 def main():

@@ -1231,6 +1231,22 @@ module jbig2_cls_tb;
     $display("FIGURE component_cycles %0d", rounded_quotient(perf, decisions));
   endtask
 
+  // Rows of compact characters, with the model's candidates and busiest bank beside the figure
+  task automatic glyph_rows(input string name);
+    logic [31:0] perf;
+    longint unsigned decisions;
+
+    run_case(name);
+    component_cycles(perf);
+    decisions = longint'(setup_words[7]) + longint'(setup_words[8]) + longint'(setup_words[9]);
+    if (longint'(perf) > 200 * decisions)
+      fail($sformatf("case %s: %0d cycles for %0d components, over 200 a component", name, perf, decisions));
+    if (setup_words[17] === 32'hDEAD_BEEF || decisions == 0)
+      fail($sformatf("case %s: no busiest-bank count in setup.hex", name));
+    note($sformatf("%s: %0.1f candidates a component, %0.2f in the busiest bank, from the model",
+                   name, real'(setup_words[13]) / real'(decisions), real'(setup_words[17]) / real'(decisions)));
+  endtask
+
   // Tests
   task automatic test_workload();
     logic [31:0] perf;
@@ -1248,7 +1264,6 @@ module jbig2_cls_tb;
 
   task automatic test_saturation();
     logic [31:0] perf;
-    longint unsigned decisions;
 
     power_up();
     run_case("saturation");
@@ -1267,12 +1282,7 @@ module jbig2_cls_tb;
     note("dense strip");
     core_reset();
     wait_core_ready();
-    run_case("dense");
-    component_cycles(perf);
-    decisions = longint'(setup_words[7]) + longint'(setup_words[8]) + longint'(setup_words[9]);
-    if (setup_words[17] === 32'hDEAD_BEEF || decisions == 0) fail("case dense: no busiest-bank count in setup.hex");
-    note($sformatf("dense: %0.1f candidates a component, %0.2f in the busiest bank, from the model",
-                   real'(setup_words[13]) / real'(decisions), real'(setup_words[17]) / real'(decisions)));
+    glyph_rows("dense");
   endtask
 
   task automatic test_capacity();
@@ -1304,6 +1314,12 @@ module jbig2_cls_tb;
     core_reset();
     wait_core_ready();
     run_case("merges");
+
+    // Rows of about 56 glyphs with no limit, whose figure stands here because the saturation run keeps the dense one
+    note("rows56 strip");
+    core_reset();
+    wait_core_ready();
+    glyph_rows("rows56");
   endtask
 
   // SPILL alone holds IRQ_STATUS.ERROR, which reaches irq only through IRQ_ENABLE bit 2
@@ -1339,7 +1355,14 @@ module jbig2_cls_tb;
     core_reset();
     wait_core_ready();
     run_case("refinements");
+
+    // Rows of about 48 glyphs
+    note("rows48 strip");
+    core_reset();
+    wait_core_ready();
+    glyph_rows("rows48");
   endtask
+
 
   // The bypass case fills the dictionary, so FLAGS.FULL is set at its end
   task automatic test_bypass();
@@ -1395,6 +1418,10 @@ module jbig2_cls_tb;
     check_core_registers_zero("core registers while off after the dictionary filled");
     power_up();
     check_core_registers_zero("core registers after a power cycle");
+
+    // Page of eight rows as rows56, whose seven changes of row weigh more than the strip's one
+    note("page8, eight rows");
+    glyph_rows("page8");
   endtask
 
   task automatic hold_first_beat();
