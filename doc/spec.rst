@@ -142,10 +142,10 @@ low instead of spilling, because closed components free their slots without
 more input. The same holds while the component queue is full. The records
 therefore depend on the raster alone, never on the pacing of either stream.
 
-A row of dense text closes about 52 components after one line, more than the
-16 entries of the component queue, so the closing walk waits for the loader.
-This costs no throughput, because the next row cannot open all of its
-components before the lanes have nearly finished the previous row (see
+A row of dense text closes about 56 components after one line, more than the
+16 entries of the component queue and the loader's 14 places, so the closing
+walk waits for the loader. This costs no throughput, because the lanes have the
+components of the queue, the places and the halves to work on meanwhile (see
 Throughput).
 
 Slot scheme
@@ -201,7 +201,8 @@ bit for each symbol is kept in flip-flops and cleared by the core reset.
 
 New symbols take the numbers 0, 1, 2 and so on, so consecutive new symbols go to
 banks round-robin. After symbol 511 the numbering wraps, and each new symbol
-replaces the oldest one (the same number). The feature SRAMs use words 0 to 127.
+replaces the oldest one (the same number). The feature entries use words 0 to
+127 of the feature SRAMs, and the loader's parked components words 128 to 253.
 
 Classification
 --------------
@@ -402,23 +403,51 @@ Loader and broadcast buffer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The broadcast buffer has two halves of 16 words. One half holds the component
-being compared, the other the next one. The loader reads a symbol's slot twice,
-one word a cycle, through the slot port. The first pass counts the black pixels
-and their column and row sums and divides for ``CX`` and ``CY`` (six quotient
-bits each), so the pruner can screen the component before a half is free. The
-second pass, once a half is free, rotates the words into the normalised bitmap
-and writes them into the half. The loader then clears the slot with 16 writes
-and frees it. Its reads take priority over the labeler. A clear write waits in
+being compared, the other the next one. The loader takes the components from
+the component queue in order and either parks or holds each one. A header
+stays at the head of the queue until its component is parked or in a half.
+
+A parked component leaves its slot at once. The loader reads the slot, one word
+a cycle through the slot port, rotates the words into the normalised bitmap and
+writes them into one of 14 places in the spare words of the feature SRAMs. In
+the same pass it counts the black pixels and their column and row sums and
+divides for ``CX`` and ``CY`` (six quotient bits each). It then clears the slot
+with 16 writes, frees it, and writes the header and the feature entry beside the
+bitmap. Place ``p`` holds the bitmap in words ``128 + 8p`` to ``128 + 8p + 7``,
+the even words in the first feature SRAM and the odd ones in the second, and the
+header and feature entry in word ``240 + p``. The places are read back in
+order: the header and feature entry go to the pruner, and once the pruner has
+taken them and a half is free, the bitmap goes into the half, two words a cycle.
+A parked component thus costs the pruner 26 cycles of the feature SRAMs (16
+bitmap writes of one word, the entry's write and read, and 8 bitmap reads).
+
+A held component keeps its slot until a half is free, as when no place is
+used. The loader reads the slot once for the features, hands them to the
+pruner, and after the pruner has taken them and a half is free, reads the slot
+again into the half and then clears and frees it.
+
+The loader parks a component only while the pruner is ahead, that is, while
+the next mask has waited at least 16 cycles for the lanes and a place is free.
+While the lanes wait for the pruner it holds the next component, once every
+place ahead of it is empty, so that the feature SRAMs stay with the pruner. A
+dense row therefore leaves its slots for the places while the lanes work on the
+row before, and the next row can open its components (see Throughput).
+
+The loader's slot reads take priority over the labeler. A clear write waits in
 every cycle in which the labeler has a pixel write or a copy word for the same
-slot SRAM, so a clear can take more than 16 cycles. A generic region takes a
-half as well, needs no pruning and no rounds, and is passed to the packer in
+slot SRAM, so a clear can take more than 16 cycles. The loader's feature SRAM
+accesses are claimed a cycle ahead, and the pruner's reads and its feature
+writes give way to them. Bitmap writes follow the slot reads at a fixed distance
+and never wait. The loader's other accesses wait while the pruner writes a
+feature entry. A generic region takes a place or is held in the same way, takes
+a half as well, needs no pruning and no rounds, and is passed to the packer in
 its turn.
 
 Pruner
 ~~~~~~
 
 The pruner reads the two feature SRAMs at the same word, four entries a cycle,
-over 128 cycles, and builds a 32-bit candidate mask for each bank: bit ``e`` of
+over 128 cycles in which the loader does not claim the SRAMs, and builds a 32-bit candidate mask for each bank: bit ``e`` of
 bank ``b``'s mask is symbol ``16 e + b``. It keeps two mask buffers, so it can
 screen the next component while a finished mask waits for the lanes. A
 new-symbol write recomputes the symbol's bit in both buffers.
@@ -498,36 +527,46 @@ new symbol: 16-word bank write, lanes stalled                 17
 budget per component on the dense page                        200
 ============================================================= ===============
 
-Within a row of dense text the lanes do not wait for the loader. They wait at
-each change of row, because the 64 slots hold the closed components of one row
-until the loader moves them into a broadcast half, and the open components of
-the next row (up to about 56 at its widest line, where some glyphs' strokes
-have not yet merged). The next row can therefore pass its widest line only
-when the lanes have a few components of the previous row left. Its last ten or
-so lines then take about 170 cycles each, and its first component needs the
-closing walk, the loader's first pass and 128 cycles of pruning before its
-first round. From the figures below, the lanes wait about 730 to 770 cycles at
-each change of row: (194 - 187) x 104 cycles over the strip's one change, and
-(196 - 183) x 416 cycles over the page's seven.
+Within a row of dense text the lanes do not wait for the loader. At a change
+of row, the 64 slots must hold the open components of the next row (up to about
+56 at its widest line, where some glyphs' strokes have not yet merged) beside
+the closed components of the row before that the lanes have not yet reached.
+The loader parks the closed components while the lanes work on them (see Loader
+and broadcast buffer), so that at the next row's widest line the lanes still
+have up to 8 components in slots, 14 in places and 2 in the halves, about 4,500
+cycles of work. The next row needs about 2,600 of them to pass its last dense
+lines (about 170 cycles each), the closing walk, the loader's pass and 128
+cycles of pruning before its first round, so the lanes no longer run dry at a
+change of row. Without the places they kept only about 11 components, and
+waited about 600 to 1,300 cycles at each change.
 
-================================================= =========== ========
-Raster                                            Lanes alone Measured
-================================================= =========== ========
-dense strip, two rows (``tests/cases/dense``)     about 187   194
-dense page, eight rows (``HEIGHT`` 256) [#]_      about 183   196
-workload strip                                                178
-================================================= =========== ========
+The table gives the cycles per component. Lanes alone is the cycle table's
+figure with each component's own busiest bank, from the reference model.
 
-.. [#] A page of eight rows made by the generator of the dense case, measured
-   once in the simulator. It is not a testbench run.
+============================================== =========== ========
+Raster (case in ``tests/cases``)               Lanes alone Measured
+============================================== =========== ========
+strip, two rows of 52 (``dense``)              186.8       190
+strip, two rows of 55 (``rows56``)             180.6       184
+strip, two rows of 48 (``rows48``)             170.2       173
+page, eight rows of 54 to 58 (``page8``)       180.3       183
+workload strip (``workload``)                              179
+============================================== =========== ========
+
+What is left above the lanes' figure is 280 to 330 cycles over a strip and
+about 190 at each of the page's seven changes of row. The figures assume no
+new symbols on the measured page and the reset values of ``TOLERANCE`` and
+``THRESHOLD``. A row wider than about 57 glyphs of this kind can hold more
+than 64 components in progress at one line, and its extra components are then
+sent as generic regions (see Capacity).
 
 The register ``PERF_CYCLES`` holds the number of core clock cycles from the
 first lane start after the counters were cleared to the most recent decision.
 The testbench divides it by the sum of ``MATCHES``, ``REFINEMENTS`` and
-``NEW_SYMBOLS`` over each dense strip and prints the result as
+``NEW_SYMBOLS`` over each dense strip or page and prints the result as
 ``FIGURE component_cycles N``: the workload strip, whose glyphs have 12 to 15
-runs, and the dense case, whose glyphs have 20 to 30. The limit of 200 holds
-for each.
+runs, and the cases of the table, whose glyphs have 20 to 30. The limit of 200
+holds for each, and the testbench fails a case of the table that exceeds it.
 
 Output packer
 ~~~~~~~~~~~~~
@@ -543,7 +582,8 @@ Memory map
 SRAM                         Count   Word                                         Instance
 ============================ ======= ============================================ ===============================
 dictionary bank 512 x 64     16      entry ``e`` of bank ``b``, rows 2k and 2k+1  ``u_lanes.gen_bank[b].u_sram``
-feature table 256 x 64       2       entries ``4a + 2f`` and ``4a + 2f + 1``      ``u_pruner.gen_feature[f].u_sram``
+feature table 256 x 64       2       entries ``4a + 2f`` and ``4a + 2f + 1``,     ``u_pruner.gen_feature[f].u_sram``
+                                     parked components, see the loader
 component slots 512 x 64     2       slot words, see the slot scheme              ``u_labeler.gen_slot[i].u_sram``
 line runs 512 x 32           2       run: start 11:0, end 23:12, label 31:24      ``u_labeler.gen_runs[i].u_sram``
 label table 256 x 64         1       box, count, slot and flags of a root         ``u_labeler.u_labels``

@@ -738,6 +738,17 @@ proc place_level {scan_clocks first_chain chain_count} {
     global build place_density place_timing_driven route_adjustment
     set_dont_use $::dont_use
 
+    # Keep each synchronizer's first stage wired straight to its second until the chains are stitched
+    # Timing-driven placement buffered the labeler reset's first-stage net once, and the stitching then
+    # found no second stage behind it.
+    set first_stage_nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[first_stage [$inst getName]]} {
+            lappend first_stage_nets [[[$inst findITerm Q] getNet] getName]
+        }
+    }
+    set_dont_touch [get_nets $first_stage_nets]
+
     # Run global placement
     set start [clock seconds]
     if {$place_timing_driven} {
@@ -746,6 +757,7 @@ proc place_level {scan_clocks first_chain chain_count} {
         global_placement -density $place_density
     }
     puts "Global placement took [expr {[clock seconds] - $start}] s"
+    unset_dont_touch [get_nets $first_stage_nets]
 
     # Stitch the chains along the placement, then place again with their nets
     # The second pass took the block's global-route overflow from 284 to 242 tracks.

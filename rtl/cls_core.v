@@ -163,6 +163,15 @@ module cls_core #(
     wire [3:0]  rec_index;
     wire [63:0] rec_word;
     wire        loader_idle;
+    wire         mask_valid;
+    wire         table_free;
+    wire         park_claim;
+    wire         park_enable;
+    wire         park_write;
+    wire [1:0]   park_select;
+    wire [7:0]   park_address;
+    wire [127:0] park_data;
+    wire [127:0] table_data;
 
     loader u_loader (
         .clk(clk),
@@ -181,6 +190,15 @@ module cls_core #(
         .stage_ready(stage_ready),
         .stage_feature_out(stage_feature),
         .stage_take(stage_take),
+        .mask_valid(mask_valid),
+        .table_free(table_free),
+        .park_claim(park_claim),
+        .park_enable(park_enable),
+        .park_write(park_write),
+        .park_select(park_select),
+        .park_address(park_address),
+        .park_data(park_data),
+        .table_data(table_data),
         .half_full(half_full),
         .half_generic(half_generic),
         .half0_header(half0_header),
@@ -200,7 +218,6 @@ module cls_core #(
     );
 
     // Pruner
-    wire         mask_valid;
     wire [511:0] mask;
     wire [27:0]  threshold;
     wire         lane_start;
@@ -227,6 +244,14 @@ module cls_core #(
         .feature_number(feature_number),
         .feature_entry(feature_entry),
         .feature_pending(feature_pending),
+        .table_free(table_free),
+        .park_claim(park_claim),
+        .park_enable(park_enable),
+        .park_write(park_write),
+        .park_select(park_select),
+        .park_address(park_address),
+        .park_data(park_data),
+        .table_data(table_data),
         .idle(pruner_idle)
     );
 

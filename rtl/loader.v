@@ -21,6 +21,16 @@ module loader (
     output wire [31:0] stage_feature_out,
     input  wire        stage_take,
 
+    input  wire         mask_valid,
+    input  wire         table_free,
+    output wire         park_claim,
+    output reg          park_enable,
+    output reg          park_write,
+    output reg  [1:0]   park_select,
+    output reg  [7:0]   park_address,
+    output wire [127:0] park_data,
+    input  wire [127:0] table_data,
+
     output reg  [1:0]  half_full,
     output reg  [1:0]  half_generic,
     output wire [61:0] half0_header,
@@ -42,14 +52,34 @@ module loader (
     output wire        idle
 );
 
-    localparam S_IDLE  = 3'd0;
-    localparam S_SCAN  = 3'd1;
-    localparam S_WAIT  = 3'd2;
-    localparam S_FILL  = 3'd3;
-    localparam S_CLEAR = 3'd4;
+    localparam [3:0] PLACES = 4'd14;
 
-    reg [2:0]  state;
+    localparam F_IDLE  = 3'd0;
+    localparam F_SCAN  = 3'd1;
+    localparam F_HOLD  = 3'd2;
+    localparam F_FILL  = 3'd3;
+    localparam F_CLEAR = 3'd4;
+    localparam F_INFO  = 3'd5;
+
+    localparam B_IDLE  = 2'd0;
+    localparam B_INFO  = 2'd1;
+    localparam B_STAGE = 2'd2;
+    localparam B_MOVE  = 2'd3;
+
+    reg [2:0]  front;
+    reg [1:0]  back;
     reg [3:0]  step;
+    reg [3:0]  move_step;
+    reg [3:0]  used;
+    reg [3:0]  ready;
+    reg [3:0]  write_place;
+    reg [3:0]  read_place;
+    reg [3:0]  front_place;
+    reg        front_park;
+    reg        front_generic;
+    reg        front_scanned;
+    reg        info_written;
+    reg        park_info;
     reg [1:0]  half_used;
     reg        load_ptr;
 
@@ -61,19 +91,38 @@ module loader (
     reg [4:0]  cur_wlast;
     reg [4:0]  cur_hlast;
 
+    wire [31:0] front_feature;
     reg        stage_generic;
-    reg        stage_scanned;
     reg        stage_pruned;
+    reg        stage_held;
     reg [61:0] stage_header;
     reg [31:0] stage_feature;
 
+    reg        tail;
+    reg        tail_fill;
+    reg        fill_tag2;
+    reg [2:0]  back_index;
+    reg [63:0] pair_low;
     reg [61:0] header_store [0:1];
     reg [31:0] feature_store [0:1];
     wire [63:0] buffer [0:31];
 
     wire       accept;
+    wire       pop;
+    wire       park;
     wire       move;
+    wire       moved;
     wire       features_done;
+    wire       emit;
+    wire       emit_fill;
+    wire [3:0] emit_index;
+    wire       pair_claim;
+    wire       info_claim;
+    wire       back_claim;
+    wire       held_stage;
+    wire       held_pair;
+    wire       info_back;
+    wire       pair_back;
     wire       head_generic;
     wire [5:0] head_slot;
     wire [4:0] head_left;
@@ -88,46 +137,91 @@ module loader (
     assign head_top = cq_header[16:12];
     assign head_left = cq_header[4:0];
 
-    // Scan a symbol for its features first, so that the pruner can start before a half is free
-    assign cq_ready = (state == S_IDLE);
-    assign accept = cq_valid && cq_ready;
-    assign stage_ready = (state == S_WAIT) && stage_scanned && !stage_generic && !stage_pruned;
-    assign stage_feature_out = stage_feature;
-    assign move = (state == S_WAIT) && stage_scanned && (stage_generic || stage_pruned) && !half_used[load_ptr];
+    // Park or hold each component from the queue
+    // A parked component leaves its slot for a place in the spare words of the feature table, so that a dense row
+    // frees its slots long before the lanes reach it. Place p holds the bitmap at words 128 + 8p to 128 + 8p + 7
+    // (even rows in table 0, odd rows in table 1) and the header and feature entry at word 240 + p. Parking takes
+    // table cycles from the pruner, so it is used only while the next mask has waited 16 cycles for the lanes, which
+    // never happens while the lanes wait for the pruner. Otherwise a component is held in its slot and filled into a
+    // half from there, once the places ahead of it are empty.
+    reg [4:0] mask_wait;
 
-    // Scan, fill and clear the slot
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= S_IDLE;
+            mask_wait <= 5'd0;
+        end else if (!mask_valid) begin
+            mask_wait <= 5'd0;
+        end else if (!mask_wait[4]) begin
+            mask_wait <= mask_wait + 5'd1;
+        end
+    end
+
+    assign park = mask_wait[4] && (used != PLACES);
+    assign accept = (front == F_IDLE) && cq_valid && (park || (used == 4'd0));
+
+    // Leave the header at the head of the queue until the component is parked or in a half
+    assign pop = ((front == F_HOLD) && front_generic && info_written)
+              || ((front == F_CLEAR) && !front_park && !slot_yield && (step == 4'd15))
+              || ((front == F_INFO) && info_written);
+    assign cq_ready = pop;
+
+    // Claim the table for the next cycle, bitmap writes first
+    // The bitmap writes follow the slot reads at a fixed distance, so they never wait, and they alone may claim
+    // while the pruner writes a feature entry. Each word goes to one table, even words to the first.
+    assign pair_claim = emit && !emit_fill && front_park;
+    assign info_claim = front_park && (front != F_IDLE) && front_scanned && !info_written && table_free && !pair_claim;
+    assign back_claim = table_free && !pair_claim && !info_claim
+                     && (((back == B_IDLE) && (ready != 4'd0)) || ((back == B_MOVE) && !move_step[3]));
+    assign park_claim = pair_claim || info_claim || back_claim;
+    assign park_data = park_info ? {32'd0, front_feature, 1'b0, front_generic, cq_header[61:0]} : {pair_low, pair_low};
+
+    // Hand the components on in order
+    assign held_stage = (front == F_HOLD) && front_scanned && !info_written && (back == B_IDLE);
+    assign held_pair = emit && emit_index[0] && emit_fill;
+    assign stage_ready = (back == B_STAGE) && !stage_generic && !stage_pruned;
+    assign stage_feature_out = stage_feature;
+    assign move = (back == B_STAGE) && (stage_generic || stage_pruned) && !half_used[load_ptr];
+    assign moved = !stage_held && ((move && stage_generic) || (pair_back && (back_index == 3'd7)));
+
+    // Scan the slot, then park and clear it, or hold it until a half is free and fill the half from it
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            front <= F_IDLE;
             step <= 4'd0;
             slot_req <= 1'b0;
             slot_we <= 1'b0;
             slot_addr <= 10'd0;
             slot_release <= 1'b0;
             slot_release_id <= 6'd0;
-            load_ptr <= 1'b0;
-            cur_half <= 1'b0;
-            stage_generic <= 1'b0;
-            stage_scanned <= 1'b0;
-            stage_pruned <= 1'b0;
+            write_place <= 4'd0;
+            front_place <= 4'd0;
+            front_park <= 1'b0;
+            front_generic <= 1'b0;
+            front_scanned <= 1'b0;
+            info_written <= 1'b0;
         end else begin
             slot_release <= 1'b0;
-            if (stage_take) begin
-                stage_pruned <= 1'b1;
-            end
             if (features_done) begin
-                stage_scanned <= 1'b1;
+                front_scanned <= 1'b1;
             end
-            case (state)
-                S_IDLE: begin
+            if (info_claim || held_stage) begin
+                info_written <= 1'b1;
+            end
+            case (front)
+                F_IDLE: begin
                     if (accept) begin
-                        stage_generic <= head_generic;
-                        stage_scanned <= head_generic;
-                        stage_pruned <= 1'b0;
+                        front_place <= write_place;
+                        if (park) begin
+                            write_place <= (write_place == PLACES - 4'd1) ? 4'd0 : write_place + 4'd1;
+                        end
+                        front_park <= park;
+                        front_generic <= head_generic;
+                        front_scanned <= head_generic;
+                        info_written <= 1'b0;
                         if (head_generic) begin
-                            state <= S_WAIT;
+                            front <= park ? F_INFO : F_HOLD;
                         end else begin
-                            state <= S_SCAN;
+                            front <= F_SCAN;
                             step <= 4'd0;
                             slot_req <= 1'b1;
                             slot_we <= 1'b0;
@@ -135,44 +229,46 @@ module loader (
                         end
                     end
                 end
-                S_SCAN: begin
+                F_SCAN: begin
                     step <= step + 4'd1;
                     if (step == 4'd15) begin
-                        state <= S_WAIT;
-                        slot_req <= 1'b0;
+                        if (front_park) begin
+                            front <= F_CLEAR;
+                            slot_we <= 1'b1;
+                            slot_addr <= {cur_slot, 4'd0};
+                        end else begin
+                            front <= F_HOLD;
+                            slot_req <= 1'b0;
+                        end
                     end else begin
                         slot_addr <= {cur_slot, cur_first + step + 4'd1};
                     end
                 end
-                S_WAIT: begin
-                    if (move) begin
-                        load_ptr <= ~load_ptr;
-                        cur_half <= load_ptr;
-                        if (stage_generic) begin
-                            state <= S_IDLE;
-                        end else begin
-                            state <= S_FILL;
-                            step <= 4'd0;
-                            slot_req <= 1'b1;
-                            slot_addr <= {cur_slot, cur_first};
-                        end
+                F_HOLD: begin
+                    if (front_generic && info_written) begin
+                        front <= F_IDLE;
+                    end else if (move && stage_held && !stage_generic) begin
+                        front <= F_FILL;
+                        step <= 4'd0;
+                        slot_req <= 1'b1;
+                        slot_addr <= {cur_slot, cur_first};
                     end
                 end
-                S_FILL: begin
+                F_FILL: begin
                     step <= step + 4'd1;
                     if (step == 4'd15) begin
-                        state <= S_CLEAR;
+                        front <= F_CLEAR;
                         slot_we <= 1'b1;
                         slot_addr <= {cur_slot, 4'd0};
                     end else begin
                         slot_addr <= {cur_slot, cur_first + step + 4'd1};
                     end
                 end
-                S_CLEAR: begin
+                F_CLEAR: begin
                     if (!slot_yield) begin
                         step <= step + 4'd1;
                         if (step == 4'd15) begin
-                            state <= S_IDLE;
+                            front <= front_park ? F_INFO : F_IDLE;
                             slot_req <= 1'b0;
                             slot_we <= 1'b0;
                             slot_release <= 1'b1;
@@ -183,16 +279,148 @@ module loader (
                     end
                 end
                 default: begin
-                    state <= S_IDLE;
+                    if (info_written) begin
+                        front <= F_IDLE;
+                    end
                 end
             endcase
         end
     end
 
-    // Keep the box of a scanned symbol
+    // Take the head place, or the held component, into the stage and move it into a half
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            back <= B_IDLE;
+            move_step <= 4'd0;
+            read_place <= 4'd0;
+            load_ptr <= 1'b0;
+            cur_half <= 1'b0;
+            stage_generic <= 1'b0;
+            stage_pruned <= 1'b0;
+            stage_held <= 1'b0;
+        end else begin
+            if (stage_take) begin
+                stage_pruned <= 1'b1;
+            end
+            case (back)
+                B_IDLE: begin
+                    if (held_stage) begin
+                        back <= B_STAGE;
+                        stage_generic <= front_generic;
+                        stage_pruned <= 1'b0;
+                        stage_held <= 1'b1;
+                    end else if (back_claim) begin
+                        back <= B_INFO;
+                    end
+                end
+                B_INFO: begin
+                    if (info_back) begin
+                        back <= B_STAGE;
+                        stage_generic <= table_data[62];
+                        stage_pruned <= 1'b0;
+                        stage_held <= 1'b0;
+                    end
+                end
+                B_STAGE: begin
+                    if (move) begin
+                        load_ptr <= ~load_ptr;
+                        cur_half <= load_ptr;
+                        move_step <= 4'd0;
+                        back <= (stage_generic || stage_held) ? B_IDLE : B_MOVE;
+                    end
+                end
+                default: begin
+                    if (back_claim) begin
+                        move_step <= move_step + 4'd1;
+                    end
+                    if (moved) begin
+                        back <= B_IDLE;
+                    end
+                end
+            endcase
+            if (moved) begin
+                read_place <= (read_place == PLACES - 4'd1) ? 4'd0 : read_place + 4'd1;
+            end
+        end
+    end
+
+    // Count the places
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            used <= 4'd0;
+            ready <= 4'd0;
+        end else begin
+            used <= used + {3'd0, accept && park} - {3'd0, moved};
+            ready <= ready + {3'd0, info_claim} - {3'd0, back_claim && (back == B_IDLE)};
+        end
+    end
+
+    // Drive the table one cycle after the claim
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            park_enable <= 1'b0;
+            park_write <= 1'b0;
+            park_select <= 2'b00;
+            park_info <= 1'b0;
+            park_address <= 8'd0;
+        end else begin
+            park_enable <= park_claim;
+            park_write <= pair_claim || info_claim;
+            park_select <= pair_claim ? {emit_index[0], !emit_index[0]} : 2'b11;
+            park_info <= info_claim;
+            if (pair_claim) begin
+                park_address <= {1'b1, front_place, emit_index[3:1]};
+            end else if (info_claim) begin
+                park_address <= {4'hF, front_place};
+            end else if (back == B_IDLE) begin
+                park_address <= {4'hF, read_place};
+            end else begin
+                park_address <= {1'b1, read_place, move_step[2:0]};
+            end
+        end
+    end
+
+    // Follow the table reads to their data
+    reg        back_tag1;
+    reg        back_tag2;
+    reg        back_tag3;
+    reg        info_tag1;
+    reg        info_tag2;
+    reg        info_tag3;
+    reg [2:0]  back_index1;
+    reg [2:0]  back_index2;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            back_tag1 <= 1'b0;
+            back_tag2 <= 1'b0;
+            back_tag3 <= 1'b0;
+            info_tag1 <= 1'b0;
+            info_tag2 <= 1'b0;
+            info_tag3 <= 1'b0;
+        end else begin
+            back_tag1 <= back_claim;
+            back_tag2 <= back_tag1;
+            back_tag3 <= back_tag2;
+            info_tag1 <= back_claim && (back == B_IDLE);
+            info_tag2 <= info_tag1;
+            info_tag3 <= info_tag2;
+        end
+    end
+
+    always @(posedge clk) begin
+        back_index1 <= move_step[2:0];
+        back_index2 <= back_index1;
+        back_index <= back_index2;
+    end
+
+    assign info_back = back_tag3 && info_tag3;
+    assign pair_back = back_tag3 && !info_tag3;
+
+    // Keep the box of the symbol being scanned
     wire header_clk;
 
-    clock_gate u_gate_stage_header (
+    clock_gate u_gate_front_header (
         .clk(clk),
         .enable(accept),
         .test_enable(scan_en),
@@ -217,9 +445,23 @@ module loader (
         end
     end
 
-    always @(posedge header_clk) begin
-        if (accept) begin
+    // Take the header and feature entry of the head place
+    wire stage_clk;
+
+    clock_gate u_gate_stage (
+        .clk(clk),
+        .enable(info_back || held_stage),
+        .test_enable(scan_en),
+        .gated_clk(stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        if (held_stage) begin
             stage_header <= cq_header[61:0];
+            stage_feature <= front_feature;
+        end else if (info_back) begin
+            stage_header <= table_data[61:0];
+            stage_feature <= table_data[95:64];
         end
     end
 
@@ -227,10 +469,7 @@ module loader (
     reg        read_tag1;
     reg        read_tag2;
     reg        fill_tag1;
-    reg        fill_tag2;
-    reg        tail_fill;
     reg [3:0]  received;
-    reg        tail;
     reg [63:0] previous;
     reg [31:0] first_low;
 
@@ -246,7 +485,7 @@ module loader (
         end else begin
             read_tag1 <= slot_req && !slot_we;
             read_tag2 <= read_tag1;
-            fill_tag1 <= (state == S_FILL);
+            fill_tag1 <= (front == F_FILL);
             fill_tag2 <= fill_tag1;
             tail_fill <= fill_tag2;
             tail <= read_tag2 && (received == 4'd15);
@@ -286,9 +525,6 @@ module loader (
     end
 
     // Pair rows across words when the top line is odd
-    wire        emit;
-    wire        emit_fill;
-    wire [3:0]  emit_index;
     wire [31:0] next_low;
     wire [63:0] pair;
 
@@ -314,7 +550,29 @@ module loader (
     assign normalised = {rotated_high & column_mask & {32{row_high_inside}},
                          rotated_low & column_mask & {32{row_low_inside}}};
 
-    // Write the halves one entry at a time
+    // Hold each word for its table write, or the even word of a pair for the half
+    wire        pair_low_clk;
+
+    clock_gate u_gate_pair_low (
+        .clk(clk),
+        .enable(emit && (front_park || !emit_index[0])),
+        .test_enable(scan_en),
+        .gated_clk(pair_low_clk)
+    );
+
+    always @(posedge pair_low_clk) begin
+        if (emit && (front_park || !emit_index[0])) begin
+            pair_low <= normalised;
+        end
+    end
+
+    // Write the halves two entries at a time, from the table or straight from the slot
+    wire [127:0] fill_data;
+    wire [3:0]   fill_pair;
+
+    assign fill_data = emit_fill ? {normalised, pair_low} : table_data;
+    assign fill_pair = {cur_half, emit_fill ? emit_index[3:1] : back_index};
+
     genvar k;
     generate
         for (k = 0; k < 32; k = k + 1) begin : gen_buffer
@@ -325,14 +583,14 @@ module loader (
 
             clock_gate u_gate_buffer (
                 .clk(clk),
-                .enable(emit && emit_fill && ({cur_half, emit_index} == ENTRY)),
+                .enable((pair_back || held_pair) && (fill_pair == ENTRY[4:1])),
                 .test_enable(scan_en),
                 .gated_clk(entry_clk)
             );
 
             always @(posedge entry_clk) begin
-                if (emit && emit_fill && ({cur_half, emit_index} == ENTRY)) begin
-                    word <= normalised;
+                if ((pair_back || held_pair) && (fill_pair == ENTRY[4:1])) begin
+                    word <= ENTRY[0] ? fill_data[127:64] : fill_data[63:0];
                 end
             end
 
@@ -511,8 +769,8 @@ module loader (
     reg [15:0] divisor;
     reg [15:0] remainder_x;
     reg [15:0] remainder_y;
-    reg [4:0]  quotient_x;
-    reg [4:0]  quotient_y;
+    reg [5:0]  quotient_x;
+    reg [5:0]  quotient_y;
 
     wire [16:0] trial_x;
     wire [16:0] trial_y;
@@ -566,8 +824,8 @@ module loader (
             remainder_y <= {row_total + {4'd0, add_row}, 1'b0};
         end else if (divide_step != 3'd0) begin
             divisor <= {1'b0, divisor[15:1]};
-            quotient_x <= {quotient_x[3:0], ~trial_x[16]};
-            quotient_y <= {quotient_y[3:0], ~trial_y[16]};
+            quotient_x <= {quotient_x[4:0], ~trial_x[16]};
+            quotient_y <= {quotient_y[4:0], ~trial_y[16]};
             if (!trial_x[16]) begin
                 remainder_x <= trial_x[15:0];
             end
@@ -604,21 +862,13 @@ module loader (
                     half_full[load_ptr] <= 1'b1;
                 end
             end
-            if (tail && tail_fill) begin
+            if ((pair_back && (back_index == 3'd7)) || (held_pair && (emit_index[3:1] == 3'd7))) begin
                 half_full[cur_half] <= 1'b1;
             end
         end
     end
 
-    wire feature_clk;
     wire store_clk;
-
-    clock_gate u_gate_stage_feature (
-        .clk(clk),
-        .enable(features_done),
-        .test_enable(scan_en),
-        .gated_clk(feature_clk)
-    );
 
     clock_gate u_gate_half_store (
         .clk(clk),
@@ -627,12 +877,8 @@ module loader (
         .gated_clk(store_clk)
     );
 
-    always @(posedge feature_clk) begin
-        if (features_done) begin
-            stage_feature <= {quotient_y[4:0], ~trial_y[16], quotient_x[4:0], ~trial_x[16],
-                              pixels_minus_one, cur_hlast, cur_wlast};
-        end
-    end
+    // Read the feature entry from the divider, which holds it until the next component's scan
+    assign front_feature = {quotient_y, quotient_x, pixels_minus_one, cur_hlast, cur_wlast};
 
     always @(posedge store_clk) begin
         if (move) begin
@@ -646,6 +892,6 @@ module loader (
     assign half0_feature = feature_store[0];
     assign half1_feature = feature_store[1];
 
-    assign idle = (state == S_IDLE) && (half_used == 2'b00);
+    assign idle = (front == F_IDLE) && (back == B_IDLE) && (used == 4'd0) && (half_used == 2'b00);
 
 endmodule

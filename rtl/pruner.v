@@ -22,6 +22,15 @@ module pruner (
     input  wire [31:0]  feature_entry,
     output reg          feature_pending,
 
+    output wire         table_free,
+    input  wire         park_claim,
+    input  wire         park_enable,
+    input  wire         park_write,
+    input  wire [1:0]   park_select,
+    input  wire [7:0]   park_address,
+    input  wire [127:0] park_data,
+    output wire [127:0] table_data,
+
     output wire         idle
 );
 
@@ -74,7 +83,8 @@ module pruner (
     wire        word_screened;
 
     assign drained = !read_enable && !tag1 && !tag2 && !tag3;
-    assign stage_take = (state == S_IDLE) && !feature_pending && stage_ready && !done[build_sel];
+    assign stage_take = (state == S_IDLE) && !feature_pending && stage_ready && !done[build_sel] && !park_claim;
+    assign table_free = ((state == S_IDLE) || (state == S_RUN)) && !feature_pending;
     assign word_screened = resume && ({1'b0, write_number[8:2]} < next_addr);
     assign reread0 = done[0] || (word_screened && !build_sel);
     assign reread1 = done[1] || (word_screened && build_sel);
@@ -126,10 +136,12 @@ module pruner (
                         resume <= 1'b1;
                         state <= S_DRAIN;
                     end else if (!next_addr[7]) begin
-                        read_enable <= 1'b1;
-                        read_sel <= build_sel;
-                        sram_addr <= next_addr[6:0];
-                        next_addr <= next_addr + 8'd1;
+                        if (!park_claim) begin
+                            read_enable <= 1'b1;
+                            read_sel <= build_sel;
+                            sram_addr <= next_addr[6:0];
+                            next_addr <= next_addr + 8'd1;
+                        end
                     end else if (!read_enable && !tag1 && !tag2) begin
                         done[build_sel] <= 1'b1;
                         build_sel <= ~build_sel;
@@ -137,21 +149,25 @@ module pruner (
                     end
                 end
                 S_DRAIN: begin
-                    if (drained) begin
+                    if (drained && !park_claim) begin
                         write_enable <= 1'b1;
                         sram_addr <= write_number[8:2];
                         state <= S_WRITE;
                     end
                 end
                 S_WRITE: begin
-                    read_enable <= reread0;
-                    read_sel <= 1'b0;
-                    state <= S_REREAD0;
+                    if (!park_claim) begin
+                        read_enable <= reread0;
+                        read_sel <= 1'b0;
+                        state <= S_REREAD0;
+                    end
                 end
                 S_REREAD0: begin
-                    read_enable <= reread1;
-                    read_sel <= 1'b1;
-                    state <= S_REREAD1;
+                    if (!park_claim) begin
+                        read_enable <= reread1;
+                        read_sel <= 1'b1;
+                        state <= S_REREAD1;
+                    end
                 end
                 S_REREAD1: begin
                     state <= S_SETTLE;
@@ -172,7 +188,7 @@ module pruner (
     // Mark an entry valid as its feature word is written
     wire valid_write;
 
-    assign valid_write = (state == S_DRAIN) && drained;
+    assign valid_write = (state == S_DRAIN) && drained && !park_claim;
 
     genvar g;
     generate
@@ -238,6 +254,9 @@ module pruner (
     end
 
     // Read entries 4a to 4a + 3 at word a
+    // The loader's parked components take words 128 to 253 in the cycles that it claims a cycle ahead. Its bitmap
+    // writes follow its slot reads at a fixed distance, so every access of the pruner, feature writes included, gives
+    // way to a claim.
     wire [127:0] read_data;
 
     genvar f;
@@ -249,15 +268,17 @@ module pruner (
             ) u_sram (
                 .clk(clk),
                 .scan_en(scan_en),
-                .enable(read_enable || (write_enable && (write_number[1] == f))),
-                .write(write_enable),
-                .address({1'b0, sram_addr}),
-                .write_data({write_entry, write_entry}),
-                .write_mask(write_number[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}}),
+                .enable((park_enable && park_select[f]) || read_enable || (write_enable && (write_number[1] == f))),
+                .write(park_enable ? park_write : write_enable),
+                .address(park_enable ? park_address : {1'b0, sram_addr}),
+                .write_data(park_enable ? park_data[64*f+63:64*f] : {write_entry, write_entry}),
+                .write_mask(park_enable ? {64{1'b1}} : write_number[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}}),
                 .read_data(read_data[64*f+63:64*f])
             );
         end
     endgenerate
+
+    assign table_data = read_data;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
