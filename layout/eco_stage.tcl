@@ -6,13 +6,16 @@
 #   resize  INSTANCE CELL        give an instance another size of the same function
 #   buffer  NAME CELL PIN...     drive the listed input pins, all on one net, through a new
 #                                buffer or delay cell eco_NAME on a new net eco_NAME_net
+#   drive   NAME CELL NET        drive every load of NET through a new buffer eco_NAME beside
+#                                the net's driver, on a new net eco_NAME_net, so that a weak
+#                                driver no longer drives a long wire
 #   net     NAME                 make a new, empty net, for a spare's output
 #   connect INSTANCE/PIN NET     take a pin off its net (a spare's input off its tie, say) and
 #                                connect it to another
 #   repair  hold|setup MARGIN    repair the endpoints that remain under MARGIN ns: hold with
 #                                sizes and delay cells, setup also with buffers, swaps of like
 #                                pins, copied gates and moved cells
-#   metal_only                   the change may touch metal and vias alone: resize, buffer and
+#   metal_only                   the change may touch metal and vias alone: resize, buffer, drive and
 #                                repair are refused, nothing is repaired or legalized, and the
 #                                stage stops if a cell was added, resized or moved, or if an
 #                                antenna violation would need a diode
@@ -25,7 +28,7 @@
 # Synthesis numbers its cells and nets afresh on every run, so a name alone may point at
 # another object in a rebuilt database. Every instance that a change names (resize, the pins
 # of buffer and connect) must have an 'expect INSTANCE cell' line, and every net that connect
-# names must have an 'expect NET driver' line, unless the list makes that net.
+# or drive names must have an 'expect NET driver' line, unless the list makes that net.
 #
 # Every change and expectation is read and checked before any change is made, so a missing
 # name or a failed expectation stops the stage before the layout changes. Slew and load are
@@ -78,6 +81,13 @@ proc eco_read_changes {file} {
                 }
                 if {[llength [lsort -unique $nets]] != 1} { error "$where: the pins of buffer are on several nets" }
             }
+            drive {
+                if {[llength $words] != 4} { error "$where: drive takes NAME CELL NET" }
+                lassign $words - name cell net
+                if {[$db findMaster $cell] eq "NULL"} { error "$where: no cell $cell" }
+                if {[$block findNet $net] eq "NULL"} { error "$where: no net $net" }
+                lappend named_nets [[$block findNet $net] getName] $where
+            }
             net {
                 if {[llength $words] != 2} { error "$where: net takes NAME" }
                 set name [lindex $words 1]
@@ -128,7 +138,7 @@ proc eco_read_changes {file} {
 
     if {[eco_metal_only $changes]} {
         foreach change $changes {
-            if {[lindex $change 1] in {resize buffer repair}} {
+            if {[lindex $change 1] in {resize buffer drive repair}} {
                 error "$file:[lindex $change 0]: [lindex $change 1] changes cells, which a metal-only list may not"
             }
         }
@@ -272,6 +282,12 @@ proc eco_apply {changes} {
                 # The buffer's two nets are all that change: the old one and the new one
                 lappend touched eco_$name
                 puts "ECO line $number: eco_$name ($cell) drives [llength $pins] pins"
+            }
+            drive {
+                lassign $words name cell net
+                insert_buffer -buffer_cell $cell -net [get_nets $net] -buffer_name eco_$name -net_name eco_${name}_net
+                lappend touched eco_$name
+                puts "ECO line $number: eco_$name ($cell) drives the loads of $net beside its driver"
             }
             net {
                 odb::dbNet_create $block [lindex $words 0]
