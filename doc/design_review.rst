@@ -25,12 +25,19 @@ held reset, and the 12-cycle decision loop unchanged. A trace of release 1.2's
 RTL against release 1.3's at the ports of ``cls_core`` and ``jbig2_cls`` on
 every ``clk`` edge of the twelve testbench runs was identical. The results of
 each test are in the testbench log of the run named in the last column and in
-``runs/``. Rows R33 onwards come from a reading of the plan alone, against the
+``runs/``. Rows R33 to R42 come from a reading of the plan alone, against the
 requirements, after the repairs of release 1.3 (the labeler's queues and
 engine for dense text, the clearing of ``FLAGS`` and the test-mode power
 sequence). That reading found no deadlock and no record that depends on the
 pacing of either stream, and found the merge copies, the clears after pixel
-writes and the page end with pixel writes queued consistent.
+writes and the page end with pixel writes queued consistent. Rows R43 to R47
+come from a reading of the loader's places (commit ``767e5ef``) against the
+plan and the RTL, with probes bound into the loader and the pruner in the
+simulator outside the repository. That reading found the places' words apart
+from every feature entry and every feature write, every pruner access giving
+way to a claim, the components in queue order, the new symbol in the next
+mask, every place written before it is read, no deadlock with the queue, the
+places and the halves full under back-pressure, and the 12-cycle loop unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +258,28 @@ writes and the page end with pixel writes queued consistent.
      - The Capacity text sent "the 65th component in progress" to a generic region, which is wrong when an open component has outgrown 32 x 32 and holds no slot.
      - The text now says a component that starts while all 64 slots are held by open components.
      - ``capacity`` run.
+   * - R43
+     - minor
+     - A park's 16 bitmap writes hold back the feature write of a new symbol, because the pruner's write gives way to every claim. In the workload run the write took up to 29 cycles from ``feature_write`` to ``feature_pending`` falling, against 13 before, and the lanes waited for it 239 cycles in all.
+     - None in this layout. The dense page has no new symbols once the dictionary is full, and the workload strip pays about 1.2 cycles a component. The Throughput section gives the stall of up to about 29 cycles. Pausing a parked scan's slot reads while a feature write waits would bound it by the claims in flight.
+     - ``workload`` run, ``FIGURE component_cycles`` (180).
+   * - R44
+     - minor
+     - Parking while the next mask waits takes 26 feature SRAM cycles a component from the screen of the mask after it, so a screen took up to 267 cycles against 154, and the workload strip 179.7 cycles a component against 177.8.
+     - The loader parks only while the next mask has waited 16 cycles for the lanes, which keeps the cost to text where the lanes are the slower side at times. Parking only while both masks are built would let the places fill no faster than the lanes empty them, so the rule stays. The Throughput section gives the cost and the workload figure.
+     - ``workload`` run (180), ``capacity``, ``rotation`` and ``bypass`` runs (rows56 184, rows48 174, page8 183).
+   * - R45
+     - minor
+     - The enables of the pruner's settings gate (``stage_take``) and of its eight ``valid`` gates (``valid_write``) now include ``!park_claim``, a decode of the loader's emit and claim state across the unit boundary, against the rule that an enable is a register, a state decode or a single gate of registered signals.
+     - None in this layout. Both enables are timed as clock-gating checks at every corner, and the core meets them. Dropping ``!park_claim`` from the two gates' enables, while their registers keep the full write condition, would restore the rule.
+     - Flow timing of the final core (``build/cls_core/reports/final_slow.rpt``) and sign-off's slack check.
+   * - R46
+     - minor
+     - No committed run holds a parked component during ``rst_n``, record back-pressure or a power cycle: the power, resets, backpressure, registers, limits, axil_reset and test_mode runs park nothing.
+     - None committed. The reading played page8 in place of the pages case in the resets run (8 places used at ``rst_n``), the backpressure run (14 places used) and the power run, and all three passed with every record compared.
+     - None committed; a listed gap.
+   * - R47
+     - note
+     - The plan's figures for rows48 and the workload and the residual above the lanes' figure came from an earlier step of the change, the 2,600-cycle budget did not say how many lines follow the widest, the units table gave the loader no memory, and the plan did not say that a place is read only after it is written, when a header leaves the queue, or that ``COMPONENTS`` counts then.
+     - The plan now gives 174, 180 and 316 to 367 cycles, 14 lines at about 170 cycles, the feature table's words 128 to 253 for the loader, and both rules.
+     - ``make sim`` figures.

@@ -312,7 +312,11 @@ write of 1 to ``FLAGS`` clears only flags that were set before its handshake
 edge, so an event at that edge is kept (``doc/interface.rst``). In test mode
 the sequencer leaves its reset step and the last power-down step without
 waiting for ``pwr_ack`` to fall. Dense text takes at most 200 cycles a
-component (194 on the dense case). The fourth, the decision unit's assertion
+component on strips and pages of the dense-page workload (190 on the dense
+case, 184 on rows of 55 glyphs, 183 on a page of eight such rows), because the
+loader parks closed components in the feature SRAMs' spare words and so frees
+their slots for the next row (Specification, Loader and broadcast buffer and
+Throughput). The fourth, the decision unit's assertion
 under back-pressure, concerns simulation alone. The gated core's clock latency rose from release
 1.1's 2.13 ns to 4.24 ns at the slow corner, and the top's trees follow it
 (Clocks, table above): budget the ``clk`` and ``axil_clk`` pins with the new

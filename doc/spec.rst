@@ -326,7 +326,8 @@ Unit       Job                                                          Memories
 ========== ============================================================ ==================================
 labeler    runs, 8-connectivity, labels, boxes, slot writes, closing,   line runs 2 x 512x32, label table
            reads each closed symbol out of its slot, normalised         256x64, component slots 2 x 512x64
-loader     fills the broadcast buffer, computes the feature entry
+loader     parks components, fills the broadcast buffer, computes       words 128 to 253 of the feature
+           the feature entry                                            table
 pruner     screens the 512 feature entries, four a cycle                feature table 2 x 256x64
 lanes      ``NUM_LANES`` lanes compare, two rows a cycle, and the       dictionary 16 x 512x64
            cross-lane minimum
@@ -405,7 +406,9 @@ Loader and broadcast buffer
 The broadcast buffer has two halves of 16 words. One half holds the component
 being compared, the other the next one. The loader takes the components from
 the component queue in order and either parks or holds each one. A header
-stays at the head of the queue until its component is parked or in a half.
+stays at the head of the queue until its component is parked, a held symbol
+has been filled into a half and its slot cleared, or a held generic region has
+entered the stage. ``COMPONENTS`` counts a component as its header leaves.
 
 A parked component leaves its slot at once. The loader reads the slot, one word
 a cycle through the slot port, rotates the words into the normalised bitmap and
@@ -415,8 +418,9 @@ divides for ``CX`` and ``CY`` (six quotient bits each). It then clears the slot
 with 16 writes, frees it, and writes the header and the feature entry beside the
 bitmap. Place ``p`` holds the bitmap in words ``128 + 8p`` to ``128 + 8p + 7``,
 the even words in the first feature SRAM and the odd ones in the second, and the
-header and feature entry in word ``240 + p``. The places are read back in
-order: the header and feature entry go to the pruner, and once the pruner has
+header and feature entry in word ``240 + p``. A place is read only after the
+loader has written it, so the unknown contents of these words after power-up
+never reach the logic. The places are read back in order: the header and feature entry go to the pruner, and once the pruner has
 taken them and a half is free, the bitmap goes into the half, two words a cycle.
 A parked component thus costs the pruner 26 cycles of the feature SRAMs (16
 bitmap writes of one word, the entry's write and read, and 8 bitmap reads).
@@ -534,10 +538,11 @@ the closed components of the row before that the lanes have not yet reached.
 The loader parks the closed components while the lanes work on them (see Loader
 and broadcast buffer), so that at the next row's widest line the lanes still
 have up to 8 components in slots, 14 in places and 2 in the halves, about 4,500
-cycles of work. The next row needs about 2,600 of them to pass its last dense
-lines (about 170 cycles each), the closing walk, the loader's pass and 128
-cycles of pruning before its first round, so the lanes no longer run dry at a
-change of row. Without the places they kept only about 11 components, and
+cycles of work (24 x 187). The next row needs about 2,600 of them: about 14
+dense lines from its widest to its last at about 170 cycles each, then the
+closing walk, the loader's pass of about 35 cycles and 128 cycles of pruning
+before its first round. The lanes therefore no longer run dry at a change of
+row. Without the places they kept only about 11 components, and
 waited about 600 to 1,300 cycles at each change.
 
 The table gives the cycles per component. Lanes alone is the cycle table's
@@ -548,13 +553,18 @@ Raster (case in ``tests/cases``)               Lanes alone Measured
 ============================================== =========== ========
 strip, two rows of 52 (``dense``)              186.8       190
 strip, two rows of 55 (``rows56``)             180.6       184
-strip, two rows of 48 (``rows48``)             170.2       173
+strip, two rows of 48 (``rows48``)             170.2       174
 page, eight rows of 54 to 58 (``page8``)       180.3       183
-workload strip (``workload``)                              179
+workload strip (``workload``)                              180
 ============================================== =========== ========
 
-What is left above the lanes' figure is 280 to 330 cycles over a strip and
-about 190 at each of the page's seven changes of row. The figures assume no
+What is left above the lanes' figure is 316 to 367 cycles over a strip and
+about 190 at each of the page's seven changes of row. Parking costs the pruner
+26 cycles of the feature SRAMs for each parked component, and a feature write
+of a new symbol waits behind a park's bitmap writes, so a new symbol can stall
+the lanes for up to about 29 cycles instead of 17. The workload strip, whose
+pruner is often the slower side, takes 180 cycles a component against 178
+without the places. The figures assume no
 new symbols on the measured page and the reset values of ``TOLERANCE`` and
 ``THRESHOLD``. A row wider than about 57 glyphs of this kind can hold more
 than 64 components in progress at one line, and its extra components are then
@@ -713,7 +723,10 @@ flops' edge in the built tree. No enable takes a port of the core: a gate's
 clock pin on a port path would stand that far ahead of the mean clock arrival,
 from which the port budgets count. The extractor's beat registers, written from
 ``s_axis_tvalid``, and the register slice's counters, cleared from
-``counter_clear``, therefore stay ungated.
+``counter_clear``, therefore stay ungated. Two enables break the rule: the
+pruner's settings gate and its eight ``valid`` gates include ``!park_claim``,
+the loader's claim of the feature SRAMs, which is a decode of the loader's
+emit and place state across the unit boundary (design review R45).
 
 The table gives each gate group, its enable in the RTL's terms, the share of
 the workload's core cycles in which it is open, measured on the RTL with the
@@ -737,9 +750,10 @@ labeler ``used``, ``continued``,  1,024  4     their states (``S_WALK``, ``S_LIN
 labeler previous-line FIFO        128    1     ``fetch_pipe[1]`` or ``merging``                       0.12   0.8
 labeler slot sets, close header,  296    5     the states and events that write them;                 0.004-  1.7
 copy word, extractor                           ``pending_valid`` for the extractor's beat copy        0.20
-loader broadcast buffer           2,048  32    ``emit && emit_fill`` to the entry                     0.0028 13.6
-loader staging, sums, divider,    773    11    ``accept``, ``move``, ``read_tag2``, ``count_valid``,  0.006-  4.7
-words                                          ``add_last``, ``bc_read`` and the like                 0.66
+loader broadcast buffer           2,048  32    ``pair_back`` or ``held_pair`` to the entry's pair     0.0031 13.6
+loader staging, sums, divider,    839    12    ``accept``, ``info_back``, ``move``, ``read_tag2``,    0.006-  5.1
+words                                          ``count_valid``, ``add_last``, ``bc_read`` and the     0.70
+                                               like
 pruner ``valid``                  512    8     ``valid_write`` to the gate's 64 entries               0.0002 3.4
 pruner ``mask0``, ``mask1``       1,024  16    ``tag3`` with ``sel3`` and ``addr3[6:4]`` of the gate  0.046  6.6
 pruner stage and write registers  203    2     ``stage_take``, ``feature_write``                      0.006  1.4
@@ -756,7 +770,7 @@ SRAM read data (23 wrappers)      1,399  23    ``read_last``: a read in the cycl
                                                                                                       0.73
 ================================= ====== ===== ====================================================== ====== =======
 
-The gates cover about 15,100 of the core's 16,500 flops, with 195 gates. The
+The gates cover about 15,200 of the core's 16,600 flops, with 196 gates. The
 predicted saving, the sum of the table, is about 90 mW at the core, against the 20.3 mW that the top's
 goal of 176.0 mW needs, because most register files are written in a few
 percent of cycles. The prediction ignores the gates' own tree branches and the
@@ -802,9 +816,10 @@ Costs
   to 1.4 ns ahead of its flops' edge in the built tree, and the gate adds its
   delay to the branch that it drives, which the tree builder balances. Every
   enable starts at a register or a state decode, one to four gate levels deep.
-  The loader's ``accept`` and the lanes' broadcast enable, which comes from the
-  decision unit across the core, are the deepest.
-- Area. 195 gate cells and 89 flops, against the multiplexers that stay.
+  The pruner's settings and ``valid`` gates, whose enables take the loader's
+  claim, and the lanes' broadcast enable, which comes from the decision unit
+  across the core, are the deepest.
+- Area. 196 gate cells and 89 flops, against the multiplexers that stay.
   The core keeps its outline.
 - Scan. In shift every gate is open through its test enable, so the chains
   shift as before. In capture a gate follows its functional enable, so a flop

@@ -2,7 +2,9 @@
 
 // Loader
 bind loader enable_probe #(.NAME("loader buffer"), .WIDTH(32), .FLOPS(2048)) u_probe_buffer (.clk(clk), .enable({gen_buffer[31].u_gate_buffer.enable, gen_buffer[30].u_gate_buffer.enable, gen_buffer[29].u_gate_buffer.enable, gen_buffer[28].u_gate_buffer.enable, gen_buffer[27].u_gate_buffer.enable, gen_buffer[26].u_gate_buffer.enable, gen_buffer[25].u_gate_buffer.enable, gen_buffer[24].u_gate_buffer.enable, gen_buffer[23].u_gate_buffer.enable, gen_buffer[22].u_gate_buffer.enable, gen_buffer[21].u_gate_buffer.enable, gen_buffer[20].u_gate_buffer.enable, gen_buffer[19].u_gate_buffer.enable, gen_buffer[18].u_gate_buffer.enable, gen_buffer[17].u_gate_buffer.enable, gen_buffer[16].u_gate_buffer.enable, gen_buffer[15].u_gate_buffer.enable, gen_buffer[14].u_gate_buffer.enable, gen_buffer[13].u_gate_buffer.enable, gen_buffer[12].u_gate_buffer.enable, gen_buffer[11].u_gate_buffer.enable, gen_buffer[10].u_gate_buffer.enable, gen_buffer[9].u_gate_buffer.enable, gen_buffer[8].u_gate_buffer.enable, gen_buffer[7].u_gate_buffer.enable, gen_buffer[6].u_gate_buffer.enable, gen_buffer[5].u_gate_buffer.enable, gen_buffer[4].u_gate_buffer.enable, gen_buffer[3].u_gate_buffer.enable, gen_buffer[2].u_gate_buffer.enable, gen_buffer[1].u_gate_buffer.enable, gen_buffer[0].u_gate_buffer.enable}));
-bind loader enable_probe #(.NAME("loader stage_header"), .WIDTH(1), .FLOPS(88)) u_probe_stage_header (.clk(clk), .enable(u_gate_stage_header.enable));
+bind loader enable_probe #(.NAME("loader front_header"), .WIDTH(1), .FLOPS(26)) u_probe_front_header (.clk(clk), .enable(u_gate_front_header.enable));
+bind loader enable_probe #(.NAME("loader stage"), .WIDTH(1), .FLOPS(94)) u_probe_stage (.clk(clk), .enable(u_gate_stage.enable));
+bind loader enable_probe #(.NAME("loader pair_low"), .WIDTH(1), .FLOPS(64)) u_probe_pair_low (.clk(clk), .enable(u_gate_pair_low.enable));
 bind loader enable_probe #(.NAME("loader previous"), .WIDTH(1), .FLOPS(64)) u_probe_previous (.clk(clk), .enable(u_gate_previous.enable));
 bind loader enable_probe #(.NAME("loader first_low"), .WIDTH(1), .FLOPS(32)) u_probe_first_low (.clk(clk), .enable(u_gate_first_low.enable));
 bind loader enable_probe #(.NAME("loader bc_word"), .WIDTH(1), .FLOPS(64)) u_probe_bc_word (.clk(clk), .enable(u_gate_bc_word.enable));
@@ -10,8 +12,7 @@ bind loader enable_probe #(.NAME("loader rec_word"), .WIDTH(1), .FLOPS(64)) u_pr
 bind loader enable_probe #(.NAME("loader count_word"), .WIDTH(1), .FLOPS(68)) u_probe_count_word (.clk(clk), .enable(u_gate_count_word.enable));
 bind loader enable_probe #(.NAME("loader sum"), .WIDTH(1), .FLOPS(74)) u_probe_sum (.clk(clk), .enable(u_gate_sum.enable));
 bind loader enable_probe #(.NAME("loader totals"), .WIDTH(1), .FLOPS(41)) u_probe_totals (.clk(clk), .enable(u_gate_totals.enable));
-bind loader enable_probe #(.NAME("loader divider"), .WIDTH(1), .FLOPS(58)) u_probe_divider (.clk(clk), .enable(u_gate_divider.enable));
-bind loader enable_probe #(.NAME("loader stage_feature"), .WIDTH(1), .FLOPS(32)) u_probe_stage_feature (.clk(clk), .enable(u_gate_stage_feature.enable));
+bind loader enable_probe #(.NAME("loader divider"), .WIDTH(1), .FLOPS(60)) u_probe_divider (.clk(clk), .enable(u_gate_divider.enable));
 bind loader enable_probe #(.NAME("loader half_store"), .WIDTH(1), .FLOPS(188)) u_probe_half_store (.clk(clk), .enable(u_gate_half_store.enable));
 
 // Pruner
