@@ -38,6 +38,27 @@ report_worst_slack -max > $report
 report_worst_slack -min >> $report
 report_tns >> $report
 report_clock_latency >> $report
+
+# Write the mean clock arrival at the registers of each level, for the integration notes
+set handle [open $report a]
+foreach clock [get_object_name [all_clocks]] {
+    array set sum {top 0.0 core 0.0}
+    array set count {top 0 core 0}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival eq ""} { continue }
+        set level [expr {[string match u_core/* [get_full_name $pin]] ? "core" : "top"}]
+        set sum($level) [expr {$sum($level) + $arrival}]
+        incr count($level)
+    }
+    foreach level {top core} {
+        if {$count($level)} {
+            puts $handle [format "mean clock arrival %s %s %.3f ns over %d registers" $clock $level \
+                [expr {$sum($level) / $count($level)}] $count($level)]
+        }
+    }
+}
+close $handle
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded >> $report
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded >> $report
 report_worst_slack -max
