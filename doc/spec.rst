@@ -1031,3 +1031,6 @@ port or a register. It was lifted a third time, within release 1.3, for four
 repairs that failing testbench checks showed: the clearing of ``FLAGS`` against
 an event in the same cycle, the sequencer's reset step in test mode, the
 decision-loop assertion under back-pressure, and the throughput on dense text.
+It was lifted a fourth time, within release 1.3, for the loader's places,
+because a page of eight dense rows took more than 200 cycles a component in a
+failing testbench check (``page8``).
