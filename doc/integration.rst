@@ -177,19 +177,20 @@ The timing views carry the block's own clock insertion, so you balance the
 ``clk`` and ``axil_clk`` pins with the latencies below and add no ideal
 latency of your own. The core's registers lie at about the same mean latency as
 the top's, because the top's trees are delayed to the core's mean behind its
-clock pin. The table gives release 1.3's figures, from the final layouts of
-commit ``1d62451``: the top's from its final database timed with the
-extracted wires of each corner, the core's from the core's views
-(``cls_core_CORNER.latency``), to which the top adds 0.40, 0.26 and 0.17 ns up
-to ``u_core/clk``.
+clock pin. The table gives release 1.3's figures, from flat timing of the
+final layouts of commit ``4cd5709`` with the flow's extracted wires of each
+corner (``make flat-timing``, ``build/flat/func.CORNER.rpt``). The typical
+corner is not timed flat. The core's own views give 3.39 ns (slow), 2.19 ns
+(typical) and 1.51 ns (fast) from its ``clk`` pin
+(``cls_core_CORNER.latency``).
 
-=============================================== ============ ============ ============
-Mean clock latency from the pin to registers    slow         typ          fast
-=============================================== ============ ============ ============
-``clk``, registers of the top                   4.76 ns      2.95 ns      2.00 ns
-``axil_clk``, registers of the top              4.84 ns      2.99 ns      2.02 ns
-``cls_core`` registers behind ``u_core/clk``    4.24 ns      2.74 ns      1.89 ns
-=============================================== ============ ============ ============
+=============================================== ============ ============
+Mean clock latency from the pin to registers    slow         fast
+=============================================== ============ ============
+``clk``, the top's two reset flops              3.83 ns      1.62 ns
+``axil_clk``, the top's 147 registers           3.96 ns      1.68 ns
+``clk``, the core's 16,808 registers            3.71 ns      1.76 ns
+=============================================== ============ ============
 
 Ports
 -----
@@ -317,10 +318,10 @@ case, 184 on rows of 55 glyphs, 183 on a page of eight such rows), because the
 loader parks closed components in the feature SRAMs' spare words and so frees
 their slots for the next row (Specification, Loader and broadcast buffer and
 Throughput). The fourth, the decision unit's assertion
-under back-pressure, concerns simulation alone. The gated core's clock latency rose from release
-1.1's 2.13 ns to 4.24 ns at the slow corner, and the top's trees follow it
-(Clocks, table above): budget the ``clk`` and ``axil_clk`` pins with the new
-figures.
+under back-pressure, concerns simulation alone. At the slow corner the gated core's clock
+latency is 3.71 ns to its registers against release 1.1's 2.13 ns, and the
+top's trees follow it (Clocks, table above): budget the ``clk`` and
+``axil_clk`` pins with the new figures.
 The outline, pins, pin shapes, pin order, supply taps and the LEF abstract are
 release 1.2's: the floorplans place every pin as release 1.2's final DEF has
 it (``layout/LEVEL/release-1.2.def``, written from that DEF by

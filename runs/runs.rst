@@ -37,6 +37,7 @@ signoff-c8  1d62451   sign-off     +0.140    0.00       +0.124    0          -- 
 signoff-t6  1c15f22   sign-off     +0.682    0.00       +0.066    0          --      1,997      --             ``runs/signoff-c8.rst``
 signoff-c9  8ad8fc0   sign-off     +0.140    0.00       +0.124    0          0       --         --             ``runs/signoff-c9.rst``
 signoff-t7  08fadb1   sign-off     +0.682    0.00       +0.066    0          0       1,997      --             ``runs/signoff-c9.rst``
+route-6     4cd5709   final        +0.01     0.00       +0.14     0          0       150,580    71.8%          ``runs/route-6.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -85,7 +86,8 @@ layout before it. Row ``route-4`` is release 1.3's gated core, built anew, with 
 timing of its final layout (slow-corner setup, fast-corner hold, extracted,
 propagated clocks); its overflow and DRC are the router's counts after
 detailed routing, and utilization is at placement. Row ``route-5`` is the
-same for the layout of release 1.3's repaired RTL (``runs/route-5.rst``).
+same for the layout of release 1.3's repaired RTL (``runs/route-5.rst``). Row ``route-6`` is the
+same for the layout with the loader's places (``runs/route-6.rst``).
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make
 record``) and holds the recorded figures; release 1.1's were written by

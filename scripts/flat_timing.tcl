@@ -41,7 +41,8 @@ report_clock_latency >> $report
 
 # Write the mean clock arrival at the registers of each level, for the integration notes
 set handle [open $report a]
-foreach clock [get_object_name [all_clocks]] {
+foreach clock_object [all_clocks] {
+    set clock [get_name $clock_object]
     array set sum {top 0.0 core 0.0}
     array set count {top 0 core 0}
     foreach pin [all_registers -clock $clock -clock_pins] {
