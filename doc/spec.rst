@@ -541,9 +541,8 @@ have up to 8 components in slots, 14 in places and 2 in the halves, about 4,500
 cycles of work (24 x 187). The next row needs about 2,600 of them: about 14
 dense lines from its widest to its last at about 170 cycles each, then the
 closing walk, the loader's pass of about 35 cycles and 128 cycles of pruning
-before its first round. The lanes therefore no longer run dry at a change of
-row. Without the places they kept only about 11 components, and
-waited about 600 to 1,300 cycles at each change.
+before its first round. The lanes therefore do not run dry at a change of
+row.
 
 The table gives the cycles per component. Lanes alone is the cycle table's
 figure with each component's own busiest bank, from the reference model.
@@ -562,9 +561,8 @@ What is left above the lanes' figure is 316 to 367 cycles over a strip and
 about 190 at each of the page's seven changes of row. Parking costs the pruner
 26 cycles of the feature SRAMs for each parked component, and a feature write
 of a new symbol waits behind a park's bitmap writes, so a new symbol can stall
-the lanes for up to about 29 cycles instead of 17. The workload strip, whose
-pruner is often the slower side, takes 180 cycles a component against 178
-without the places. The figures assume no
+the lanes for up to about 29 cycles instead of 17. On the workload strip, whose
+pruner is often the slower side, the places cost about 2 cycles a component. The figures assume no
 new symbols on the measured page and the reset values of ``TOLERANCE`` and
 ``THRESHOLD``. A row wider than about 57 glyphs of this kind can hold more
 than 64 components in progress at one line, and its extra components are then
