@@ -38,6 +38,8 @@ signoff-t6  1c15f22   sign-off     +0.682    0.00       +0.066    0          -- 
 signoff-c9  8ad8fc0   sign-off     +0.140    0.00       +0.124    0          0       --         --             ``runs/signoff-c9.rst``
 signoff-t7  08fadb1   sign-off     +0.682    0.00       +0.066    0          0       1,997      --             ``runs/signoff-c9.rst``
 route-6     4cd5709   final        +0.01     0.00       +0.14     0          0       150,580    71.8%          ``runs/route-6.rst``
+signoff-c10 4cd5709   sign-off     +0.019    0.00       +0.135    0          0       150,580    --             ``runs/signoff-c10.rst``
+signoff-t8  6b14b99   sign-off     +0.226    0.00       +0.113    0          0       --         --             ``runs/signoff-c10.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
