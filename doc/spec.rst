@@ -420,10 +420,11 @@ bitmap. Place ``p`` holds the bitmap in words ``128 + 8p`` to ``128 + 8p + 7``,
 the even words in the first feature SRAM and the odd ones in the second, and the
 header and feature entry in word ``240 + p``. A place is read only after the
 loader has written it, so the unknown contents of these words after power-up
-never reach the logic. The places are read back in order: the header and feature entry go to the pruner, and once the pruner has
-taken them and a half is free, the bitmap goes into the half, two words a cycle.
-A parked component thus costs the pruner 26 cycles of the feature SRAMs (16
-bitmap writes of one word, the entry's write and read, and 8 bitmap reads).
+never reach the logic. The places are read back in order: the header and
+feature entry go to the pruner, and once the pruner has taken them and a half
+is free, the bitmap goes into the half, two words a cycle. A parked component
+thus costs the pruner 26 cycles of the feature SRAMs (16 bitmap writes of one
+word, the entry's write and read, and 8 bitmap reads).
 
 A held component keeps its slot until a half is free, as when no place is
 used. The loader reads the slot once for the features, hands them to the
@@ -562,11 +563,11 @@ about 190 at each of the page's seven changes of row. Parking costs the pruner
 26 cycles of the feature SRAMs for each parked component, and a feature write
 of a new symbol waits behind a park's bitmap writes, so a new symbol can stall
 the lanes for up to about 29 cycles instead of 17. On the workload strip, whose
-pruner is often the slower side, the places cost about 2 cycles a component. The figures assume no
-new symbols on the measured page and the reset values of ``TOLERANCE`` and
-``THRESHOLD``. A row wider than about 57 glyphs of this kind can hold more
-than 64 components in progress at one line, and its extra components are then
-sent as generic regions (see Capacity).
+pruner is often the slower side, the places cost about 2 cycles a component.
+The figures assume no new symbols on the measured page and the reset values of
+``TOLERANCE`` and ``THRESHOLD``. A row wider than about 57 glyphs of this kind
+can hold more than 64 components in progress at one line, and its extra
+components are then sent as generic regions (see Capacity).
 
 The register ``PERF_CYCLES`` holds the number of core clock cycles from the
 first lane start after the counters were cleared to the most recent decision.
@@ -813,7 +814,8 @@ Costs
 - Timing. A gate's enable must arrive before the gate's clock edge, about 1.1
   to 1.4 ns ahead of its flops' edge in the built tree, and the gate adds its
   delay to the branch that it drives, which the tree builder balances. Every
-  enable starts at a register or a state decode, one to four gate levels deep.
+  enable but the two of design review R45 starts at a register or a state
+  decode, one to four gate levels deep.
   The pruner's settings and ``valid`` gates, whose enables take the loader's
   claim, and the lanes' broadcast enable, which comes from the decision unit
   across the core, are the deepest.
