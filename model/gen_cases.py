@@ -40,6 +40,7 @@ class Case:
         self.warmup_beats = 0
         self.warmup_words = 0
         self.warmup_log = 0
+        self.warmup_registers = None
         self.busiest_word = False
 
     def feed(self, beats):
@@ -57,7 +58,12 @@ class Case:
         self.warmup_beats = len(self.beats)
         self.warmup_words = len(self.classifier.records)
         self.warmup_log = len(self.classifier.log)
+        self.warmup_registers = self.registers()
         self.classifier.clear_counters()
+
+    def registers(self):
+        c = self.classifier
+        return [c.width, c.height, c.tolerance, c.threshold]
 
     def write(self):
         c = self.classifier
@@ -70,6 +76,11 @@ class Case:
         # add the busiest bank's candidates summed over the measured part
         if self.busiest_word:
             setup.append(sum(entry["busiest"] for entry in c.log[self.warmup_log:]))
+
+        # add the warm-up's registers when the measured part changes them
+        if self.warmup_registers and self.warmup_registers != self.registers():
+            expect(self.busiest_word, "warm-up registers need the busiest-bank word ahead of them")
+            setup.extend(self.warmup_registers)
 
         folder = os.path.join(CASES, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -636,9 +647,9 @@ DENSE_ROW_LIMIT = 52
 DENSE_GAPS = (3, 5)
 
 
-def glyph_row(rng, image, bitmaps, bottom, gaps, limit):
-    """Place bitmaps left to right, bottoms on one line, gaps white columns apart, while they fit and up to limit."""
-    left = 2
+def glyph_row(rng, image, bitmaps, bottom, gaps, limit, left=2):
+    """Place bitmaps left to right from column left, bottoms on one line, gaps white columns apart, while they fit
+    and up to limit."""
     placed = 0
     for bitmap in bitmaps:
         h, w = bitmap.shape
@@ -744,6 +755,60 @@ def case_page8():
     return glyph_rows("page8", 5600, (3, 5), None, height=256)
 
 
+# rising8
+RISING_POOL = 900
+RISING_WARMUP_HEIGHT = 34
+RISING_HEIGHT = 256
+
+
+def rising_rows(name, seed):
+    """Warm-up of 512 characters with strokes rising from a bar, then a page of eight rows of them."""
+    rng = np.random.default_rng(seed)
+    case = Case(name, height=RISING_WARMUP_HEIGHT, threshold=model.pack_threshold(0, 0))
+    c = case.classifier
+    case.busiest_word = True
+    pool = [glyphs.make_rising_character(rng) for _ in range(RISING_POOL)]
+
+    # Warm-up: pages of one row, the pool in order. A zero threshold stores every character that is not an exact
+    # copy of a stored one, and each page stops at the count still missing, so the numbering never wraps.
+    index = 0
+    while c.new_symbols < model.SYMBOLS:
+        expect(index < RISING_POOL, "the pool ran out before the dictionary filled")
+        image = blank(c.height, c.width)
+        index += glyph_row(rng, image, pool[index:], c.height - 1, (2, 2), model.SYMBOLS - c.new_symbols, left=1)
+        case.page(image)
+    expect(c.full and c.next_symbol == 0, "the warm-up must fill the dictionary")
+    warmup = (c.pages, index, c.matches, c.generic_regions)
+    case.end_warmup()
+
+    # measured page at the reset thresholds
+    c.height = RISING_HEIGHT
+    c.threshold = model.RESET_THRESHOLD
+    gaps = (3, 5)
+    drawn = (32 * c.width - 4) // (10 + gaps[0]) + 1
+    image = blank(c.height, c.width)
+    counts = []
+    for bottom in range(25, c.height, 32):
+        bitmaps = [glyphs.add_dots(rng, pool[int(rng.integers(model.SYMBOLS))], int(rng.integers(0, 3)))
+                   for _ in range(drawn)]
+        counts.append(glyph_row(rng, image, bitmaps, bottom, gaps, None))
+    log = case.page(image)
+    expect(len(log) == sum(counts) and all(54 <= count <= 59 for count in counts), "rows of 54 to 59 characters")
+    classified = [entry for entry in log if entry["kind"] != model.KIND_GENERIC]
+    candidates = np.array([entry["candidates"] for entry in classified])
+    busiest = np.array([entry["busiest"] for entry in classified])
+    print(f"  warm-up: {warmup[0]} pages, {warmup[1]} characters, {warmup[2]} matches, {warmup[3]} generic")
+    print(f"  measured: rows of {', '.join(map(str, counts))}, {c.matches} matches, {c.refinements} refinements, "
+          f"{c.new_symbols} new, {c.generic_regions} generic, peak {c.peak_open} in progress")
+    print(f"  measured: mean candidates {candidates.mean():.1f}, busiest bank mean {busiest.mean():.2f}, "
+          f"estimated {(16 * busiest + 11).mean():.1f} cycles per component")
+    return case
+
+
+def case_rising8():
+    return rising_rows("rising8", 7)
+
+
 # stalls
 STALLS_TOLERANCE = model.pack_tolerance(1023, 63, 31)
 
@@ -836,7 +901,8 @@ def case_refinements():
 
 CASE_BUILDERS = [case_workload, case_strip, case_pages, case_capacity, case_rotation, case_bypass,
                  case_saturation, case_limits, case_screen, case_fill, case_dense, case_stalls,
-                 case_merges, case_refinements, case_rows56, case_rows48, case_page8]
+                 case_merges, case_refinements, case_rows56, case_rows48, case_page8,
+                 case_rising8]
 
 
 def main():

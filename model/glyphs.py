@@ -211,3 +211,41 @@ def add_dots(rng, bitmap, count):
         y, x = beside[index]
         dotted[y, x] = 1
     return dotted
+
+
+def rising_strokes(rng, width, height, pen):
+    """A bar across the full width and a stem down the full height, then straight strokes from drawn pixels."""
+    canvas = np.zeros((height, width), dtype=np.uint8)
+    bar = int(rng.integers(0, height - pen + 1))
+    stem = int(rng.integers(0, width - pen + 1))
+    draw_stroke(canvas, [(bar, 0), (bar, width - pen)], pen)
+    draw_stroke(canvas, [(0, stem), (height - pen, stem)], pen)
+
+    # A stroke that goes up from the bar makes a part that joins the rest only on the bar's line.
+    for _ in range(int(rng.integers(1, (width + height) // 4 + 1))):
+        starts = np.argwhere(canvas[:height - pen + 1, :width - pen + 1] == 1)
+        y, x = starts[int(rng.integers(len(starts)))]
+        dy, dx = NEIGHBOURS[int(rng.integers(len(NEIGHBOURS)))]
+        steps = int(rng.integers(2, max(width, height) + 1)) - 1
+
+        # stop at the edge of the box
+        if dy:
+            steps = min(steps, (height - pen - y) if dy > 0 else y)
+        if dx:
+            steps = min(steps, (width - pen - x) if dx > 0 else x)
+        draw_stroke(canvas, [(int(y), int(x)), (int(y + dy * steps), int(x + dx * steps))], pen)
+    return canvas
+
+
+def make_rising_character(rng, runs=(20, 30)):
+    """One 8-connected character of crossing strokes in a box of 10 to 18 x 13 to 21 pixels, 2-pixel pen one in five."""
+    while True:
+        width = int(rng.integers(10, 19))
+        height = int(rng.integers(13, 22))
+        pen = 2 if rng.random() < 0.2 else 1
+
+        # retry the strokes at this size, so that the sizes stay evenly spread
+        for _ in range(50):
+            canvas = rising_strokes(rng, width, height, pen)
+            if runs[0] <= count_runs(canvas) <= runs[1] and count_components(canvas) == 1:
+                return canvas

@@ -194,10 +194,13 @@ def test_cases():
         beats = read_hex(os.path.join(folder, name, "raster.hex"))
         words = read_hex(os.path.join(folder, name, "records.hex"))
         classifier = model.Classifier()
-        classifier.width, classifier.height, classifier.tolerance, classifier.threshold = setup[:4]
+
+        # words 18 to 21 hold the warm-up's registers when the measured part changes them
+        classifier.width, classifier.height, classifier.tolerance, classifier.threshold = setup[18:22] or setup[:4]
         decoded = [(beat & 0xFFFFFFFF, beat >> 32 & 1, beat >> 33 & 1) for beat in beats]
         classifier.raster(decoded[:setup[14]])
         check(f"{name} warm-up words", len(classifier.records) == setup[15])
+        classifier.width, classifier.height, classifier.tolerance, classifier.threshold = setup[:4]
         classifier.clear_counters()
         classifier.raster(decoded[setup[14]:])
         replayed = [(kind << 65) | (last << 64) | word for kind, last, word in classifier.records]

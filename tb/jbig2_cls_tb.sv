@@ -201,7 +201,7 @@ module jbig2_cls_tb;
   // Case files
   string case_dir = "tests/cases";
   string case_name = "";
-  logic [31:0] setup_words [0:17];
+  logic [31:0] setup_words [0:21];
   logic [33:0] raster [0:MAX_BEATS-1];
   logic [66:0] records [0:MAX_WORDS-1];
 
@@ -214,6 +214,10 @@ module jbig2_cls_tb;
 
   function automatic int record_length(input logic [1:0] kind);
     return (kind == 2'd1 || kind == 2'd2) ? 17 : 1;
+  endfunction
+
+  function automatic bit warmup_registers();
+    return setup_words[18] !== 32'hDEAD_BEEF;
   endfunction
 
   task automatic clear_arrays();
@@ -229,7 +233,7 @@ module jbig2_cls_tb;
 
     path = {case_dir, "/", name};
     case_name = name;
-    for (int i = 0; i <= 17; i++) setup_words[i] = 32'hDEAD_BEEF;
+    for (int i = 0; i <= 21; i++) setup_words[i] = 32'hDEAD_BEEF;
     clear_arrays();
     $readmemh({path, "/setup.hex"}, setup_words);
     $readmemh({path, "/raster.hex"}, raster);
@@ -248,6 +252,14 @@ module jbig2_cls_tb;
       fail($sformatf("case %s: sizes out of range", name));
     if (warm_beats > case_beats || warm_words > case_words)
       fail($sformatf("case %s: warm-up larger than the case", name));
+
+    // Words 18 to 21 hold the warm-up's WIDTH, HEIGHT, TOLERANCE and THRESHOLD when the measured part changes them
+    for (int i = 19; i <= 21; i++)
+      if ((setup_words[i] === 32'hDEAD_BEEF) != (setup_words[18] === 32'hDEAD_BEEF) || $isunknown(setup_words[i]))
+        fail($sformatf("case %s: warm-up registers incomplete", name));
+    if (warmup_registers() && warm_beats == 0)
+      fail($sformatf("case %s: warm-up registers without a warm-up", name));
+
     if (raster[case_beats - 1] === BEAT_EMPTY || raster[case_beats] !== BEAT_EMPTY)
       fail($sformatf("case %s: raster.hex does not hold %0d beats", name, case_beats));
     if (records[case_words - 1] === WORD_EMPTY || records[case_words] !== WORD_EMPTY)
@@ -1034,14 +1046,14 @@ module jbig2_cls_tb;
   endtask
 
   // Case runs
-  task automatic configure_case();
-    set_size(int'(setup_words[0]), int'(setup_words[1]));
-    axil_write(REG_TOLERANCE, setup_words[2]);
-    axil_write(REG_THRESHOLD, setup_words[3]);
-    read_expect(REG_WIDTH, setup_words[0], "WIDTH");
-    read_expect(REG_HEIGHT, setup_words[1], "HEIGHT");
-    read_expect(REG_TOLERANCE, setup_words[2], "TOLERANCE");
-    read_expect(REG_THRESHOLD, setup_words[3], "THRESHOLD");
+  task automatic configure_case(input int first = 0);
+    set_size(int'(setup_words[first]), int'(setup_words[first + 1]));
+    axil_write(REG_TOLERANCE, setup_words[first + 2]);
+    axil_write(REG_THRESHOLD, setup_words[first + 3]);
+    read_expect(REG_WIDTH, setup_words[first], "WIDTH");
+    read_expect(REG_HEIGHT, setup_words[first + 1], "HEIGHT");
+    read_expect(REG_TOLERANCE, setup_words[first + 2], "TOLERANCE");
+    read_expect(REG_THRESHOLD, setup_words[first + 3], "THRESHOLD");
   endtask
 
   task automatic check_counters();
@@ -1080,7 +1092,7 @@ module jbig2_cls_tb;
   task automatic run_loaded_case(input bit check = 1'b1);
     longint unsigned clear_cycle;
     int middle;
-    configure_case();
+    configure_case(warmup_registers() ? 18 : 0);
     expect_records(case_words);
     beats_accepted = 0;
     if (warm_beats > 0) begin
@@ -1088,6 +1100,12 @@ module jbig2_cls_tb;
       drive_beats(0, warm_beats);
       wait_words(warm_words);
       wait_idle();
+    end
+
+    // registers of the measured part
+    if (warmup_registers()) begin
+      note($sformatf("%s: registers of the measured part", case_name));
+      configure_case();
     end
     axil_write(REG_CONTROL, 32'h3);
     clear_cycle = clk_count;
@@ -1361,6 +1379,12 @@ module jbig2_cls_tb;
     core_reset();
     wait_core_ready();
     glyph_rows("rows48");
+
+    // Page of eight rows whose glyphs have strokes rising from a bar, after a warm-up at THRESHOLD 0
+    note("rising8, eight rows");
+    core_reset();
+    wait_core_ready();
+    glyph_rows("rising8");
   endtask
 
 
