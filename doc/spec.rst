@@ -133,20 +133,26 @@ Capacity
 
 From the memories, the densest raster that is classified in full has lines of
 up to 4,096 pixels and 512 runs, at most 64 components in progress at once that
-fit 32 x 32, and at most 256 labels in use. A 1,024-pixel line of CJK text
-holds about 62 components in progress, which is within the 64 slots. A
-component that starts while all 64 slots are held by open components is sent
-as a generic region. While a closed
+fit 32 x 32, and at most 256 labels in use. A component that starts while all
+64 slots are held by open components is sent as a generic region. A 1,024-pixel
+line of CJK text whose strokes hang from a stem or from a bar across it holds
+about one component in progress for each glyph, up to about 62, which is
+within the 64 slots. Many CJK glyphs have upper strokes that rise from a bar
+and join the rest only on the bar's line, so each of them holds several parts
+in progress at its upper lines. On pages of rows of 54 to 59 such glyphs, the
+widest line holds 73 to 83 components in progress, and each row sends 0 to 16
+of its glyphs as generic regions, a row of 56 glyphs 4 to 13, 8 on average
+(the 16 pages of ``rising8``'s builder, seeds 1 to 16). While a closed
 component holds a slot and none is free, the labeler holds ``s_axis_tready``
 low instead of spilling, because closed components free their slots without
 more input. The same holds while the component queue is full. The records
 therefore depend on the raster alone, never on the pacing of either stream.
 
 A row of dense text closes about 56 components after one line, more than the
-16 entries of the component queue and the loader's 14 places, so the closing
-walk waits for the loader. This costs no throughput, because the lanes have the
-components of the queue, the places and the halves to work on meanwhile (see
-Throughput).
+16 entries of the component queue and the 18 to 25 glyphs that the
+loader's park ring holds, so the closing walk waits for the loader. This costs
+no throughput, because the lanes have the components of the queue, the ring
+and the halves to work on meanwhile (see Throughput).
 
 Slot scheme
 ~~~~~~~~~~~
@@ -202,7 +208,7 @@ bit for each symbol is kept in flip-flops and cleared by the core reset.
 New symbols take the numbers 0, 1, 2 and so on, so consecutive new symbols go to
 banks round-robin. After symbol 511 the numbering wraps, and each new symbol
 replaces the oldest one (the same number). The feature entries use words 0 to
-127 of the feature SRAMs, and the loader's parked components words 128 to 253.
+127 of the feature SRAMs, and the loader's park ring words 128 to 255.
 
 Classification
 --------------
@@ -326,7 +332,7 @@ Unit       Job                                                          Memories
 ========== ============================================================ ==================================
 labeler    runs, 8-connectivity, labels, boxes, slot writes, closing,   line runs 2 x 512x32, label table
            reads each closed symbol out of its slot, normalised         256x64, component slots 2 x 512x64
-loader     parks components, fills the broadcast buffer, computes       words 128 to 253 of the feature
+loader     parks components, fills the broadcast buffer, computes       words 128 to 255 of the feature
            the feature entry                                            table
 pruner     screens the 512 feature entries, four a cycle                feature table 2 x 256x64
 lanes      ``NUM_LANES`` lanes compare, two rows a cycle, and the       dictionary 16 x 512x64
@@ -410,33 +416,43 @@ stays at the head of the queue until its component is parked, a held symbol
 has been filled into a half and its slot cleared, or a held generic region has
 entered the stage. ``COMPONENTS`` counts a component as its header leaves.
 
+Parked components are kept in the park ring, words 128 to 255 of the feature
+SRAMs, in queue order. A component of height ``h`` takes ``1 + ceil(h / 4)``
+consecutive ring words: the first holds its header and feature entry across
+both SRAMs, and each further word holds four rows of the normalised bitmap, the
+even bitmap word in the first feature SRAM and the odd one in the second. A
+generic region takes the first word alone. The ring wraps from word 255 to word
+128, and a component is parked only when all of its words are free. A glyph of
+13 to 21 lines takes 5 to 7 words, so the ring holds 18 to 25 of them, and 14
+components of 29 lines or more.
+
 A parked component leaves its slot at once. The loader reads the slot, one word
 a cycle through the slot port, rotates the words into the normalised bitmap and
-writes them into one of 14 places in the spare words of the feature SRAMs. In
+writes the words that hold rows of the box into the ring, one word a cycle. In
 the same pass it counts the black pixels and their column and row sums and
 divides for ``CX`` and ``CY`` (six quotient bits each). It then clears the slot
-with 16 writes, frees it, and writes the header and the feature entry beside the
-bitmap. Place ``p`` holds the bitmap in words ``128 + 8p`` to ``128 + 8p + 7``,
-the even words in the first feature SRAM and the odd ones in the second, and the
-header and feature entry in word ``240 + p``. A place is read only after the
-loader has written it, so the unknown contents of these words after power-up
-never reach the logic. The places are read back in order: the header and
-feature entry go to the pruner, and once the pruner has taken them and a half
-is free, the bitmap goes into the half, two words a cycle. A parked component
-thus costs the pruner 26 cycles of the feature SRAMs (16 bitmap writes of one
-word, the entry's write and read, and 8 bitmap reads).
+with 16 writes, frees it, and writes the header and the feature entry into the
+component's first ring word. A ring word is read only after the loader has
+written it, so the unknown contents of these words after power-up never reach
+the logic. The ring is read back in order: the header and feature entry go to
+the pruner, and once the pruner has taken them and a half is free, the bitmap
+goes into the half, two words a cycle, and the words below the box are written
+into the half as zeros without a read. A parked component thus costs the pruner
+``3 ceil(h / 4) + 2`` cycles of the feature SRAMs (the bitmap writes, the
+entry's write and read, and the bitmap reads), 17 for a glyph of 17 lines and
+at most 26.
 
-A held component keeps its slot until a half is free, as when no place is
-used. The loader reads the slot once for the features, hands them to the
+A held component keeps its slot until a half is free, as when the ring is
+empty. The loader reads the slot once for the features, hands them to the
 pruner, and after the pruner has taken them and a half is free, reads the slot
 again into the half and then clears and frees it.
 
 The loader parks a component only while the pruner is ahead, that is, while
-the next mask has waited at least 16 cycles for the lanes and a place is free.
-While the lanes wait for the pruner it holds the next component, once every
-place ahead of it is empty, so that the feature SRAMs stay with the pruner. A
-dense row therefore leaves its slots for the places while the lanes work on the
-row before, and the next row can open its components (see Throughput).
+the next mask has waited at least 16 cycles for the lanes and the ring has
+room for it. While the lanes wait for the pruner it holds the next component,
+once the ring is empty, so that the feature SRAMs stay with the pruner. A dense
+row therefore leaves its slots for the ring while the lanes work on the row
+before, and the next row can open its components (see Throughput).
 
 The loader's slot reads take priority over the labeler. A clear write waits in
 every cycle in which the labeler has a pixel write or a copy word for the same
@@ -444,8 +460,8 @@ slot SRAM, so a clear can take more than 16 cycles. The loader's feature SRAM
 accesses are claimed a cycle ahead, and the pruner's reads and its feature
 writes give way to them. Bitmap writes follow the slot reads at a fixed distance
 and never wait. The loader's other accesses wait while the pruner writes a
-feature entry. A generic region takes a place or is held in the same way, takes
-a half as well, needs no pruning and no rounds, and is passed to the packer in
+feature entry. A generic region is parked or held in the same way, takes a
+half as well, needs no pruning and no rounds, and is passed to the packer in
 its turn.
 
 Pruner
@@ -533,17 +549,20 @@ budget per component on the dense page                        200
 ============================================================= ===============
 
 Within a row of dense text the lanes do not wait for the loader. At a change
-of row, the 64 slots must hold the open components of the next row (up to about
-56 at its widest line, where some glyphs' strokes have not yet merged) beside
-the closed components of the row before that the lanes have not yet reached.
-The loader parks the closed components while the lanes work on them (see Loader
-and broadcast buffer), so that at the next row's widest line the lanes still
-have up to 8 components in slots, 14 in places and 2 in the halves, about 4,500
-cycles of work (24 x 187). The next row needs about 2,600 of them: about 14
-dense lines from its widest to its last at about 170 cycles each, then the
-closing walk, the loader's pass of about 35 cycles and 128 cycles of pruning
-before its first round. The lanes therefore do not run dry at a change of
-row.
+of row, the 64 slots must hold the open components of the next row beside the
+closed components of the row before that the lanes have not yet reached. A row
+of glyphs whose strokes rise from a bar holds all 64 slots at its widest lines,
+so the row before must by then have left every slot. The loader parks the
+closed components while the lanes work on them (see Loader and broadcast
+buffer), so that at the next row's widest line the lanes still have the
+components in the park ring, 18 to 25 glyphs of 13 to 21 lines, and 2 in the
+halves, about 3,600 to 4,900 cycles of work at 180 a component. The next row
+needs about 3,000 to 3,500 of them: about 13 dense lines from its widest to its
+last, with the merges of its widest lines, then the closing walk, the loader's
+pass of about 35 cycles and 128 cycles of pruning before its first round. The
+lanes therefore do not run dry at a change of row. Over the 16 pages of
+``rising8``'s builder, the gap between two records at one of the seven changes
+of row is 1 to 806 cycles, 193 on average, against 153 within a row.
 
 The table gives the cycles per component. Lanes alone is the cycle table's
 figure with each component's own busiest bank, from the reference model.
@@ -553,19 +572,31 @@ Raster (case in ``tests/cases``)               Lanes alone Measured
 ============================================== =========== ========
 strip, two rows of 52 (``dense``)              186.8       190
 strip, two rows of 55 (``rows56``)             180.6       184
-strip, two rows of 48 (``rows48``)             170.2       174
+strip, two rows of 48 (``rows48``)             170.2       173
 page, eight rows of 54 to 58 (``page8``)       180.3       183
-workload strip (``workload``)                              180
+page, eight rows of 55 to 57 glyphs whose      171.9       187
+strokes rise from a bar (``rising8``)
+workload strip (``workload``)                              178
 ============================================== =========== ========
 
-What is left above the lanes' figure is 316 to 367 cycles over a strip and
-about 190 at each of the page's seven changes of row. Parking costs the pruner
-26 cycles of the feature SRAMs for each parked component, and a feature write
-of a new symbol waits behind a park's bitmap writes, so a new symbol can stall
-the lanes for up to about 29 cycles instead of 17. On the workload strip, whose
-pruner is often the slower side, the places cost about 2 cycles a component.
-The figures assume no new symbols on the measured page and the reset values of
-``TOLERANCE`` and ``THRESHOLD``. A row wider than about 57 glyphs of this kind
+What is left above the lanes' figure is 288 to 330 cycles over a strip and
+about 150 at each of ``page8``'s seven changes of row. On ``rising8`` it is
+about 15 cycles a component, for two reasons that the lanes' figure leaves out.
+126 of its 378 components have a busiest bank of 8 or fewer, and their pruning
+(128 cycles and the parks beside it) outlasts their rounds, and its 43 new
+symbols stall the lanes for 17 cycles each. With a floor of 145 cycles a
+component (128 of pruning and 17 of a park) and the new symbols' writes, the
+cycle table gives 185.3. Over the 16 pages of its builder the figure is 173.1
+to 189.8.
+
+Parking costs the pruner ``3 ceil(h / 4) + 2`` cycles of the feature SRAMs for
+each parked component, and a feature write of a new symbol waits behind a
+park's bitmap writes, so a new symbol can stall the lanes for up to about 29
+cycles instead of 17. On the workload strip, whose pruner is often the slower
+side, the park ring costs nothing that the figure shows (178, as before the
+loader parked). The strips and ``page8`` have no new symbols on the measured page,
+and every case of the table runs at the reset values of ``TOLERANCE`` and
+``THRESHOLD``. A row wider than about 57 glyphs whose strokes hang from a stem
 can hold more than 64 components in progress at one line, and its extra
 components are then sent as generic regions (see Capacity).
 
@@ -1033,4 +1064,7 @@ an event in the same cycle, the sequencer's reset step in test mode, the
 decision-loop assertion under back-pressure, and the throughput on dense text.
 It was lifted a fourth time, within release 1.3, for the loader's places,
 because a page of eight dense rows took more than 200 cycles a component in a
-failing testbench check (``page8``).
+failing testbench check (``page8``). It was lifted a fifth time, within
+release 1.3, for the loader's park ring, because a page of eight rows of glyphs
+whose strokes rise from a bar took more than 200 cycles a component in a
+failing testbench check (``rising8``).

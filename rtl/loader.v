@@ -52,7 +52,7 @@ module loader (
     output wire        idle
 );
 
-    localparam [3:0] PLACES = 4'd14;
+    localparam [7:0] RING_WORDS = 8'd128;
 
     localparam F_IDLE  = 3'd0;
     localparam F_SCAN  = 3'd1;
@@ -70,11 +70,11 @@ module loader (
     reg [1:0]  back;
     reg [3:0]  step;
     reg [3:0]  move_step;
-    reg [3:0]  used;
-    reg [3:0]  ready;
-    reg [3:0]  write_place;
-    reg [3:0]  read_place;
-    reg [3:0]  front_place;
+    reg [7:0]  used;
+    reg [7:0]  ready;
+    reg [6:0]  write_word;
+    reg [6:0]  read_word;
+    reg [6:0]  front_word;
     reg        front_park;
     reg        front_generic;
     reg        front_scanned;
@@ -123,6 +123,9 @@ module loader (
     wire       held_pair;
     wire       info_back;
     wire       pair_back;
+    wire       move_read;
+    wire       move_zero;
+    wire       back_step;
     wire       head_generic;
     wire [5:0] head_slot;
     wire [4:0] head_left;
@@ -138,12 +141,12 @@ module loader (
     assign head_left = cq_header[4:0];
 
     // Park or hold each component from the queue
-    // A parked component leaves its slot for a place in the spare words of the feature table, so that a dense row
-    // frees its slots long before the lanes reach it. Place p holds the bitmap at words 128 + 8p to 128 + 8p + 7
-    // (even rows in table 0, odd rows in table 1) and the header and feature entry at word 240 + p. Parking takes
-    // table cycles from the pruner, so it is used only while the next mask has waited 16 cycles for the lanes, which
-    // never happens while the lanes wait for the pruner. Otherwise a component is held in its slot and filled into a
-    // half from there, once the places ahead of it are empty.
+    // A parked component leaves its slot for the ring of spare words 128 to 255 of the feature table, so that a
+    // dense row frees its slots long before the lanes reach it. It takes the header and feature entry in its first
+    // word and then one word for each four rows of its height (even bitmap words in table 0, odd ones in table 1),
+    // a generic region the first word alone. Parking takes table cycles from the pruner, so it is used only while
+    // the next mask has waited 16 cycles for the lanes, which never happens while the lanes wait for the pruner.
+    // Otherwise a component is held in its slot and filled into a half from there, once the ring is empty.
     reg [4:0] mask_wait;
 
     always @(posedge clk or negedge rst_n) begin
@@ -156,8 +159,19 @@ module loader (
         end
     end
 
-    assign park = mask_wait[4] && (used != PLACES);
-    assign accept = (front == F_IDLE) && cq_valid && (park || (used == 4'd0));
+    // Count the ring words of the head of the queue and of the stage, which wrap from 255 to 128
+    wire [4:0] head_hlast;
+    wire [3:0] head_words;
+    wire [3:0] stage_words;
+    wire [2:0] stage_last_pair;
+
+    assign head_hlast = head_bottom - head_top;
+    assign head_words = head_generic ? 4'd1 : {1'b0, head_hlast[4:2]} + 4'd2;
+    assign stage_last_pair = stage_feature[9:7];
+    assign stage_words = stage_generic ? 4'd1 : {1'b0, stage_last_pair} + 4'd2;
+
+    assign park = mask_wait[4] && ({1'b0, used} + {5'd0, head_words} <= {1'b0, RING_WORDS});
+    assign accept = (front == F_IDLE) && cq_valid && (park || (used == 8'd0));
 
     // Leave the header at the head of the queue until the component is parked or in a half
     assign pop = ((front == F_HOLD) && front_generic && info_written)
@@ -167,11 +181,14 @@ module loader (
 
     // Claim the table for the next cycle, bitmap writes first
     // The bitmap writes follow the slot reads at a fixed distance, so they never wait, and they alone may claim
-    // while the pruner writes a feature entry. Each word goes to one table, even words to the first.
-    assign pair_claim = emit && !emit_fill && front_park;
+    // while the pruner writes a feature entry. Each word goes to one table, even words to the first, and only the
+    // pairs of words that hold rows of the box are written.
+    assign pair_claim = emit && !emit_fill && front_park && (emit_index[3:1] <= cur_hlast[4:2]);
     assign info_claim = front_park && (front != F_IDLE) && front_scanned && !info_written && table_free && !pair_claim;
-    assign back_claim = table_free && !pair_claim && !info_claim
-                     && (((back == B_IDLE) && (ready != 4'd0)) || ((back == B_MOVE) && !move_step[3]));
+    assign move_read = (back == B_MOVE) && !move_step[3] && (move_step[2:0] <= stage_last_pair);
+    assign move_zero = (back == B_MOVE) && !move_step[3] && (move_step[2:0] > stage_last_pair);
+    assign back_claim = table_free && !pair_claim && !info_claim && (((back == B_IDLE) && (ready != 8'd0)) || move_read);
+    assign back_step = back_claim || move_zero;
     assign park_claim = pair_claim || info_claim || back_claim;
     assign park_data = park_info ? {32'd0, front_feature, 1'b0, front_generic, cq_header[61:0]} : {pair_low, pair_low};
 
@@ -193,8 +210,8 @@ module loader (
             slot_addr <= 10'd0;
             slot_release <= 1'b0;
             slot_release_id <= 6'd0;
-            write_place <= 4'd0;
-            front_place <= 4'd0;
+            write_word <= 7'd0;
+            front_word <= 7'd0;
             front_park <= 1'b0;
             front_generic <= 1'b0;
             front_scanned <= 1'b0;
@@ -210,9 +227,9 @@ module loader (
             case (front)
                 F_IDLE: begin
                     if (accept) begin
-                        front_place <= write_place;
+                        front_word <= write_word;
                         if (park) begin
-                            write_place <= (write_place == PLACES - 4'd1) ? 4'd0 : write_place + 4'd1;
+                            write_word <= write_word + {3'd0, head_words};
                         end
                         front_park <= park;
                         front_generic <= head_generic;
@@ -287,12 +304,12 @@ module loader (
         end
     end
 
-    // Take the head place, or the held component, into the stage and move it into a half
+    // Take the head of the ring, or the held component, into the stage and move it into a half
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             back <= B_IDLE;
             move_step <= 4'd0;
-            read_place <= 4'd0;
+            read_word <= 7'd0;
             load_ptr <= 1'b0;
             cur_half <= 1'b0;
             stage_generic <= 1'b0;
@@ -330,7 +347,7 @@ module loader (
                     end
                 end
                 default: begin
-                    if (back_claim) begin
+                    if (back_step) begin
                         move_step <= move_step + 4'd1;
                     end
                     if (moved) begin
@@ -339,19 +356,19 @@ module loader (
                 end
             endcase
             if (moved) begin
-                read_place <= (read_place == PLACES - 4'd1) ? 4'd0 : read_place + 4'd1;
+                read_word <= read_word + {3'd0, stage_words};
             end
         end
     end
 
-    // Count the places
+    // Count the ring words in use and the parked components with their first word written
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            used <= 4'd0;
-            ready <= 4'd0;
+            used <= 8'd0;
+            ready <= 8'd0;
         end else begin
-            used <= used + {3'd0, accept && park} - {3'd0, moved};
-            ready <= ready + {3'd0, info_claim} - {3'd0, back_claim && (back == B_IDLE)};
+            used <= used + ((accept && park) ? {4'd0, head_words} : 8'd0) - (moved ? {4'd0, stage_words} : 8'd0);
+            ready <= ready + {7'd0, info_claim} - {7'd0, back_claim && (back == B_IDLE)};
         end
     end
 
@@ -369,13 +386,13 @@ module loader (
             park_select <= pair_claim ? {emit_index[0], !emit_index[0]} : 2'b11;
             park_info <= info_claim;
             if (pair_claim) begin
-                park_address <= {1'b1, front_place, emit_index[3:1]};
+                park_address <= {1'b1, front_word + {4'd0, emit_index[3:1]} + 7'd1};
             end else if (info_claim) begin
-                park_address <= {4'hF, front_place};
+                park_address <= {1'b1, front_word};
             end else if (back == B_IDLE) begin
-                park_address <= {4'hF, read_place};
+                park_address <= {1'b1, read_word};
             end else begin
-                park_address <= {1'b1, read_place, move_step[2:0]};
+                park_address <= {1'b1, read_word + {4'd0, move_step[2:0]} + 7'd1};
             end
         end
     end
@@ -387,6 +404,9 @@ module loader (
     reg        info_tag1;
     reg        info_tag2;
     reg        info_tag3;
+    reg        zero_tag1;
+    reg        zero_tag2;
+    reg        zero_tag3;
     reg [2:0]  back_index1;
     reg [2:0]  back_index2;
 
@@ -398,13 +418,19 @@ module loader (
             info_tag1 <= 1'b0;
             info_tag2 <= 1'b0;
             info_tag3 <= 1'b0;
+            zero_tag1 <= 1'b0;
+            zero_tag2 <= 1'b0;
+            zero_tag3 <= 1'b0;
         end else begin
-            back_tag1 <= back_claim;
+            back_tag1 <= back_step;
             back_tag2 <= back_tag1;
             back_tag3 <= back_tag2;
             info_tag1 <= back_claim && (back == B_IDLE);
             info_tag2 <= info_tag1;
             info_tag3 <= info_tag2;
+            zero_tag1 <= move_zero;
+            zero_tag2 <= zero_tag1;
+            zero_tag3 <= zero_tag2;
         end
     end
 
@@ -445,7 +471,7 @@ module loader (
         end
     end
 
-    // Take the header and feature entry of the head place
+    // Take the header and feature entry of the head of the ring
     wire stage_clk;
 
     clock_gate u_gate_stage (
@@ -567,10 +593,11 @@ module loader (
     end
 
     // Write the halves two entries at a time, from the table or straight from the slot
+    // Pairs below the height are not in the ring, so they are written as zeros without a table read.
     wire [127:0] fill_data;
     wire [3:0]   fill_pair;
 
-    assign fill_data = emit_fill ? {normalised, pair_low} : table_data;
+    assign fill_data = emit_fill ? {normalised, pair_low} : (zero_tag3 ? 128'd0 : table_data);
     assign fill_pair = {cur_half, emit_fill ? emit_index[3:1] : back_index};
 
     genvar k;
@@ -892,6 +919,6 @@ module loader (
     assign half0_feature = feature_store[0];
     assign half1_feature = feature_store[1];
 
-    assign idle = (front == F_IDLE) && (back == B_IDLE) && (used == 4'd0) && (half_used == 2'b00);
+    assign idle = (front == F_IDLE) && (back == B_IDLE) && (used == 8'd0) && (half_used == 2'b00);
 
 endmodule
