@@ -254,7 +254,7 @@ module pruner (
     end
 
     // Read entries 4a to 4a + 3 at word a
-    // The loader's parked components take words 128 to 253 in the cycles that it claims a cycle ahead. Its bitmap
+    // The loader's park ring takes words 128 to 255 in the cycles that it claims a cycle ahead. Its bitmap
     // writes follow its slot reads at a fixed distance, so every access of the pruner, feature writes included, gives
     // way to a claim.
     wire [127:0] read_data;
