@@ -996,8 +996,12 @@ proc route_level {} {
     # Stop at an overflow that detailed routing is unlikely to clear
     # On cls_core it cleared 613 overflowing gcell edges in under a minute. The clock gates of release
     # 1.3 give the core's tree about twice the wire, and its routing stage starts at about 1,150 edges,
-    # most of them on TopMetal1 across the feature memories.
-    set route_overflow_limit 1500
+    # most of them on TopMetal1 across the feature memories. With the loader's park ring the stage
+    # started at 1,786 edges, 1,227 of them on TopMetal1 and 443 on Metal2, spread over the memory
+    # columns, and detailed routing cleared them in 189 s with no violation. The 30 shorts seen at
+    # 1,542 edges came from a placement at density 0.80 that crowded Metal2 and Metal3 around the
+    # labeler; the core is now placed at 0.70.
+    set route_overflow_limit 2000
     foreach {layer adjustment} $route_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
