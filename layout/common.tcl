@@ -654,6 +654,108 @@ proc advance_memory_clocks {patterns} {
     }
 }
 
+# Constant value of a net that a tie cell drives through buffers and inverters, or "" if none
+# Timing-driven placement buffers the synthesized tie nets across the core, in chains of over 30
+# buffers and inverters.
+proc tie_value {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 128} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {$master eq "sg13g2_tielo"} { return $inverted }
+        if {$master eq "sg13g2_tiehi"} { return [expr {1 - $inverted}] }
+        if {[string match sg13g2_inv_* $master]} {
+            set inverted [expr {1 - $inverted}]
+        } elseif {![string match sg13g2_buf_* $master]} {
+            return ""
+        }
+        set net [[$driver findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    return ""
+}
+
+# Tie the memories' constant pins in groups of eight neighbours
+# Repair gives each load of a tie net a tie cell of its own, which made 4,319 tie cells for the
+# BIST and delay pins of the 23 memories, 1.5% of the core's cell area. One tie cell beside each
+# group of eight neighbouring pins of one value serves them, as the spares' ties do. The new ties
+# and their nets are dont_touch, so that repair leaves them whole.
+proc tie_memory_pins {} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set gap [expr {int(12.0 * [$block getDbUnitsPerMicron])}]
+    set ties 0
+    set pins 0
+    set tie_cells {}
+    set tie_nets {}
+    set old_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} { continue }
+        set box [$inst getBBox]
+        set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+
+        # Sort the constant pins by value and position along the pin edge
+        set groups [dict create]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} { continue }
+            set value [tie_value [$iterm getNet]]
+            if {$value eq ""} { continue }
+            set pin [$iterm getBBox]
+            dict lappend groups $value [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin] $iterm]
+        }
+
+        # One tie cell for every eight pins, outside the pin edge's keep-out
+        dict for {value entries} $groups {
+            set master [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+            set output [expr {$value ? "L_HI" : "L_LO"}]
+            set entries [lsort -integer -index 0 $entries]
+            for {set first 0} {$first < [llength $entries]} {incr first 8} {
+                set group [lrange $entries $first [expr {$first + 7}]]
+                set x [lindex $group [expr {[llength $group] / 2}] 0]
+                set y [lindex $group 0 1]
+                set y [expr {$y < $middle ? [$box yMin] - $gap : [$box yMax] + $gap}]
+                set name memory_tie_$ties
+                set tie [odb::dbInst_create $block $master $name]
+                $tie setLocation $x $y
+                $tie setPlacementStatus PLACED
+                set net [odb::dbNet_create $block ${name}_net]
+                [$tie findITerm $output] connect $net
+                foreach entry $group {
+                    set iterm [lindex $entry 2]
+                    lappend old_nets [[$iterm getNet] getName]
+                    $iterm disconnect
+                    $iterm connect $net
+                    incr pins
+                }
+                lappend tie_cells $name
+                lappend tie_nets ${name}_net
+                incr ties
+            }
+        }
+    }
+
+    # Remove the ties and buffers that now drive nothing
+    foreach name [lsort -unique $old_nets] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { continue }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+        if {$loads == 0} { remove_dangling $net }
+    }
+    if {$ties > 0} {
+        set_dont_touch [get_cells $tie_cells]
+        set_dont_touch [get_nets $tie_nets]
+    }
+    global_connect
+    puts "Tied $pins memory pins with $ties tie cells"
+}
+
 # Put each memory output register beside the pin that it samples
 # The 512x64 memory's clock-to-output leaves about 0.6 ns of the period, so the wire to its register must stay short.
 proc place_memory_registers {} {
@@ -770,6 +872,7 @@ proc place_level {scan_clocks first_chain chain_count} {
 
     # Spare cells beside the logic, out of the chains, legalized with the rest
     place_spares $build/reports/spares.rpt
+    tie_memory_pins
 
     # Repair slew, load and fanout, then legalize
     # The SDC holds scan_en by case analysis, so its ports are buffered on request to give scan_en a tree.
@@ -997,11 +1100,12 @@ proc route_level {} {
     # On cls_core it cleared 613 overflowing gcell edges in under a minute. The clock gates of release
     # 1.3 give the core's tree about twice the wire, and its routing stage starts at about 1,150 edges,
     # most of them on TopMetal1 across the feature memories. With the loader's park ring the stage
-    # started at 1,786 edges, 1,227 of them on TopMetal1 and 443 on Metal2, spread over the memory
-    # columns, and detailed routing cleared them in 189 s with no violation. The 30 shorts seen at
-    # 1,542 edges came from a placement at density 0.80 that crowded Metal2 and Metal3 around the
-    # labeler; the core is now placed at 0.70.
-    set route_overflow_limit 2000
+    # started at 1,786 edges, 1,227 of them on TopMetal1, and with the memories' pins tied in groups
+    # at 2,015, 1,408 on TopMetal1, where the global router counts half the tracks. Both times the
+    # lower layers held under 850, and detailed routing cleared every edge in 93 to 189 s with no
+    # violation. The 30 shorts seen at 1,542 edges came from a placement at density 0.80 that
+    # crowded Metal2 and Metal3 around the labeler; the core is now placed at 0.70.
+    set route_overflow_limit 2500
     foreach {layer adjustment} $route_adjustment {
         set_global_routing_layer_adjustment $layer $adjustment
     }
