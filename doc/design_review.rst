@@ -38,6 +38,15 @@ from every feature entry and every feature write, every pruner access giving
 way to a claim, the components in queue order, the new symbol in the next
 mask, every place written before it is read, no deadlock with the queue, the
 places and the halves full under back-pressure, and the 12-cycle loop unchanged.
+Rows R48 to R51 come from a reading of the loader's park ring (commit
+``340a960``) against the plan and the RTL, with probes bound into the loader in
+the simulator outside the repository: every ring read hits a word written since
+power-up and returns what was written, the pointers stay consistent, and no
+unknown value leaves the feature SRAMs. That reading worked wraps from word 255
+to 128, components of 1 to 4 and of 29 to 32 lines, parked generic regions, a
+ring with exactly the room for the next component, a held component after a
+parked one, the zero pairs' half and the pruner's accesses against the claims,
+and found them sound.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +269,14 @@ places and the halves full under back-pressure, and the 12-cycle loop unchanged.
      - ``capacity`` run.
    * - R43
      - minor
-     - A park's 16 bitmap writes hold back the feature write of a new symbol, because the pruner's write gives way to every claim. In the workload run the write took up to 29 cycles from ``feature_write`` to ``feature_pending`` falling, against 13 before, and the lanes waited for it 239 cycles in all.
-     - None in this layout. The dense page has no new symbols once the dictionary is full, and the workload strip pays about 1.2 cycles a component. The Throughput section gives the stall of up to about 29 cycles. Pausing a parked scan's slot reads while a feature write waits would bound it by the claims in flight.
-     - ``workload`` run, ``FIGURE component_cycles`` (180).
+     - A park's bitmap writes (16 for the 14 places of ``767e5ef``, ``2 ceil(h / 4)`` in the park ring) hold back the feature write of a new symbol, because the pruner's write gives way to every claim. In the workload run with the places the write took up to 29 cycles from ``feature_write`` to ``feature_pending`` falling, against 13 before, and the lanes waited for it 239 cycles in all.
+     - None in this layout. The Throughput section gives the stall of up to about 29 cycles. Pausing a parked scan's slot reads while a feature write waits would bound it by the claims in flight.
+     - ``workload`` run, ``FIGURE component_cycles`` (178).
    * - R44
      - minor
-     - Parking while the next mask waits takes 26 feature SRAM cycles a component from the screen of the mask after it, so a screen took up to 267 cycles against 154, and the workload strip 179.7 cycles a component against 177.8.
-     - The loader parks only while the next mask has waited 16 cycles for the lanes, which keeps the cost to text where the lanes are the slower side at times. Parking only while both masks are built would let the places fill no faster than the lanes empty them, so the rule stays. The Throughput section gives the cost and the workload figure.
-     - ``workload`` run (180), ``capacity``, ``rotation`` and ``bypass`` runs (rows56 184, rows48 174, page8 183).
+     - Parking while the next mask waits takes feature SRAM cycles from the screen of the mask after it: with the 14 places of ``767e5ef``, 26 a component, a screen took up to 267 cycles against 154, and the workload strip 179.7 cycles a component against 177.8.
+     - The loader parks only while the next mask has waited 16 cycles for the lanes, which keeps the cost to text where the lanes are the slower side at times. The park ring writes and reads only the rows of the box, ``3 ceil(h / 4) + 2`` cycles a park, and the workload strip is back at 178. The Throughput section gives the cost.
+     - ``workload`` run (178), ``capacity``, ``rotation`` and ``bypass`` runs (rows56 184, rows48 173, rising8 187, page8 183).
    * - R45
      - minor
      - The enables of the pruner's settings gate (``stage_take``) and of its eight ``valid`` gates (``valid_write``) now include ``!park_claim``, a decode of the loader's emit and claim state across the unit boundary, against the rule that an enable is a register, a state decode or a single gate of registered signals.
@@ -281,5 +290,25 @@ places and the halves full under back-pressure, and the 12-cycle loop unchanged.
    * - R47
      - note
      - The plan's figures for rows48 and the workload and the residual above the lanes' figure came from an earlier step of the change, the 2,600-cycle budget did not say how many lines follow the widest, the units table gave the loader no memory, and the plan did not say that a place is read only after it is written, when a header leaves the queue, or that ``COMPONENTS`` counts then.
-     - The plan now gives 174, 180 and 316 to 367 cycles, 14 lines at about 170 cycles, the feature table's words 128 to 253 for the loader, and both rules.
+     - The plan gave them for the places of ``767e5ef``. It now gives the figures of the park ring (R50), the feature table's words 128 to 255 for the loader, and both rules.
      - ``make sim`` figures.
+   * - R48
+     - note
+     - Two texts outside the change still named the places: a comment in ``rtl/pruner.v`` gave the loader words 128 to 253, and the README gave 14 places and 174 cycles for rows of 48 glyphs.
+     - The comment names words 128 to 255 (``ada4b6d``), and the README the park ring and 173.
+     - None; read.
+   * - R49
+     - note
+     - The plan gave a park's cost as ``3 ceil(h / 4) + 2`` feature SRAM cycles, which has no ``h`` for a parked generic region.
+     - The plan says that a parked generic region costs 2 (its first word's write and read).
+     - Read from ``rtl/loader.v``.
+   * - R50
+     - note
+     - The Throughput section said that the lanes do not run dry at a change of row and gave gaps of up to 806 cycles between records there, without the gaps within a row, so a reader could not tell an idle wait from a component of many rounds.
+     - The plan gives the gaps within a row (153 on average, 444 at most) and says that 7 of the 112 changes of row on the 16 pages take longer than any gap within a row, by up to 362 cycles. On ``rising8`` a probe of the decision unit found no stretch of 60 cycles or more in which the lanes waited for a half.
+     - The ``rotation`` run (``rising8``, 187) and ``runs/throughput-3.rst``.
+   * - R51
+     - minor
+     - No committed run resets the core with ``rst_n`` while the park ring holds components and then compares records: the resets run parks nothing, and an ``axil_rst_n`` pulse that the reading sent with 90 ring words in use passed with no records compared after it. The header size that the loader derives at the head of an empty queue is unknown in RTL simulation; every use is gated by the queue's valid, but the gate-level netlist was not simulated for it in that reading.
+     - None committed. Every ring pointer and count is reset, and no ring word is read before the loader writes it again.
+     - None committed; a listed gap. The gate-level reset and power-cycle runs of the final netlists (``make reset-x power-cycle``) start the core from unknown state.

@@ -314,10 +314,14 @@ edge, so an event at that edge is kept (``doc/interface.rst``). In test mode
 the sequencer leaves its reset step and the last power-down step without
 waiting for ``pwr_ack`` to fall. Dense text takes at most 200 cycles a
 component on strips and pages of the dense-page workload (190 on the dense
-case, 184 on rows of 55 glyphs, 183 on a page of eight such rows), because the
-loader parks closed components in the feature SRAMs' spare words and so frees
-their slots for the next row (Specification, Loader and broadcast buffer and
-Throughput). The fourth, the decision unit's assertion
+case, 184 on rows of 55 glyphs, 183 on a page of eight such rows, and 187 on a
+page of eight rows of glyphs whose strokes rise from a bar, 173 to 190 over
+16 such pages), because the loader parks closed components in a ring in the
+feature SRAMs' spare words, each in words for the rows of its height, and so
+frees their slots for the next row (Specification, Loader and broadcast buffer
+and Throughput). Rows of 54 to 59 glyphs whose strokes rise from a bar hold
+more than the 64 slots at their widest lines and send 0 to 16 of their glyphs
+as generic regions (Specification, Capacity). The fourth, the decision unit's assertion
 under back-pressure, concerns simulation alone. At the slow corner the gated core's clock
 latency is 3.71 ns to its registers against release 1.1's 2.13 ns, and the
 top's trees follow it (Clocks, table above): budget the ``clk`` and

@@ -440,7 +440,7 @@ goes into the half, two words a cycle, and the words below the box are written
 into the half as zeros without a read. A parked component thus costs the pruner
 ``3 ceil(h / 4) + 2`` cycles of the feature SRAMs (the bitmap writes, the
 entry's write and read, and the bitmap reads), 17 for a glyph of 17 lines and
-at most 26.
+at most 26, and a parked generic region costs 2.
 
 A held component keeps its slot until a half is free, as when the ring is
 empty. The loader reads the slot once for the features, hands them to the
@@ -560,9 +560,11 @@ halves, about 3,600 to 4,900 cycles of work at 180 a component. The next row
 needs about 3,000 to 3,500 of them: about 13 dense lines from its widest to its
 last, with the merges of its widest lines, then the closing walk, the loader's
 pass of about 35 cycles and 128 cycles of pruning before its first round. The
-lanes therefore do not run dry at a change of row. Over the 16 pages of
+lanes therefore seldom run dry at a change of row. Over the 16 pages of
 ``rising8``'s builder, the gap between two records at one of the seven changes
-of row is 1 to 806 cycles, 193 on average, against 153 within a row.
+of row is 1 to 806 cycles, 193 on average, against 153 on average and 444 at
+most within a row, and 7 of the 112 changes of row take longer than any gap
+within a row, by up to 362 cycles.
 
 The table gives the cycles per component. Lanes alone is the cycle table's
 figure with each component's own busiest bank, from the reference model.
