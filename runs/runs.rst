@@ -40,6 +40,8 @@ signoff-t7  08fadb1   sign-off     +0.682    0.00       +0.066    0          0  
 route-6     4cd5709   final        +0.01     0.00       +0.14     0          0       150,580    71.8%          ``runs/route-6.rst``
 signoff-c10 4cd5709   sign-off     +0.019    0.00       +0.135    0          0       150,580    --             ``runs/signoff-c10.rst``
 signoff-t8  6b14b99   sign-off     +0.226    0.00       +0.113    0          0       --         --             ``runs/signoff-c10.rst``
+route-7a    1df1869   final        +0.02     0.00       +0.14     0          0       149,882    72.1%          ``runs/route-7.rst``
+route-7     bacc520   final        +0.02     0.00       +0.12     0          0       148,433    71.2%          ``runs/route-7.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -89,7 +91,10 @@ timing of its final layout (slow-corner setup, fast-corner hold, extracted,
 propagated clocks); its overflow and DRC are the router's counts after
 detailed routing, and utilization is at placement. Row ``route-5`` is the
 same for the layout of release 1.3's repaired RTL (``runs/route-5.rst``). Row ``route-6`` is the
-same for the layout with the loader's places (``runs/route-6.rst``).
+same for the layout with the loader's places (``runs/route-6.rst``). Rows
+``route-7a`` and ``route-7`` are the same for the first layout with the park
+ring, whose placement broke the utilization bound, and for the layout with the
+memories' constant pins tied in groups, which replaced it (``runs/route-7.rst``).
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make
 record``) and holds the recorded figures; release 1.1's were written by
