@@ -178,18 +178,18 @@ The timing views carry the block's own clock insertion, so you balance the
 latency of your own. The core's registers lie at about the same mean latency as
 the top's, because the top's trees are delayed to the core's mean behind its
 clock pin. The table gives release 1.3's figures, from flat timing of the
-final layouts of commit ``4cd5709`` with the flow's extracted wires of each
+final layouts of commit ``abad282`` with the flow's extracted wires of each
 corner (``make flat-timing``, ``build/flat/func.CORNER.rpt``). The typical
-corner is not timed flat. The core's own views give 3.39 ns (slow), 2.19 ns
-(typical) and 1.51 ns (fast) from its ``clk`` pin
+corner is not timed flat. The core's own views give 3.49 ns (slow), 2.25 ns
+(typical) and 1.55 ns (fast) from its ``clk`` pin
 (``cls_core_CORNER.latency``).
 
 =============================================== ============ ============
 Mean clock latency from the pin to registers    slow         fast
 =============================================== ============ ============
-``clk``, the top's two reset flops              3.83 ns      1.62 ns
-``axil_clk``, the top's 147 registers           3.96 ns      1.68 ns
-``clk``, the core's 16,808 registers            3.71 ns      1.76 ns
+``clk``, the top's two reset flops              3.97 ns      1.68 ns
+``axil_clk``, the top's 147 registers           4.08 ns      1.73 ns
+``clk``, the core's 16,828 registers            3.80 ns      1.80 ns
 =============================================== ============ ============
 
 Ports
@@ -323,7 +323,7 @@ and Throughput). Rows of 54 to 59 glyphs whose strokes rise from a bar hold
 more than the 64 slots at their widest lines and send 0 to 16 of their glyphs
 as generic regions (Specification, Capacity). The fourth, the decision unit's assertion
 under back-pressure, concerns simulation alone. At the slow corner the gated core's clock
-latency is 3.71 ns to its registers against release 1.1's 2.13 ns, and the
+latency is 3.80 ns to its registers against release 1.1's 2.13 ns, and the
 top's trees follow it (Clocks, table above): budget the ``clk`` and
 ``axil_clk`` pins with the new figures.
 The outline, pins, pin shapes, pin order, supply taps and the LEF abstract are
