@@ -42,6 +42,8 @@ signoff-c10 4cd5709   sign-off     +0.019    0.00       +0.135    0          0  
 signoff-t8  6b14b99   sign-off     +0.226    0.00       +0.113    0          0       --         --             ``runs/signoff-c10.rst``
 route-7a    1df1869   final        +0.02     0.00       +0.14     0          0       149,882    72.1%          ``runs/route-7.rst``
 route-7     bacc520   final        +0.02     0.00       +0.12     0          0       148,433    71.2%          ``runs/route-7.rst``
+signoff-c11 abad282   sign-off     +0.026    0.00       +0.139    0          0       148,433    --             ``runs/signoff-c11.rst``
+signoff-t9  f80c530   sign-off     +0.218    0.00       +0.080    0          0       --         --             ``runs/signoff-c11.rst``
 =========== ========= ============ ========= ========== ========= ========== ======= ========== ============== =============================
 
 Cells are the placed instances including scan flops, repair buffers, tap and
@@ -95,6 +97,8 @@ same for the layout with the loader's places (``runs/route-6.rst``). Rows
 ``route-7a`` and ``route-7`` are the same for the first layout with the park
 ring, whose placement broke the utilization bound, and for the layout with the
 memories' constant pins tied in groups, which replaced it (``runs/route-7.rst``).
+Rows ``signoff-c11`` and ``signoff-t9`` are the whole sign-off runs of that
+layout after its metal-only ECO (``abad282``), each with ``--record``.
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make
 record``) and holds the recorded figures; release 1.1's were written by
