@@ -705,7 +705,7 @@ proc tie_memory_pins {} {
             set value [tie_value [$iterm getNet]]
             if {$value eq ""} { continue }
             set pin [$iterm getBBox]
-            dict lappend groups $value [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [$pin yMin] $iterm]
+            dict lappend groups $value [list [lindex [box_centre $pin] 0] [$pin yMin] $iterm]
         }
 
         # One tie cell for every eight pins, outside the pin edge's keep-out
@@ -741,12 +741,7 @@ proc tie_memory_pins {} {
     # Remove the ties and buffers that now drive nothing
     foreach name [lsort -unique $old_nets] {
         set net [$block findNet $name]
-        if {$net eq "NULL"} { continue }
-        set loads 0
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} { incr loads }
-        }
-        if {$loads == 0} { remove_dangling $net }
+        if {$net ne "NULL"} { remove_dangling $net }
     }
     if {$ties > 0} {
         set_dont_touch [get_cells $tie_cells]
